@@ -1,0 +1,443 @@
+gmunden-acr interface specification
+===================================
+
+This document gives what is seen at the ports and registers of ``acr_top``,
+fully enough to verify the block from. The arithmetic behind the sample
+values is in the gmunden-acr specification (sections Lane datapath and Frame
+schedule).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - LANES
+     - 3
+     - number of lanes, 3 or 4
+   * - SCAN_CHAINS
+     - 40
+     - number of scan chains (C)
+   * - IDCODE
+     - 32'h10AC_5001
+     - value of the TAP's IDCODE register, bit 0 set
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 117.93 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - fe_valid
+     - in
+     - LANES
+     - clk
+     - sample valid, bit k for lane k
+   * - fe_i, fe_q
+     - in
+     - 16 x LANES
+     - clk
+     - sample I and Q, bits 16k+15:16k for lane k, two's complement
+   * - eq_valid
+     - out
+     - LANES
+     - clk
+     - cleaned sample valid
+   * - eq_i, eq_q
+     - out
+     - 16 x LANES
+     - clk
+     - cleaned sample e, same lane order
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - preset_n
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data, valid while apb_pready is high
+   * - apb_pready, apb_pslverr
+     - out
+     - 1
+     - pclk
+     - APB3 completion and error
+   * - tck
+     - in
+     - 1
+     -
+     - TAP clock, 20 MHz
+   * - trst_n
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - tap_tms, tap_tdi
+     - in
+     - 1
+     - tck
+     - IEEE 1149.1 TMS and TDI
+   * - tap_tdo
+     - out
+     - 1
+     - tck
+     - TDO from a rising-edge register
+   * - scan_en, scan_mode
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in operation
+   * - scan_in
+     - in
+     - SCAN_CHAINS
+     -
+     - scan chain inputs
+   * - scan_out
+     - out
+     - SCAN_CHAINS
+     -
+     - scan chain outputs, low in the RTL until chains are stitched
+
+Sample ports
+------------
+
+There is no ready signal. The front end sends at most one sample per lane
+every 11 cycles. A lane accepts the sample on fe_valid when it is running
+and at least 11 cycles have passed since its last accepted sample (or none
+has been accepted since reset). A valid that comes sooner is dropped and sets
+the lane's sticky STATUS.OVERRUN. While a lane is stopped for BIST, fe_valid
+is ignored without a flag, and while rst_n is low it is ignored on every lane.
+
+Each accepted sample produces exactly one output: eq_valid is high for one
+cycle four cycles after fe_valid (fe_valid high at rising edge k, eq_valid
+high after rising edge k + 4), with the cleaned sample on eq_i and eq_q.
+eq_i and eq_q hold their value between outputs. The latency does not depend
+on the lane, the register settings or the sample spacing. Lanes are
+independent, and one lane's samples never change another lane's outputs.
+
+The output value of a sequence of accepted samples does not depend on their
+spacing (11 cycles or more), only on their order, the register settings and
+the events listed under Shared resources.
+
+APB3
+----
+
+The slave follows APB3. Every access has at least one wait state: the
+request crosses to the core clock and back, which takes about 6 pclk cycles.
+apb_pslverr is high, with apb_pready, when:
+
+* the address is not mapped (including lanes at or above LANES), or
+* the core is in reset, or was reset while the access was pending.
+
+A write with PSLVERR has no effect, and a read with PSLVERR returns zero. A
+write to a read-only register is ignored without an error. Addresses are
+byte addresses of 32-bit registers; bits 1:0 are ignored.
+
+Register map
+------------
+
+Bits 11:8 of the address select the slice: 0 the shared slice, 1 + k lane k.
+Every register resets to the value given when rst_n is asserted, and keeps
+its value through preset_n and trst_n.
+
+Shared slice (0x000)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4143_5201
+     - block identifier
+   * - 0x04
+     - CONFIG
+     - RO
+     - LANES
+     - 3:0 LANES, 15:8 SCAN_CHAINS
+   * - 0x08
+     - BIST
+     - RO
+     - 0
+     - 0 BUSY, 1 DONE (last run completed), 2 ABORTED (last run stopped
+       early), 3 FAIL (any macro failed in the last run), 31:16 fail bit of
+       each macro, bit 16 + 4k + m for lane k and macro m
+   * - 0x0C
+     - SCRATCH
+     - RW
+     - 0
+     - 31:0 free for software
+
+Macro m of a lane is 0 line delay 1 even, 1 line delay 1 odd, 2 line delay 2
+even, 3 line delay 2 odd.
+
+Lane slice (0x100 + 0x100 k)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0
+     - 2:0 TRK_EN (tracker k enabled), 3 COMB_EN
+   * - 0x04
+     - STATUS
+     - RO, W1C
+     - 0
+     - 2:0 LOCK of tracker k (RO), 4 STOPPED (lane stopped for BIST, RO),
+       8 OVERRUN (sticky, write 1 to clear)
+   * - 0x08
+     - DELAY
+     - RW
+     - 2725
+     - 11:0 D in quarter samples. A write is clamped to 8 to 4088 and reads
+       back clamped. It takes effect at the next frame, which finds both line
+       delays empty.
+   * - 0x0C
+     - STEP
+     - RW
+     - 0x0C0C
+     - 3:0 MU_A, 11:8 MU_W, LMS step shifts
+   * - 0x10
+     - LOCK_THR
+     - RW
+     - 0x0400
+     - 16:0 threshold on the filtered phase error
+   * - 0x14
+     - LOCK_AMP
+     - RW
+     - 0x0100
+     - 15:0 AMP_MIN, least amplitude component for lock
+   * - 0x18
+     - LOCK_CNT
+     - RW
+     - 64
+     - 7:0 samples the lock conditions must hold
+   * - 0x20 + 0x10 k
+     - FREQ_k
+     - RW
+     - 0
+     - 23:0 nominal frequency word of tracker k, 2^24 is one cycle per sample
+   * - 0x24 + 0x10 k
+     - GAIN_k
+     - RW
+     - 0
+     - 15:0 KP_k, 31:16 KI_k, signed
+   * - 0x28 + 0x10 k
+     - AMP_k
+     - RO
+     - 0
+     - 15:0 hi16(a_k) I, 31:16 hi16(a_k) Q
+   * - 0x2C + 0x10 k
+     - PERR_k
+     - RO
+     - 0
+     - 16:0 filtered phase error pf_k
+   * - 0x50
+     - W1
+     - RO
+     - 0
+     - 15:0 hi16(w_1) I, 31:16 hi16(w_1) Q
+   * - 0x54
+     - W2
+     - RO
+     - 0
+     - 15:0 hi16(w_2) I, 31:16 hi16(w_2) Q
+   * - 0x58
+     - FILL
+     - RO
+     - 0
+     - 10:0 samples in line delay 1, 26:16 samples in line delay 2, since
+       they were last marked empty (saturating at 1024)
+
+k runs from 0 to 2 for the trackers. Unlisted offsets are not mapped. Fields
+not listed read as zero and ignore writes. Signed fields read back
+sign-extended to the field's width only, so FREQ_k bits 31:24 read zero.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0b0101. TDO is updated at each rising edge of tck: while the controller
+is in Shift-IR or Shift-DR after that edge, it shows bit 0 of the selected
+register, and otherwise 0. A host that samples TDO just before each rising
+edge reads the registers LSB first as with any 1149.1 device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - Instruction
+     - Data register
+   * - 0b0001
+     - IDCODE (after Test-Logic-Reset)
+     - 32 bits, IDCODE
+   * - 0b1000
+     - MBIST_CTRL
+     - 1 bit START
+   * - 0b1001
+     - MBIST_STATUS
+     - 20 bits, read only
+   * - 0b1111
+     - BYPASS
+     - 1 bit, captures 0
+   * - others, EXTEST and SAMPLE/PRELOAD among them
+     - BYPASS
+     - 1 bit, captures 0
+
+MBIST_CTRL captures the current request level. Update-DR with START = 1
+raises the request and clears the status, if the request is low and the
+core's done is low as seen in tck; otherwise it is ignored. Update-DR with
+START = 0 drops the request, which stops a run in progress.
+
+MBIST_STATUS captures, LSB first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - VALID, the result of the latest start has arrived
+   * - 1
+     - PENDING, the request is high
+   * - 2
+     - FAIL, any macro failed (valid only with VALID)
+   * - 3
+     - zero
+   * - 19:4
+     - fail bit of each macro, bit 4 + 4k + m for lane k and macro m
+
+The result belongs to the latest start. It is cleared at the start and is
+only valid once the run it belongs to has finished, even if TCK stopped in
+between. A run takes about 5,200 core cycles (44 us) after the request has
+crossed.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - rst_n
+     - Lanes, registers and BIST return to reset. fe_valid is ignored and
+       eq_valid is low. APB accesses, pending or new, complete with PSLVERR
+       and no effect, for a rst_n pulse of any width. A BIST run in progress
+       ends without a result, and the TAP's request is not taken as a new
+       start after the reset.
+   * - preset_n
+     - The APB slave returns to idle. An access in flight is dropped, and the
+       core side returns to idle. Core registers keep their values.
+   * - trst_n
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and the BIST
+       request is dropped. A running BIST stops, the macros return to the
+       functional port by the normal handover, and the lanes resume. A rst_n
+       or trst_n never starts a BIST.
+
+The first access after a reset ends is served as follows:
+
+* Samples: the core reset is released through two synchronizer stages, so a
+  sample on fe_valid at the third rising clk edge after rst_n rises is the
+  first that can be accepted, and it is.
+* APB after rst_n: the core-ready status needs two clk and up to three pclk
+  edges to cross, so an access that begins within 100 ns of the release may
+  complete with PSLVERR and no effect. Every later access completes
+  normally.
+* APB after preset_n: an access in the first pclk cycle after the release
+  completes normally with its own data.
+* TAP after trst_n: the controller follows TMS from the first rising TCK edge
+  after trst_n rises.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - APB write of 1 to STATUS.OVERRUN in the cycle a refused sample sets it
+     - the flag stays set
+   * - APB write to DELAY during traffic
+     - applies from the next frame; that frame and the following ones read
+       zero from each tap until the line delays have refilled to it
+   * - APB write to CTRL, STEP, LOCK_*, FREQ_k or GAIN_k while a frame is
+       in flight
+     - which sample first uses the new value is free; it is used from the
+       second frame after the write at the latest
+   * - APB read of AMP_k, PERR_k, W1, W2, STATUS or FILL during traffic
+     - returns a value that the register held in one cycle of the access
+   * - sample closer than 11 cycles to the last accepted one
+     - dropped, OVERRUN set, no output
+   * - BIST start during traffic
+     - samples already accepted complete and are output; later samples are
+       dropped until the lane resumes; the comb weights are then zero and the
+       line delays empty, and the trackers continue from their state
+   * - APB access overlapping rst_n
+     - completes with PSLVERR and no effect, or completes normally if it
+       finished before the reset, never later with a stale acknowledge
+   * - APB access overlapping preset_n
+     - the master sees no completion; a write may or may not have taken
+       effect; the next access after release completes normally with its own
+       data
+
+Scan
+----
+
+scan_en and scan_mode are 0 in operation. With scan_mode at 1 the reset
+pins drive the flops directly. Each chain holds at most 300 flops of one
+clock domain, within one lane or within the shared logic.
