@@ -98,18 +98,18 @@ def main():
     for lane in range(gen_cases.LANES):
         delay = WRONG_DELAY if args.wrong_delay else case["delays"][lane]
         run = simulate(case, lane, delay)
-        f = figures(run)
+        result = figures(run)
         print("%-6d %-6d %-7.1f %-7.1f %-7.1f %-10.1f %-10.1f %d"
-              % (lane, delay, f["before"], f["carriers"], f["after"], f["rejection"], f["comb_gain"],
+              % (lane, delay, result["before"], result["carriers"], result["after"], result["rejection"], result["comb_gain"],
                  run["locked_from"]))
         if run["locked_from"] > SETTLED:
             failures.append("lane %d: trackers not all locked from sample %d on" % (lane, SETTLED))
-        if f["rejection"] < MIN_REJECTION_DB:
-            failures.append("lane %d: rejection %.1f dB below %.1f dB" % (lane, f["rejection"], MIN_REJECTION_DB))
-        if f["comb_gain"] < MIN_COMB_GAIN_DB:
-            failures.append("lane %d: comb gain %.1f dB below %.1f dB" % (lane, f["comb_gain"], MIN_COMB_GAIN_DB))
-        if abs(f["drift"]) > MAX_DRIFT_DB:
-            failures.append("lane %d: error power moved %.1f dB after sample %d" % (lane, f["drift"], SETTLED))
+        if result["rejection"] < MIN_REJECTION_DB:
+            failures.append("lane %d: rejection %.1f dB below %.1f dB" % (lane, result["rejection"], MIN_REJECTION_DB))
+        if result["comb_gain"] < MIN_COMB_GAIN_DB:
+            failures.append("lane %d: comb gain %.1f dB below %.1f dB" % (lane, result["comb_gain"], MIN_COMB_GAIN_DB))
+        if abs(result["drift"]) > MAX_DRIFT_DB:
+            failures.append("lane %d: error power moved %.1f dB after sample %d" % (lane, result["drift"], SETTLED))
 
     # no analog channel, lane 3 silent
     case = gen_cases.CASES["nocarrier"]
