@@ -238,6 +238,38 @@ previous frames and only a subtraction is left when x[n] arrives. The
 error e[n] updates the amplitudes used for sample n+1, and the comb weights
 and carrier phases used for sample n+2.
 
+Corner cases of the arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These follow from the equations above and are fixed here because the model
+and the RTL must agree on them bit for bit.
+
+* Conjugates are exact. Where an operand's imaginary part is -32768, its
+  conjugate is +32768, so the product is subtracted rather than formed from
+  a negated 16-bit operand. The same holds for conj(φ_k) and conj(y_i) in the
+  sign steps.
+* x - Σc - comb needs 19 bits before sat16.
+* A disabled tracker forms pd_k = 0 and a_k[n+1] = I_k[n+1] = 0 in each
+  frame. The c_k[n] formed in the frame before still enters Σc[n], so AMP_k
+  reads zero from the frame after TRK_EN falls. Its lock detector runs on
+  pd_k = 0 and a_k = 0, so it never locks while AMP_MIN is above zero.
+* AMP_MIN is unsigned. A DELAY write takes bits 11:0 and clamps them to 8 to
+  4088, and every DELAY write marks the line delays empty, even one that
+  writes the value already in use.
+* With COMB_EN = 0 the weights are zero, comb = 0 and W1 and W2 read zero,
+  while the line delays are still written and FILL still counts.
+* A new D or a BIST clear before sample K keeps comb[K], comb[K+1] and the
+  taps y_i[K] and y_i[K+1] formed before it, and the latter still drive the
+  weight steps of frames K and K+1. The BIST clear sets the weight state to
+  zero, so w_i[K+2] = 0 + step(e[K]).
+* Line delay 2 stores the zeroed A read while line delay 1 is refilling, and
+  those zeros count as written words.
+* Both line delays share one sample pointer, which runs on through empty
+  marks.
+* After the last sample N, W1 and W2 read w_i[N+1], AMP_k reads a_k[N],
+  PERR_k reads pf_k[N], LOCK compares cnt_k[N] with the current LOCK_CNT, and
+  FILL includes the last frame's writes.
+
 Frame schedule
 --------------
 
