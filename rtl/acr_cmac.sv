@@ -1,0 +1,247 @@
+// The CMAC forms every product of the lane, one complex 16 x 16 multiply per cycle, in four stages.
+// Stage 1 selects the operands of the issuing slot, stage 2 forms eight 16 x 8 partial products (the high
+// byte of B signed, the low byte unsigned), stage 3 adds them into the real and imaginary parts with the
+// optional conjugation of B and the rounding constant, and stage 4 saturates and accumulates.
+// The rounded product is in its result register four cycles after issue, and the full-precision parts that
+// the PLL needs are taken from the stage 3 register one cycle earlier.
+module acr_cmac (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [10:0]      slot,
+  input  logic             conj,
+  input  logic             round,
+  input  logic             carrier_first,
+  input  logic             carrier_add,
+  input  logic             comb_first,
+  input  logic             comb_add,
+  input  logic [15:0]      error_i,
+  input  logic [15:0]      error_q,
+  input  logic [2:0][15:0] carrier_i,
+  input  logic [2:0][15:0] carrier_q,
+  input  logic [2:0][15:0] amplitude_i,
+  input  logic [2:0][15:0] amplitude_q,
+  input  logic [2:0][15:0] phasor_i,
+  input  logic [2:0][15:0] phasor_q,
+  input  logic [2:0][15:0] gain_p,
+  input  logic [2:0][15:0] gain_i,
+  input  logic [2:0][15:0] phase_error,
+  input  logic [1:0][15:0] weight_i,
+  input  logic [1:0][15:0] weight_q,
+  input  logic [1:0][15:0] tap_i,
+  input  logic [1:0][15:0] tap_q,
+  output logic [15:0]      product_i,
+  output logic [15:0]      product_q,
+  output logic [23:0]      pll_proportional,
+  output logic [16:0]      pll_integral,
+  output logic [17:0]      carrier_sum_i,
+  output logic [17:0]      carrier_sum_q,
+  output logic [17:0]      comb_sum_i,
+  output logic [17:0]      comb_sum_q
+);
+
+  // Operand select
+  logic [15:0] select_a_i;
+  logic [15:0] select_a_q;
+  logic [15:0] select_b_i;
+  logic [15:0] select_b_q;
+  logic        error_slot;
+
+  assign error_slot = slot[0] | slot[1] | slot[2];
+
+  assign select_a_i = ({16{error_slot}} & error_i)
+                    | ({16{slot[3]}} & amplitude_i[0])
+                    | ({16{slot[4]}} & amplitude_i[1])
+                    | ({16{slot[5]}} & amplitude_i[2])
+                    | ({16{slot[6]}} & gain_p[0])
+                    | ({16{slot[7]}} & gain_p[1])
+                    | ({16{slot[8]}} & gain_p[2])
+                    | ({16{slot[9]}} & weight_i[0])
+                    | ({16{slot[10]}} & weight_i[1]);
+
+  assign select_a_q = ({16{error_slot}} & error_q)
+                    | ({16{slot[3]}} & amplitude_q[0])
+                    | ({16{slot[4]}} & amplitude_q[1])
+                    | ({16{slot[5]}} & amplitude_q[2])
+                    | ({16{slot[6]}} & gain_i[0])
+                    | ({16{slot[7]}} & gain_i[1])
+                    | ({16{slot[8]}} & gain_i[2])
+                    | ({16{slot[9]}} & weight_q[0])
+                    | ({16{slot[10]}} & weight_q[1]);
+
+  assign select_b_i = ({16{slot[0]}} & carrier_i[0])
+                    | ({16{slot[1]}} & carrier_i[1])
+                    | ({16{slot[2]}} & carrier_i[2])
+                    | ({16{slot[3]}} & phasor_i[0])
+                    | ({16{slot[4]}} & phasor_i[1])
+                    | ({16{slot[5]}} & phasor_i[2])
+                    | ({16{slot[6]}} & phase_error[0])
+                    | ({16{slot[7]}} & phase_error[1])
+                    | ({16{slot[8]}} & phase_error[2])
+                    | ({16{slot[9]}} & tap_i[0])
+                    | ({16{slot[10]}} & tap_i[1]);
+
+  // The PLL slots multiply by a real phase error, so their B has no imaginary part
+  assign select_b_q = ({16{slot[0]}} & carrier_q[0])
+                    | ({16{slot[1]}} & carrier_q[1])
+                    | ({16{slot[2]}} & carrier_q[2])
+                    | ({16{slot[3]}} & phasor_q[0])
+                    | ({16{slot[4]}} & phasor_q[1])
+                    | ({16{slot[5]}} & phasor_q[2])
+                    | ({16{slot[9]}} & tap_q[0])
+                    | ({16{slot[10]}} & tap_q[1]);
+
+  logic signed [15:0] operand_a_i;
+  logic signed [15:0] operand_a_q;
+  logic signed [15:0] operand_b_i;
+  logic signed [15:0] operand_b_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a_i <= '0;
+      operand_a_q <= '0;
+      operand_b_i <= '0;
+      operand_b_q <= '0;
+    end else begin
+      operand_a_i <= select_a_i;
+      operand_a_q <= select_a_q;
+      operand_b_i <= select_b_i;
+      operand_b_q <= select_b_q;
+    end
+  end
+
+  // Partial products
+  logic signed [23:0] wide_a_i;
+  logic signed [23:0] wide_a_q;
+  logic signed [23:0] high_b_i;
+  logic signed [23:0] high_b_q;
+  logic signed [23:0] low_b_i;
+  logic signed [23:0] low_b_q;
+
+  assign wide_a_i = 24'(operand_a_i);
+  assign wide_a_q = 24'(operand_a_q);
+  assign high_b_i = 24'($signed(operand_b_i[15:8]));
+  assign high_b_q = 24'($signed(operand_b_q[15:8]));
+  assign low_b_i = 24'({1'b0, operand_b_i[7:0]});
+  assign low_b_q = 24'({1'b0, operand_b_q[7:0]});
+
+  logic signed [23:0] ii_high;
+  logic signed [23:0] ii_low;
+  logic signed [23:0] qq_high;
+  logic signed [23:0] qq_low;
+  logic signed [23:0] iq_high;
+  logic signed [23:0] iq_low;
+  logic signed [23:0] qi_high;
+  logic signed [23:0] qi_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ii_high <= '0;
+      ii_low <= '0;
+      qq_high <= '0;
+      qq_low <= '0;
+      iq_high <= '0;
+      iq_low <= '0;
+      qi_high <= '0;
+      qi_low <= '0;
+    end else begin
+      ii_high <= wide_a_i * high_b_i;
+      ii_low <= wide_a_i * low_b_i;
+      qq_high <= wide_a_q * high_b_q;
+      qq_low <= wide_a_q * low_b_q;
+      iq_high <= wide_a_i * high_b_q;
+      iq_low <= wide_a_i * low_b_q;
+      qi_high <= wide_a_q * high_b_i;
+      qi_low <= wide_a_q * low_b_i;
+    end
+  end
+
+  // Combine with conjugation and rounding, keeping only the bits that are used later
+  logic [32:0] product_ii;
+  logic [32:0] product_qq;
+  logic [32:0] product_iq;
+  logic [32:0] product_qi;
+  logic        negate_qq;
+  logic        negate_iq;
+  logic [32:0] round_term;
+  logic [32:0] next_re;
+  logic [32:0] next_im;
+  logic [32:8] full_re;
+  logic [32:15] full_im;
+
+  assign product_ii = {ii_high[23], ii_high, 8'd0} + 33'(ii_low);
+  assign product_qq = {qq_high[23], qq_high, 8'd0} + 33'(qq_low);
+  assign product_iq = {iq_high[23], iq_high, 8'd0} + 33'(iq_low);
+  assign product_qi = {qi_high[23], qi_high, 8'd0} + 33'(qi_low);
+
+  // Conjugating B flips the sign of the B_Q products, which stays exact for B_Q = -32768
+  assign negate_qq = ~conj;
+  assign negate_iq = conj;
+  assign round_term = {18'd0, round, 14'd0};
+
+  assign next_re = product_ii + (product_qq ^ {33{negate_qq}}) + {32'd0, negate_qq} + round_term;
+  assign next_im = product_qi + (product_iq ^ {33{negate_iq}}) + {32'd0, negate_iq} + round_term;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_re <= '0;
+      full_im <= '0;
+    end else begin
+      full_re <= 25'(next_re >> 8);
+      full_im <= 18'(next_im >> 15);
+    end
+  end
+
+  // The PLL takes floor(re / 2^8) and floor(im / 2^16) of its unrounded products
+  assign pll_proportional = full_re[31:8];
+  assign pll_integral = full_im[32:16];
+
+  // Saturate and accumulate
+  function automatic logic [15:0] saturate(input logic [17:0] value);
+    logic [15:0] result;
+    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
+      result = value[15:0];
+    end else begin
+      result = value[17] ? 16'h8000 : 16'h7fff;
+    end
+    return result;
+  endfunction
+
+  logic [15:0] rounded_i;
+  logic [15:0] rounded_q;
+  logic [17:0] addend_i;
+  logic [17:0] addend_q;
+
+  assign rounded_i = saturate(full_re[32:15]);
+  assign rounded_q = saturate(full_im[32:15]);
+  assign addend_i = 18'($signed(rounded_i));
+  assign addend_q = 18'($signed(rounded_q));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i <= '0;
+      product_q <= '0;
+      carrier_sum_i <= '0;
+      carrier_sum_q <= '0;
+      comb_sum_i <= '0;
+      comb_sum_q <= '0;
+    end else begin
+      product_i <= rounded_i;
+      product_q <= rounded_q;
+      if (carrier_first) begin
+        carrier_sum_i <= addend_i;
+        carrier_sum_q <= addend_q;
+      end else if (carrier_add) begin
+        carrier_sum_i <= carrier_sum_i + addend_i;
+        carrier_sum_q <= carrier_sum_q + addend_q;
+      end
+      if (comb_first) begin
+        comb_sum_i <= addend_i;
+        comb_sum_q <= addend_q;
+      end else if (comb_add) begin
+        comb_sum_i <= comb_sum_i + addend_i;
+        comb_sum_q <= comb_sum_q + addend_q;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,210 @@
+// A tracker synthesizes one analog carrier c = a * exp(j theta) with a 24-bit NCO, a second-order PLL and a
+// complex amplitude adapted by sign-error LMS, and reports lock from a filtered phase error.
+// Everything runs on frame tokens. The amplitude is updated one component at a time in frame cycles 2 and 3,
+// the CMAC results are picked up in the cycles of the tracker's own slots, and the phase is updated in two
+// steps before the sine table is read for the cosine and then the sine of the new phase.
+module acr_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  lms_token,
+  input  logic [4:0]  slot_token,
+  input  logic [3:0]  pll_token,
+  input  logic        enable,
+  input  logic        clear,
+  input  logic        error_sign_i,
+  input  logic        error_sign_q,
+  input  logic [3:0]  mu,
+  input  logic [23:0] frequency,
+  input  logic [16:0] lock_threshold,
+  input  logic [15:0] lock_amplitude,
+  input  logic [7:0]  lock_count,
+  input  logic [15:0] product_i,
+  input  logic [15:0] product_q,
+  input  logic [23:0] proportional,
+  input  logic [16:0] integral,
+  output logic [15:0] amplitude_i,
+  output logic [15:0] amplitude_q,
+  output logic [15:0] phasor_i,
+  output logic [15:0] phasor_q,
+  output logic [15:0] carrier_i,
+  output logic [15:0] carrier_q,
+  output logic [15:0] phase_error,
+  output logic [16:0] filtered_error,
+  output logic        locked
+);
+
+  function automatic logic [23:0] saturate24(input logic [25:0] value);
+    logic [23:0] result;
+    if (value[25:23] == 3'b000 || value[25:23] == 3'b111) begin
+      result = value[23:0];
+    end else begin
+      result = value[25] ? 24'h800000 : 24'h7fffff;
+    end
+    return result;
+  endfunction
+
+  logic [23:0] state_i;
+  logic [23:0] state_q;
+  logic [15:0] used_i;
+  logic [15:0] used_q;
+  logic [23:0] integrator;
+  logic [23:0] phase;
+
+  assign amplitude_i = state_i[23:8];
+  assign amplitude_q = state_q[23:8];
+
+  // Amplitude LMS, I in cycle 2 and Q in cycle 3
+  logic        negate_first;
+  logic        negate_second;
+  logic [16:0] next_correction;
+  logic [16:0] correction;
+  logic [24:0] step;
+  logic [23:0] state_old;
+  logic [25:0] state_sum;
+  logic [23:0] state_new;
+
+  assign negate_first = lms_token[0] ? error_sign_i : error_sign_q;
+  assign negate_second = lms_token[0] ? error_sign_q : ~error_sign_i;
+  assign next_correction = ({used_i[15], used_i} ^ {17{negate_first}})
+                         + ({used_q[15], used_q} ^ {17{negate_second}})
+                         + {16'd0, negate_first}
+                         + {16'd0, negate_second};
+
+  assign step = $signed({correction, 8'd0}) >>> mu;
+  assign state_old = lms_token[2] ? state_q : state_i;
+  assign state_sum = 26'($signed(state_old)) + 26'($signed(step));
+  assign state_new = enable ? saturate24(state_sum) : 24'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+    end else if (lms_token[0] | lms_token[1]) begin
+      correction <= next_correction;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_i <= '0;
+      state_q <= '0;
+    end else if (clear) begin
+      state_i <= '0;
+      state_q <= '0;
+    end else begin
+      if (lms_token[1]) begin
+        state_i <= state_new;
+      end
+      if (lms_token[2]) begin
+        state_q <= state_new;
+      end
+    end
+  end
+
+  // The phasor of the carrier product is kept for the next frame's LMS, because the table may
+  // overwrite the phasor register before that frame arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used_i <= {1'b0, acr_sine_pkg::sine_quarter(8'd255)};
+      used_q <= {1'b0, acr_sine_pkg::sine_quarter(8'd0)};
+    end else if (slot_token[0]) begin
+      used_i <= phasor_i;
+      used_q <= phasor_q;
+    end
+  end
+
+  // Phase error and carrier results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_error <= '0;
+      carrier_i <= '0;
+      carrier_q <= '0;
+    end else begin
+      if (slot_token[1]) begin
+        phase_error <= product_q;
+      end
+      if (slot_token[4]) begin
+        carrier_i <= product_i;
+        carrier_q <= product_q;
+      end
+    end
+  end
+
+  // Lock detector
+  logic [16:0] error_magnitude;
+  logic [17:0] error_difference;
+  logic [13:0] filter_next;
+  logic [13:0] filter_step;
+  logic [16:0] magnitude_i;
+  logic [16:0] magnitude_q;
+  logic        amplitude_ok;
+  logic [7:0]  lock_counter;
+
+  assign error_magnitude = phase_error[15] ? 17'd0 - {1'b1, phase_error} : {1'b0, phase_error};
+  assign error_difference = {1'b0, error_magnitude} - {1'b0, filtered_error};
+  assign filter_next = 14'($signed(error_difference) >>> 4);
+  assign magnitude_i = amplitude_i[15] ? 17'd0 - {1'b1, amplitude_i} : {1'b0, amplitude_i};
+  assign magnitude_q = amplitude_q[15] ? 17'd0 - {1'b1, amplitude_q} : {1'b0, amplitude_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_step <= '0;
+      filtered_error <= '0;
+      amplitude_ok <= 1'b0;
+      lock_counter <= '0;
+    end else begin
+      if (slot_token[2]) begin
+        filter_step <= filter_next;
+      end
+      if (slot_token[3]) begin
+        filtered_error <= filtered_error + {{3{filter_step[13]}}, filter_step};
+        amplitude_ok <= (magnitude_i >= {1'b0, lock_amplitude}) | (magnitude_q >= {1'b0, lock_amplitude});
+      end
+      if (slot_token[4]) begin
+        if (filtered_error < lock_threshold && amplitude_ok) begin
+          lock_counter <= (lock_counter == 8'd255) ? 8'd255 : lock_counter + 8'd1;
+        end else begin
+          lock_counter <= '0;
+        end
+      end
+    end
+  end
+
+  assign locked = (lock_count != 8'd0) && (lock_counter >= lock_count);
+
+  // PLL, integrator and partial phase sum in the first step, phase in the second
+  logic [23:0] proportional_used;
+  logic [24:0] integrator_sum;
+
+  assign proportional_used = enable ? proportional : 24'd0;
+  assign integrator_sum = 25'($signed(integrator)) + 25'($signed(integral));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator <= '0;
+      phase <= '0;
+    end else begin
+      if (clear) begin
+        integrator <= '0;
+      end else if (pll_token[0]) begin
+        integrator <= enable ? saturate24({integrator_sum[24], integrator_sum}) : 24'd0;
+      end
+      if (pll_token[0]) begin
+        phase <= phase + frequency + proportional_used;
+      end else if (pll_token[1]) begin
+        phase <= phase + integrator;
+      end
+    end
+  end
+
+  // Cosine in the cycle after the phase update, sine in the next
+  acr_sine u_sine (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .phase    (phase[23:14]),
+    .load_cos (pll_token[2]),
+    .load_sin (pll_token[3]),
+    .phasor_i (phasor_i),
+    .phasor_q (phasor_q)
+  );
+
+endmodule
