@@ -1,0 +1,68 @@
+# gmunden-acr flow settings, read by ORFS (synthesis) and by the own OpenROAD stages
+
+ACR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = acr_top
+export DESIGN_NICKNAME = acr
+export PLATFORM = ihp-sg13g2
+
+LANES ?= 3
+export LANES
+export FLOW_VARIANT = lanes$(LANES)
+
+# Kit views
+SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_NAME
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Synthesis
+RTL_FILES ?= $(sort $(wildcard $(ACR_ROOT)/rtl/acr_*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(ACR_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8479.6
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 53
+export DIE_ASPECT = 1.4
+export CORE_MARGIN_TARGET = 30
+export MACRO_HALO = 10
+export LANE_ROW_GAP = 20
+export MIN_CHANNEL = 150
+export SCAN_CELL_FAMILY = sg13g2_sdfrbp
+
+# Power grid, derived in the power grid run record
+export PDN_RING_WIDTH = 10
+export PDN_TM1_WIDTH = 10
+export PDN_TM1_PITCH_TARGET = 75
+export PDN_M5_WIDTH = 4
+export PDN_M5_PITCH = 50
+export PDN_MACRO_M5_WIDTH = 3
+export PDN_MACRO_M5_PITCH = 20
+
+# Scan
+export SCAN_CHAINS ?= 40
+export SCAN_MAX_LENGTH = 300
+
+# Placement
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+
+export NUM_CORES ?= 8
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+FLOW_SDC ?= $(ACR_ROOT)/constraints/func.sdc
+export FLOW_SDC
