@@ -67,19 +67,26 @@ dict for {inst group} $flops {
 }
 set followed [dict values $follower]
 
-# Chains per group: enough for the length limit, the rest shared out by size
+# Chains per group: enough for the length limit, the rest shared out by size among the clk
+# groups. The pclk and tck logic take one chain each, on the last two port pairs, as the
+# scan port constraints expect.
 set groups [lsort -dictionary [dict keys $members]]
 foreach group $groups {
   set size [llength [dict get $members $group]]
   dict set chains $group [expr {max(1, ($size + $max_length - 1) / $max_length)}]
 }
+if {[lrange $groups end-1 end] ne {shared.pclk shared.tck} \
+    || [dict get $chains shared.pclk] != 1 || [dict get $chains shared.tck] != 1} {
+  utl::error FLW 34 "the pclk and tck flops must make one chain each, on the last ports"
+}
+set clk_groups [lsearch -all -inline $groups *.clk]
 set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $chains]]}]
 if {$spare < 0} {
   utl::error FLW 32 "[tcl::mathop::+ {*}[dict values $chains]] chains needed, $chain_count ports"
 }
 for {} {$spare > 0} {incr spare -1} {
-  set longest [lindex $groups 0]
-  foreach group $groups {
+  set longest [lindex $clk_groups 0]
+  foreach group $clk_groups {
     set length [expr {double([llength [dict get $members $group]]) / [dict get $chains $group]}]
     set best [expr {double([llength [dict get $members $longest]]) / [dict get $chains $longest]}]
     if {$length > $best} { set longest $group }

@@ -1,0 +1,3 @@
+# gmunden-acr constraints, memory BIST
+set acr_mode bist
+source [file join [file dirname [info script]] acr.sdc]
