@@ -59,11 +59,12 @@ module acr_sram (
   assign macro_access = (men && (wen || ren)) || (bist_men && (bist_wen || bist_ren));
 
   /* verilator lint_off SYNCASYNCNET */
+  // Written without |-> so that Icarus can read the file
   assert property (@(posedge clk) disable iff (!rst_n)
-    (bist_en != $past(bist_en)) |-> !macro_access && !$past(macro_access));
+    !((bist_en != $past(bist_en)) && (macro_access || $past(macro_access))));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    ($past(bist_en) != $past(bist_en, 2)) |-> !macro_access);
+    !(($past(bist_en) != $past(bist_en, 2)) && macro_access));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
