@@ -14,7 +14,7 @@ STAGE_DIR = build/acr/$(FLOW_VARIANT)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export SYNTH_ODB STAGE_DIR ACR_ROOT
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-demo clean-flow
+.PHONY: synth floorplan place ci-flow ci-flow-demo check-floorplan check-floorplan-demo
 
 # Synthesis
 synth: $(SYNTH_ODB) $(STAGE_DIR)/synth_counts.txt
@@ -40,13 +40,62 @@ $(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/2_2_scan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGE_DIR)/logs/2_3_pdn.log
 
 # Placement
+SDC_DEPS = $(FLOW_SDC) $(wildcard constraints/*.sdc)
 place: $(STAGE_DIR)/3_place.odb
 
-$(STAGE_DIR)/3_1_global_place.odb: $(STAGE_DIR)/2_floorplan.odb flow/global_place.tcl $(FLOW_SDC)
+$(STAGE_DIR)/3_1_global_place.odb: $(STAGE_DIR)/2_floorplan.odb flow/global_place.tcl $(SDC_DEPS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_1_global_place.log
 
-$(STAGE_DIR)/3_2_scan_stitch.odb: $(STAGE_DIR)/3_1_global_place.odb flow/scan_stitch.tcl
+$(STAGE_DIR)/3_2_scan_stitch.odb: $(STAGE_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(SDC_DEPS)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_2_scan_stitch.log
 
-$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_2_scan_stitch.odb flow/place.tcl
+$(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_2_scan_stitch.odb flow/place.tcl $(SDC_DEPS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_3_place.log
+
+# Timing of each mode at placement
+MODES = func bist shift
+TIMING_ODB ?= $(STAGE_DIR)/3_place.odb
+.PHONY: timing
+timing: $(TIMING_ODB) flow/report_timing.tcl
+	@mkdir -p $(STAGE_DIR)/logs
+	for mode in $(MODES); do \
+	  MODE=$$mode TIMING_ODB=$(TIMING_ODB) $(OPENROAD) flow/report_timing.tcl \
+	    2>&1 | tee $(STAGE_DIR)/logs/timing_$$mode.log | grep -E '^(func|bist|shift) setup'; \
+	done
+
+# CI: synthesis to global placement and scan stitching, failing on an unconstrained endpoint,
+# an SDC name that matches nothing, an illegal macro placement or an unconnected supply
+CHECK_SDC_DIR ?= $(CURDIR)/constraints
+export CHECK_SDC_DIR
+ci-flow: $(STAGE_DIR)/3_2_scan_stitch.odb flow/ci_checks.tcl
+	for mode in $(MODES); do \
+	  MODE=$$mode CHECK_ODB=$(STAGE_DIR)/3_2_scan_stitch.odb $(OPENROAD) flow/ci_checks.tcl \
+	    2>&1 | tee $(STAGE_DIR)/logs/ci_checks_$$mode.log | grep -E '^(ok|FAIL|ci checks| )'; \
+	done
+
+# Floorplan targets on the placed database
+check-floorplan: $(STAGE_DIR)/3_place.odb scripts/check_floorplan.tcl
+	CHECK_ODB=$(STAGE_DIR)/3_place.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(ok|FAIL|check_floorplan| )'
+
+# The checks seen failing: each bad input must fail its check with the expected message
+FAULT_DIR = $(STAGE_DIR)/faults
+define expect_failure
+	if $(1) > $(FAULT_DIR)/$(2).log 2>&1; then echo "$(2): check passed a bad input"; exit 1; fi
+	grep -q '$(3)' $(FAULT_DIR)/$(2).log
+	echo "$(2): failed as expected: $$(grep -m1 '$(3)' $(FAULT_DIR)/$(2).log)"
+endef
+CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+CI_CHECKS = MODE=func $(OPENROAD) flow/ci_checks.tcl
+
+check-floorplan-demo: $(STAGE_DIR)/3_place.odb flow/faults.tcl scripts/check_floorplan.tcl
+	FAULT_ODB=$(STAGE_DIR)/3_place.odb FAULT_DIR=$(FAULT_DIR) $(OPENROAD) flow/faults.tcl > /dev/null
+	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/flipped.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt $(CHECK_FLOORPLAN),flipped_macro,FAIL  macro orientation)
+	$(call expect_failure,DIE_ASPECT=1.5 CHECK_ODB=$(STAGE_DIR)/3_place.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt $(CHECK_FLOORPLAN),wrong_aspect,FAIL  die aspect setting)
+
+ci-flow-demo: $(STAGE_DIR)/3_2_scan_stitch.odb flow/faults.tcl flow/ci_checks.tcl
+	FAULT_ODB=$(STAGE_DIR)/3_2_scan_stitch.odb FAULT_DIR=$(FAULT_DIR) $(OPENROAD) flow/faults.tcl > /dev/null
+	$(call expect_failure,CHECK_ODB=$(STAGE_DIR)/3_2_scan_stitch.odb CHECK_SDC_DIR=$(FAULT_DIR)/missing_name $(CI_CHECKS),missing_name,matches nothing)
+	$(call expect_failure,CHECK_ODB=$(STAGE_DIR)/3_2_scan_stitch.odb CHECK_SDC_DIR=$(FAULT_DIR)/unconstrained $(CI_CHECKS),unconstrained,check_setup reports problems)
+	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/overlap.odb $(CI_CHECKS),overlap,overlaps)
+	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/unpowered.odb $(CI_CHECKS),unpowered,supply pins unconnected)

@@ -90,16 +90,16 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports tap_tdo]
 
 # Scan ports, half the period of the chain's clock. The stitching puts the tck chain on the
 # last port pair and the pclk chain on the one before; every other chain is in clk.
-set chains [llength [get_ports scan_in*]]
-foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {
-  switch [expr {$chains - 1 - $chain}] {
-    0 { set outside $tck_outside; set period $tck_period }
-    1 { set outside $pclk_outside; set period $pclk_period }
-    default { set outside $clk_outside; set period $clk_period }
+set scan_chain_count [llength [get_ports scan_in*]]
+foreach scan_chain [lsort -integer [lmap scan_port [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $scan_port] {\1}}]] {
+  switch [expr {$scan_chain_count - 1 - $scan_chain}] {
+    0 { set scan_outside $tck_outside; set scan_period $tck_period }
+    1 { set scan_outside $pclk_outside; set scan_period $pclk_period }
+    default { set scan_outside $clk_outside; set scan_period $clk_period }
   }
-  foreach {direction port} [list input "scan_in\[$chain\]" output "scan_out\[$chain\]"] {
-    set_${direction}_delay {*}$outside -max [expr {$period / 2}] [get_ports $port]
-    set_${direction}_delay {*}$outside -min 0.0 [get_ports $port]
+  foreach {scan_direction scan_port} [list input "scan_in\[$scan_chain\]" output "scan_out\[$scan_chain\]"] {
+    set_${scan_direction}_delay {*}$scan_outside -max [expr {$scan_period / 2}] [get_ports $scan_port]
+    set_${scan_direction}_delay {*}$scan_outside -min 0.0 [get_ports $scan_port]
   }
 }
 set scan_control [get_ports {scan_en scan_mode}]

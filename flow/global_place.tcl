@@ -12,6 +12,7 @@ repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 
 buffer_ports
+global_connect
 
 # Timing-driven placement stays off: its buffer removal and sizing would run before the scan
 # chains exist.

@@ -5,10 +5,9 @@ open_stage $::env(STAGE_DIR)/3_2_scan_stitch.odb
 read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The flow leaves scan_en and scan_mode free, so that shift paths are repaired too
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-
+# Repair in the operating mode. With scan_en free, its clk-timed input delay would reach the
+# pclk and tck flops as false paths at mismatched periods; shift paths are relaxed at 40 ns and
+# get their hold repair once the tree is built.
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -20,6 +19,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement

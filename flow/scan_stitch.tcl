@@ -73,25 +73,25 @@ set followed [dict values $follower]
 set groups [lsort -dictionary [dict keys $members]]
 foreach group $groups {
   set size [llength [dict get $members $group]]
-  dict set chains $group [expr {max(1, ($size + $max_length - 1) / $max_length)}]
+  dict set chains_of $group [expr {max(1, ($size + $max_length - 1) / $max_length)}]
 }
 if {[lrange $groups end-1 end] ne {shared.pclk shared.tck} \
-    || [dict get $chains shared.pclk] != 1 || [dict get $chains shared.tck] != 1} {
+    || [dict get $chains_of shared.pclk] != 1 || [dict get $chains_of shared.tck] != 1} {
   utl::error FLW 34 "the pclk and tck flops must make one chain each, on the last ports"
 }
 set clk_groups [lsearch -all -inline $groups *.clk]
-set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $chains]]}]
+set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $chains_of]]}]
 if {$spare < 0} {
-  utl::error FLW 32 "[tcl::mathop::+ {*}[dict values $chains]] chains needed, $chain_count ports"
+  utl::error FLW 32 "[tcl::mathop::+ {*}[dict values $chains_of]] chains needed, $chain_count ports"
 }
 for {} {$spare > 0} {incr spare -1} {
   set longest [lindex $clk_groups 0]
   foreach group $clk_groups {
-    set length [expr {double([llength [dict get $members $group]]) / [dict get $chains $group]}]
-    set best [expr {double([llength [dict get $members $longest]]) / [dict get $chains $longest]}]
+    set length [expr {double([llength [dict get $members $group]]) / [dict get $chains_of $group]}]
+    set best [expr {double([llength [dict get $members $longest]]) / [dict get $chains_of $longest]}]
     if {$length > $best} { set longest $group }
   }
-  dict incr chains $longest
+  dict incr chains_of $longest
 }
 
 # Units of one flop, or a synchronizer pair, ordered in bands of rows, alternating direction
@@ -127,7 +127,7 @@ foreach group $groups {
   foreach inst [dict get $members $group] {
     if {$inst ni $followed} { lappend units [unit_of $inst] }
   }
-  set count [dict get $chains $group]
+  set count [dict get $chains_of $group]
   set size [llength [dict get $members $group]]
 
   # Slices of the group from south to north, one a chain
