@@ -30,13 +30,15 @@ module acr_apb_slave (
   input  logic        ack_err
 );
 
-  logic       core_ready;
-  logic       ack_sync;
-  logic       hold_rst_n;
-  logic       access;
-  logic       start_request;
-  logic       fail_now;
-  logic       complete_now;
+  logic        core_ready;
+  logic        ack_sync;
+  logic        hold_rst_n;
+  logic        access;
+  logic        start_request;
+  logic        fail_now;
+  logic        complete_now;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
 
   // Core-ready status
   // The raw rst_n also clears these flops, so a pulse shorter than a clk
@@ -95,17 +97,22 @@ module acr_apb_slave (
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       pready <= 1'b0;
-      pslverr <= 1'b0;
-      prdata <= '0;
+      pslverr_q <= 1'b0;
+      prdata_q <= '0;
     end else begin
       pready <= fail_now || complete_now;
-      pslverr <= fail_now || (complete_now && ack_err);
+      pslverr_q <= fail_now || (complete_now && ack_err);
       if (complete_now && !ack_err && !req_write) begin
-        prdata <= ack_rdata;
+        prdata_q <= ack_rdata;
       end else begin
-        prdata <= '0;
+        prdata_q <= '0;
       end
     end
   end
+
+  // An rst_n that arrives in the completion cycle still turns the access
+  // into an error, since the reset has undone whatever the access did.
+  assign pslverr = pslverr_q || (pready && !core_ready);
+  assign prdata = core_ready ? prdata_q : '0;
 
 endmodule
