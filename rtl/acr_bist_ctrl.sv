@@ -31,16 +31,13 @@ module acr_bist_ctrl #(
 
   state_t           state;
   logic             request_sync;
+  logic [1:0]       sync_filled;
   logic             armed;
   logic             start_now;
   logic [LANES-1:0] finished;
   logic             all_finished;
 
-  // Resets high, so that a request level held across rst_n is not taken
-  // for a low and then a new start.
-  acr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+  acr_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
@@ -48,12 +45,22 @@ module acr_bist_ctrl #(
   );
 
   // Start edge
+  // A low counts only once the synchronizer holds a real sample, so a
+  // request level held across rst_n never starts a run.
   assign start_now = (state == IDLE) && armed && request_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sync_filled <= '0;
+    end else begin
+      sync_filled <= {sync_filled[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       armed <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!request_sync && sync_filled[1]) begin
       armed <= 1'b1;
     end else if (start_now) begin
       armed <= 1'b0;

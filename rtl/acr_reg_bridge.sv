@@ -37,6 +37,7 @@ module acr_reg_bridge #(
 
   state_t      state;
   logic        req_sync;
+  logic [1:0]  sync_filled;
   logic        armed;
   logic        accept;
   logic [11:2] addr;
@@ -44,11 +45,7 @@ module acr_reg_bridge #(
   logic [31:0] response_data;
   logic        response_err;
 
-  // The synchronizer resets high, so only a request really seen low after
-  // reset can arm the edge detector below.
-  acr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_req_sync (
+  acr_sync u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (req),
@@ -56,12 +53,23 @@ module acr_reg_bridge #(
   );
 
   // Request edge
+  // The synchronizer reads low for two cycles after reset whatever the
+  // request is, so a low only counts once it holds a real sample. A request
+  // that is high when rst_n releases is then never served.
   assign accept = (state == IDLE) && armed && req_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sync_filled <= '0;
+    end else begin
+      sync_filled <= {sync_filled[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       armed <= 1'b0;
-    end else if (!req_sync) begin
+    end else if (!req_sync && sync_filled[1]) begin
       armed <= 1'b1;
     end else if (accept) begin
       armed <= 1'b0;

@@ -1,7 +1,5 @@
 // Two-flop synchronizer, clocked by the destination domain
-module acr_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module acr_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -13,8 +11,8 @@ module acr_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_stage1 <= RESET_VALUE;
-      sync_stage2 <= RESET_VALUE;
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
     end else begin
       sync_stage1 <= d;
       sync_stage2 <= sync_stage1;
