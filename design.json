@@ -58,7 +58,7 @@
   "model": "model/acr_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/acr_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_sample", "claimed": 11.0},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -11,15 +11,15 @@ gds = "build/acr/final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/acr_func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/acr_shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/acr_bist.sdc"]
+sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
