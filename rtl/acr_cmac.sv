@@ -90,10 +90,10 @@ module acr_cmac (
                     | ({16{slot[9]}} & tap_q[0])
                     | ({16{slot[10]}} & tap_q[1]);
 
-  logic signed [15:0] operand_a_i;
-  logic signed [15:0] operand_a_q;
-  logic signed [15:0] operand_b_i;
-  logic signed [15:0] operand_b_q;
+  logic [15:0] operand_a_i;
+  logic [15:0] operand_a_q;
+  logic [15:0] operand_b_i;
+  logic [15:0] operand_b_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,29 +109,42 @@ module acr_cmac (
     end
   end
 
-  // Partial products
-  logic signed [23:0] wide_a_i;
-  logic signed [23:0] wide_a_q;
-  logic signed [23:0] high_b_i;
-  logic signed [23:0] high_b_q;
-  logic signed [23:0] low_b_i;
-  logic signed [23:0] low_b_q;
+  // Partial products as radix-4 Booth rows. B is recoded in two groups of four digits, so the low
+  // product is A times the low byte read as signed and the high product is A times the high byte plus
+  // bit 7. Their sum is A * B, and neither needs a fifth row for an unsigned byte.
+  function automatic logic booth_negative(input logic [2:0] window);
+    return window[2] & ~(window[1] & window[0]);
+  endfunction
 
-  assign wide_a_i = 24'(operand_a_i);
-  assign wide_a_q = 24'(operand_a_q);
-  assign high_b_i = 24'($signed(operand_b_i[15:8]));
-  assign high_b_q = 24'($signed(operand_b_q[15:8]));
-  assign low_b_i = 24'({1'b0, operand_b_i[7:0]});
-  assign low_b_q = 24'({1'b0, operand_b_q[7:0]});
+  function automatic logic [23:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] window);
+    logic [16:0] magnitude;
+    case (window)
+      3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[15], multiplicand};
+      3'b011, 3'b100: magnitude = {multiplicand, 1'b0};
+      default: magnitude = 17'd0;
+    endcase
+    return 24'($signed(magnitude ^ {17{booth_negative(window)}}));
+  endfunction
 
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
+  function automatic logic [23:0] partial_product(input logic [15:0] multiplicand, input logic [8:0] window);
+    logic [23:0] increments;
+    increments = {16'd0, 1'b0, booth_negative(window[8:6]), 1'b0, booth_negative(window[6:4]),
+                  1'b0, booth_negative(window[4:2]), 1'b0, booth_negative(window[2:0])};
+    return booth_row(multiplicand, window[2:0])
+         + (booth_row(multiplicand, window[4:2]) << 2)
+         + (booth_row(multiplicand, window[6:4]) << 4)
+         + (booth_row(multiplicand, window[8:6]) << 6)
+         + increments;
+  endfunction
+
+  logic [23:0] ii_high;
+  logic [23:0] ii_low;
+  logic [23:0] qq_high;
+  logic [23:0] qq_low;
+  logic [23:0] iq_high;
+  logic [23:0] iq_low;
+  logic [23:0] qi_high;
+  logic [23:0] qi_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,14 +157,14 @@ module acr_cmac (
       qi_high <= '0;
       qi_low <= '0;
     end else begin
-      ii_high <= wide_a_i * high_b_i;
-      ii_low <= wide_a_i * low_b_i;
-      qq_high <= wide_a_q * high_b_q;
-      qq_low <= wide_a_q * low_b_q;
-      iq_high <= wide_a_i * high_b_q;
-      iq_low <= wide_a_i * low_b_q;
-      qi_high <= wide_a_q * high_b_i;
-      qi_low <= wide_a_q * low_b_i;
+      ii_high <= partial_product(operand_a_i, operand_b_i[15:7]);
+      ii_low <= partial_product(operand_a_i, {operand_b_i[7:0], 1'b0});
+      qq_high <= partial_product(operand_a_q, operand_b_q[15:7]);
+      qq_low <= partial_product(operand_a_q, {operand_b_q[7:0], 1'b0});
+      iq_high <= partial_product(operand_a_i, operand_b_q[15:7]);
+      iq_low <= partial_product(operand_a_i, {operand_b_q[7:0], 1'b0});
+      qi_high <= partial_product(operand_a_q, operand_b_i[15:7]);
+      qi_low <= partial_product(operand_a_q, {operand_b_i[7:0], 1'b0});
     end
   end
 
@@ -168,10 +181,10 @@ module acr_cmac (
   logic [32:8] full_re;
   logic [32:15] full_im;
 
-  assign product_ii = {ii_high[23], ii_high, 8'd0} + 33'(ii_low);
-  assign product_qq = {qq_high[23], qq_high, 8'd0} + 33'(qq_low);
-  assign product_iq = {iq_high[23], iq_high, 8'd0} + 33'(iq_low);
-  assign product_qi = {qi_high[23], qi_high, 8'd0} + 33'(qi_low);
+  assign product_ii = {ii_high[23], ii_high, 8'd0} + 33'($signed(ii_low));
+  assign product_qq = {qq_high[23], qq_high, 8'd0} + 33'($signed(qq_low));
+  assign product_iq = {iq_high[23], iq_high, 8'd0} + 33'($signed(iq_low));
+  assign product_qi = {qi_high[23], qi_high, 8'd0} + 33'($signed(qi_low));
 
   // Conjugating B flips the sign of the B_Q products, which stays exact for B_Q = -32768
   assign negate_qq = ~conj;

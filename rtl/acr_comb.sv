@@ -18,7 +18,6 @@ module acr_comb (
   input  logic [17:0]      comb_sum_i,
   input  logic [17:0]      comb_sum_q,
   input  logic             comb_enable,
-  input  logic             comb_clear,
   input  logic [3:0]       mu,
   input  logic [11:0]      delay,
   input  logic             delay_write,
@@ -107,14 +106,10 @@ module acr_comb (
       eq_i <= '0;
       eq_q <= '0;
     end else begin
-      if (head_token[1]) begin
-        stage2_i <= error_i;
-        stage2_q <= error_q;
-      end
-      if (head_token[2]) begin
-        stage3_i <= stage2_i;
-        stage3_q <= stage2_q;
-      end
+      stage2_i <= error_i;
+      stage2_q <= error_q;
+      stage3_i <= stage2_i;
+      stage3_q <= stage2_q;
       eq_valid <= head_token[3];
       if (head_token[3]) begin
         eq_i <= stage3_i;
@@ -241,34 +236,21 @@ module acr_comb (
   assign write_even_2 = tail_token[9] & ~newest[0];
   assign write_odd_2 = tail_token[9] & newest[0];
 
-  logic [31:0] write_data_1;
-
+  // Addresses only matter while the enable is high, so they load every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_men <= '0;
       sram_wen <= '0;
       sram_ren <= '0;
       sram_addr <= '0;
-      write_data_1 <= '0;
     end else begin
       sram_men <= {read_odd_2 | write_odd_2, read_even_2 | write_even_2, read_odd_1 | write_odd_1, read_even_1 | write_even_1};
       sram_wen <= {write_odd_2, write_even_2, write_odd_1, write_even_1};
       sram_ren <= {read_odd_2, read_even_2, read_odd_1, read_even_1};
-      if (head_token[1]) begin
-        sram_addr[0] <= newest[9:1];
-        sram_addr[1] <= newest[9:1];
-        write_data_1 <= {residual_i, residual_q};
-      end else if (tail_token[7]) begin
-        sram_addr[0] <= index_1[9:1];
-        sram_addr[1] <= odd_word_1;
-      end
-      if (tail_token[8]) begin
-        sram_addr[2] <= index_2[9:1];
-        sram_addr[3] <= odd_word_2;
-      end else if (tail_token[9]) begin
-        sram_addr[2] <= newest[9:1] + 9'd1;
-        sram_addr[3] <= newest[9:1] + 9'd1;
-      end
+      sram_addr[0] <= head_token[1] ? newest[9:1] : index_1[9:1];
+      sram_addr[1] <= head_token[1] ? newest[9:1] : odd_word_1;
+      sram_addr[2] <= tail_token[8] ? index_2[9:1] : newest[9:1] + 9'd1;
+      sram_addr[3] <= tail_token[8] ? odd_word_2 : newest[9:1] + 9'd1;
     end
   end
 
@@ -283,8 +265,8 @@ module acr_comb (
   assign word_2a = (odd_first_2 ? sram_rdata[3] : sram_rdata[2]) & {32{keep_2a}};
   assign word_2b = (odd_first_2 ? sram_rdata[2] : sram_rdata[3]) & {32{keep_2b}};
 
-  assign sram_din[0] = write_data_1;
-  assign sram_din[1] = write_data_1;
+  assign sram_din[0] = {residual_i, residual_q};
+  assign sram_din[1] = {residual_i, residual_q};
   assign sram_din[2] = word_1a;
   assign sram_din[3] = word_1a;
 
@@ -399,7 +381,7 @@ module acr_comb (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       correction <= '0;
-    end else if (|head_token[4:1]) begin
+    end else begin
       correction <= next_correction;
     end
   end
@@ -410,7 +392,7 @@ module acr_comb (
       state_1q <= '0;
       state_2i <= '0;
       state_2q <= '0;
-    end else if (lane_clear | comb_clear) begin
+    end else if (lane_clear) begin
       state_1i <= '0;
       state_1q <= '0;
       state_2i <= '0;

@@ -29,9 +29,6 @@ module acr_lane (
   // Registers
   logic [2:0]       tracker_enable;
   logic             comb_enable;
-  logic [2:0]       tracker_clear;
-  logic             comb_clear;
-  logic             state_write;
   logic [11:0]      delay;
   logic             delay_write;
   logic [3:0]       mu_amplitude;
@@ -64,9 +61,6 @@ module acr_lane (
     .reg_err        (reg_err),
     .tracker_enable (tracker_enable),
     .comb_enable    (comb_enable),
-    .tracker_clear  (tracker_clear),
-    .comb_clear     (comb_clear),
-    .state_write    (state_write),
     .delay          (delay),
     .delay_write    (delay_write),
     .mu_amplitude   (mu_amplitude),
@@ -132,7 +126,7 @@ module acr_lane (
   logic gate_enable;
   logic gclk;
 
-  assign gate_enable = frame_active | lane_clear | state_write;
+  assign gate_enable = frame_active | lane_clear | delay_write;
 
   acr_clkgate u_cg (
     .clk         (clk),
@@ -203,7 +197,6 @@ module acr_lane (
     .slot_token     (token[9:5]),
     .pll_token      (token[14:11]),
     .enable         (tracker_enable[0]),
-    .clear          (tracker_clear[0]),
     .error_sign_i   (error_i[15]),
     .error_sign_q   (error_q[15]),
     .mu             (mu_amplitude),
@@ -233,7 +226,6 @@ module acr_lane (
     .slot_token     (token[10:6]),
     .pll_token      (token[15:12]),
     .enable         (tracker_enable[1]),
-    .clear          (tracker_clear[1]),
     .error_sign_i   (error_i[15]),
     .error_sign_q   (error_q[15]),
     .mu             (mu_amplitude),
@@ -263,7 +255,6 @@ module acr_lane (
     .slot_token     (token[11:7]),
     .pll_token      (token[16:13]),
     .enable         (tracker_enable[2]),
-    .clear          (tracker_clear[2]),
     .error_sign_i   (error_i[15]),
     .error_sign_q   (error_q[15]),
     .mu             (mu_amplitude),
@@ -308,7 +299,6 @@ module acr_lane (
     .comb_sum_i    (comb_sum_i),
     .comb_sum_q    (comb_sum_q),
     .comb_enable   (comb_enable),
-    .comb_clear    (comb_clear),
     .mu            (mu_weight),
     .delay         (delay),
     .delay_write   (delay_write),

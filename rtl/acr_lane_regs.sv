@@ -12,9 +12,6 @@ module acr_lane_regs (
   output logic             reg_err,
   output logic [2:0]       tracker_enable,
   output logic             comb_enable,
-  output logic [2:0]       tracker_clear,
-  output logic             comb_clear,
-  output logic             state_write,
   output logic [11:0]      delay,
   output logic             delay_write,
   output logic [3:0]       mu_amplitude,
@@ -84,10 +81,6 @@ module acr_lane_regs (
   assign write_frequency[2] = request && write && word == 6'd16;
   assign write_gain[2] = request && write && word == 6'd17;
 
-  // Clears of the tracker and comb state when they are disabled
-  assign tracker_clear = {3{write_ctrl}} & ~data[2:0];
-  assign comb_clear = write_ctrl & ~data[3];
-  assign state_write = write_ctrl | write_delay;
   assign delay_write = write_delay;
 
   // DELAY is clamped on write

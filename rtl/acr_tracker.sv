@@ -10,7 +10,6 @@ module acr_tracker (
   input  logic [4:0]  slot_token,
   input  logic [3:0]  pll_token,
   input  logic        enable,
-  input  logic        clear,
   input  logic        error_sign_i,
   input  logic        error_sign_q,
   input  logic [3:0]  mu,
@@ -78,16 +77,13 @@ module acr_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction <= '0;
-    end else if (lms_token[0] | lms_token[1]) begin
+    end else begin
       correction <= next_correction;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_i <= '0;
-      state_q <= '0;
-    end else if (clear) begin
       state_i <= '0;
       state_q <= '0;
     end else begin
@@ -120,7 +116,7 @@ module acr_tracker (
       carrier_q <= '0;
     end else begin
       if (slot_token[1]) begin
-        phase_error <= product_q;
+        phase_error <= enable ? product_q : 16'd0;
       end
       if (slot_token[4]) begin
         carrier_i <= product_i;
@@ -129,35 +125,40 @@ module acr_tracker (
     end
   end
 
-  // Lock detector
+  // Lock detector, filter step in cycle 7 + k, filter update in 8 + k and count in 9 + k.
+  // The amplitude check takes I in 7 + k and Q in 8 + k through one comparator.
   logic [16:0] error_magnitude;
   logic [17:0] error_difference;
-  logic [13:0] filter_next;
   logic [13:0] filter_step;
-  logic [16:0] magnitude_i;
-  logic [16:0] magnitude_q;
+  logic [15:0] amplitude_part;
+  logic [16:0] amplitude_magnitude;
+  logic        amplitude_large;
   logic        amplitude_ok;
   logic [7:0]  lock_counter;
 
   assign error_magnitude = phase_error[15] ? 17'd0 - {1'b1, phase_error} : {1'b0, phase_error};
   assign error_difference = {1'b0, error_magnitude} - {1'b0, filtered_error};
-  assign filter_next = 14'($signed(error_difference) >>> 4);
-  assign magnitude_i = amplitude_i[15] ? 17'd0 - {1'b1, amplitude_i} : {1'b0, amplitude_i};
-  assign magnitude_q = amplitude_q[15] ? 17'd0 - {1'b1, amplitude_q} : {1'b0, amplitude_q};
+  assign amplitude_part = slot_token[2] ? amplitude_i : amplitude_q;
+  assign amplitude_magnitude = amplitude_part[15] ? 17'd0 - {1'b1, amplitude_part} : {1'b0, amplitude_part};
+  assign amplitude_large = amplitude_magnitude >= {1'b0, lock_amplitude};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_step <= '0;
-      filtered_error <= '0;
       amplitude_ok <= 1'b0;
+    end else begin
+      filter_step <= 14'($signed(error_difference) >>> 4);
+      amplitude_ok <= amplitude_large | (~slot_token[2] & amplitude_ok);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filtered_error <= '0;
       lock_counter <= '0;
     end else begin
-      if (slot_token[2]) begin
-        filter_step <= filter_next;
-      end
       if (slot_token[3]) begin
         filtered_error <= filtered_error + {{3{filter_step[13]}}, filter_step};
-        amplitude_ok <= (magnitude_i >= {1'b0, lock_amplitude}) | (magnitude_q >= {1'b0, lock_amplitude});
       end
       if (slot_token[4]) begin
         if (filtered_error < lock_threshold && amplitude_ok) begin
@@ -171,27 +172,26 @@ module acr_tracker (
 
   assign locked = (lock_count != 8'd0) && (lock_counter >= lock_count);
 
-  // PLL, integrator and partial phase sum in the first step, phase in the second
-  logic [23:0] proportional_used;
+  // PLL. The phase adder takes FREQ_k in cycle 5 + k, when the phase is no longer read for this
+  // frame's table lookups, then kp in 11 + k and the new integrator in 12 + k.
   logic [24:0] integrator_sum;
+  logic [23:0] phase_addend;
 
-  assign proportional_used = enable ? proportional : 24'd0;
   assign integrator_sum = 25'($signed(integrator)) + 25'($signed(integral));
+  assign phase_addend = slot_token[0] ? frequency
+                      : pll_token[0] ? proportional
+                      : integrator;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       integrator <= '0;
       phase <= '0;
     end else begin
-      if (clear) begin
-        integrator <= '0;
-      end else if (pll_token[0]) begin
+      if (pll_token[0]) begin
         integrator <= enable ? saturate24({integrator_sum[24], integrator_sum}) : 24'd0;
       end
-      if (pll_token[0]) begin
-        phase <= phase + frequency + proportional_used;
-      end else if (pll_token[1]) begin
-        phase <= phase + integrator;
+      if (slot_token[0] | pll_token[0] | pll_token[1]) begin
+        phase <= phase + phase_addend;
       end
     end
   end
