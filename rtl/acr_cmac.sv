@@ -1,9 +1,9 @@
-// The CMAC forms every product of the lane, one complex 16 x 16 multiply per cycle, in four stages.
-// Stage 1 selects the operands of the issuing slot, stage 2 forms eight 16 x 8 partial products (the high
-// byte of B signed, the low byte unsigned), stage 3 adds them into the real and imaginary parts with the
-// optional conjugation of B and the rounding constant, and stage 4 saturates and accumulates.
-// The rounded product is in its result register four cycles after issue, and the full-precision parts that
-// the PLL needs are taken from the stage 3 register one cycle earlier.
+// The CMAC forms every product of the lane, one complex 16 x 16 multiply a cycle, in four stages.
+// Stage 1 selects the operands of the issuing slot, stage 2 forms eight 16 x 8 partial products from Booth
+// rows, stage 3 adds them into the real and imaginary parts with the optional conjugation of B and the
+// rounding constant, and stage 4 saturates and accumulates the carrier and comb sums.
+// The rounded product is in its result register four cycles after issue, while the PLL takes its
+// unrounded products from the stage 3 register one cycle earlier.
 module acr_cmac (
   input  logic             clk,
   input  logic             rst_n,
@@ -90,6 +90,7 @@ module acr_cmac (
                     | ({16{slot[9]}} & tap_q[0])
                     | ({16{slot[10]}} & tap_q[1]);
 
+  // Stage 1 register
   logic [15:0] operand_a_i;
   logic [15:0] operand_a_q;
   logic [15:0] operand_b_i;
@@ -137,6 +138,7 @@ module acr_cmac (
          + increments;
   endfunction
 
+  // Stage 2 register
   logic [23:0] ii_high;
   logic [23:0] ii_low;
   logic [23:0] qq_high;
@@ -168,7 +170,7 @@ module acr_cmac (
     end
   end
 
-  // Combine with conjugation and rounding, keeping only the bits that are used later
+  // Combine, conjugate and round
   logic [32:0] product_ii;
   logic [32:0] product_qq;
   logic [32:0] product_iq;
@@ -194,6 +196,7 @@ module acr_cmac (
   assign next_re = product_ii + (product_qq ^ {33{negate_qq}}) + {32'd0, negate_qq} + round_term;
   assign next_im = product_qi + (product_iq ^ {33{negate_iq}}) + {32'd0, negate_iq} + round_term;
 
+  // Stage 3 register, without the low bits that only carry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full_re <= '0;
@@ -204,7 +207,7 @@ module acr_cmac (
     end
   end
 
-  // The PLL takes floor(re / 2^8) and floor(im / 2^16) of its unrounded products
+  // Unrounded parts for the PLL
   assign pll_proportional = full_re[31:8];
   assign pll_integral = full_im[32:16];
 
@@ -229,6 +232,8 @@ module acr_cmac (
   assign addend_i = 18'($signed(rounded_i));
   assign addend_q = 18'($signed(rounded_q));
 
+  // The carrier sum is also the carrier hold register, because the next sample cannot arrive before
+  // the last carrier product is in.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i <= '0;

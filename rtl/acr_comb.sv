@@ -3,14 +3,13 @@
 // Line delay 1 stores the carrier-cancelled samples and line delay 2 stores the integer-delayed read of line
 // delay 1, each split over an even and an odd macro so that both interpolation neighbours are read at once.
 // Reads that reach past the samples written since the line delay was last marked empty return zero, and the
-// two complex weights adapt by sign-error LMS, one component per cycle at the start of each frame.
+// two complex weights adapt by sign-error LMS, one component a cycle early in each frame.
 module acr_comb (
   input  logic             clk,
   input  logic             gclk,
   input  logic             rst_n,
   input  logic             accept,
-  input  logic [5:1]       head_token,
-  input  logic [11:7]      tail_token,
+  input  logic [11:1]      frame_token,
   input  logic [15:0]      sample_i,
   input  logic [15:0]      sample_q,
   input  logic [17:0]      carrier_sum_i,
@@ -110,8 +109,8 @@ module acr_comb (
       stage2_q <= error_q;
       stage3_i <= stage2_i;
       stage3_q <= stage2_q;
-      eq_valid <= head_token[3];
-      if (head_token[3]) begin
+      eq_valid <= frame_token[3];
+      if (frame_token[3]) begin
         eq_i <= stage3_i;
         eq_q <= stage3_q;
       end
@@ -160,10 +159,10 @@ module acr_comb (
       fill_1 <= '0;
       fill_2 <= '0;
     end else begin
-      if (head_token[2] && !fill_1[10]) begin
+      if (frame_token[2] && !fill_1[10]) begin
         fill_1 <= fill_1 + 11'd1;
       end
-      if (tail_token[10] && !fill_2[10]) begin
+      if (frame_token[10] && !fill_2[10]) begin
         fill_2 <= fill_2 + 11'd1;
       end
     end
@@ -200,12 +199,12 @@ module acr_comb (
       keep_2a <= 1'b0;
       keep_2b <= 1'b0;
     end else begin
-      if (tail_token[7]) begin
+      if (frame_token[7]) begin
         odd_first_1 <= index_1[0];
         keep_1a <= valid_1a;
         keep_1b <= valid_1b;
       end
-      if (tail_token[8]) begin
+      if (frame_token[8]) begin
         odd_first_2 <= index_2[0];
         keep_2a <= valid_2a;
         keep_2b <= valid_2b;
@@ -227,14 +226,14 @@ module acr_comb (
 
   assign odd_word_1 = index_1[0] ? index_1[9:1] : index_1[9:1] - 9'd1;
   assign odd_word_2 = index_2[0] ? index_2[9:1] : index_2[9:1] - 9'd1;
-  assign read_even_1 = tail_token[7] & (index_1[0] ? valid_1b : valid_1a);
-  assign read_odd_1 = tail_token[7] & (index_1[0] ? valid_1a : valid_1b);
-  assign read_even_2 = tail_token[8] & (index_2[0] ? valid_2b : valid_2a);
-  assign read_odd_2 = tail_token[8] & (index_2[0] ? valid_2a : valid_2b);
-  assign write_even_1 = head_token[1] & ~newest[0];
-  assign write_odd_1 = head_token[1] & newest[0];
-  assign write_even_2 = tail_token[9] & ~newest[0];
-  assign write_odd_2 = tail_token[9] & newest[0];
+  assign read_even_1 = frame_token[7] & (index_1[0] ? valid_1b : valid_1a);
+  assign read_odd_1 = frame_token[7] & (index_1[0] ? valid_1a : valid_1b);
+  assign read_even_2 = frame_token[8] & (index_2[0] ? valid_2b : valid_2a);
+  assign read_odd_2 = frame_token[8] & (index_2[0] ? valid_2a : valid_2b);
+  assign write_even_1 = frame_token[1] & ~newest[0];
+  assign write_odd_1 = frame_token[1] & newest[0];
+  assign write_even_2 = frame_token[9] & ~newest[0];
+  assign write_odd_2 = frame_token[9] & newest[0];
 
   // Addresses only matter while the enable is high, so they load every cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,10 +246,10 @@ module acr_comb (
       sram_men <= {read_odd_2 | write_odd_2, read_even_2 | write_even_2, read_odd_1 | write_odd_1, read_even_1 | write_even_1};
       sram_wen <= {write_odd_2, write_even_2, write_odd_1, write_even_1};
       sram_ren <= {read_odd_2, read_even_2, read_odd_1, read_even_1};
-      sram_addr[0] <= head_token[1] ? newest[9:1] : index_1[9:1];
-      sram_addr[1] <= head_token[1] ? newest[9:1] : odd_word_1;
-      sram_addr[2] <= tail_token[8] ? index_2[9:1] : newest[9:1] + 9'd1;
-      sram_addr[3] <= tail_token[8] ? odd_word_2 : newest[9:1] + 9'd1;
+      sram_addr[0] <= frame_token[1] ? newest[9:1] : index_1[9:1];
+      sram_addr[1] <= frame_token[1] ? newest[9:1] : odd_word_1;
+      sram_addr[2] <= frame_token[8] ? index_2[9:1] : newest[9:1] + 9'd1;
+      sram_addr[3] <= frame_token[8] ? odd_word_2 : newest[9:1] + 9'd1;
     end
   end
 
@@ -315,13 +314,13 @@ module acr_comb (
       previous_i <= '0;
       previous_q <= '0;
     end else begin
-      if (tail_token[10]) begin
+      if (frame_token[10]) begin
         tap_i[0] <= next_tap_1i;
         tap_q[0] <= next_tap_1q;
         previous_i[0] <= tap_i[0];
         previous_q[0] <= tap_q[0];
       end
-      if (tail_token[11]) begin
+      if (frame_token[11]) begin
         tap_i[1] <= next_tap_2i;
         tap_q[1] <= next_tap_2q;
         previous_i[1] <= tap_i[1];
@@ -335,23 +334,22 @@ module acr_comb (
     if (!rst_n) begin
       comb_hold_i <= '0;
       comb_hold_q <= '0;
-    end else if (tail_token[10]) begin
+    end else if (frame_token[10]) begin
       comb_hold_i <= comb_sum_i;
       comb_hold_q <= comb_sum_q;
     end
   end
 
-  // Weight LMS, w1 I, w1 Q, w2 I and w2 Q in cycles 2 to 5
+  // Weight LMS, w1 I, w1 Q, w2 I and w2 Q in cycles 3 to 6
   logic [23:0] state_1i;
   logic [23:0] state_1q;
   logic [23:0] state_2i;
   logic [23:0] state_2q;
   logic        first_weight;
-  logic        real_part;
-  logic [15:0] source_i;
-  logic [15:0] source_q;
   logic        negate_first;
   logic        negate_second;
+  logic [15:0] source_i;
+  logic [15:0] source_q;
   logic [16:0] next_correction;
   logic [16:0] correction;
   logic [24:0] step;
@@ -359,29 +357,33 @@ module acr_comb (
   logic [25:0] state_sum;
   logic [23:0] state_new;
 
-  assign first_weight = head_token[1] | head_token[2];
-  assign real_part = head_token[1] | head_token[3];
   assign source_i = first_weight ? previous_i[0] : previous_i[1];
   assign source_q = first_weight ? previous_q[0] : previous_q[1];
-  assign negate_first = real_part ? error_i[15] : error_q[15];
-  assign negate_second = real_part ? error_q[15] : ~error_i[15];
   assign next_correction = ({source_i[15], source_i} ^ {17{negate_first}})
                          + ({source_q[15], source_q} ^ {17{negate_second}})
                          + {16'd0, negate_first}
                          + {16'd0, negate_second};
 
   assign step = $signed({correction, 8'd0}) >>> mu;
-  assign state_old = head_token[2] ? state_1i
-                   : head_token[3] ? state_1q
-                   : head_token[4] ? state_2i
+  assign state_old = frame_token[3] ? state_1i
+                   : frame_token[4] ? state_1q
+                   : frame_token[5] ? state_2i
                    : state_2q;
   assign state_sum = 26'($signed(state_old)) + 26'($signed(step));
   assign state_new = comb_enable ? saturate24(state_sum) : 24'd0;
 
+  // The tap choice and the signs are registered first, so that the frame tokens only drive
+  // three flops and not the adder. These registers load every cycle and are read in cycles 2 to 6.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      first_weight <= 1'b0;
+      negate_first <= 1'b0;
+      negate_second <= 1'b0;
       correction <= '0;
     end else begin
+      first_weight <= frame_token[1] | frame_token[2];
+      negate_first <= (frame_token[1] | frame_token[3]) ? error_i[15] : error_q[15];
+      negate_second <= (frame_token[1] | frame_token[3]) ? error_q[15] : ~error_i[15];
       correction <= next_correction;
     end
   end
@@ -398,16 +400,16 @@ module acr_comb (
       state_2i <= '0;
       state_2q <= '0;
     end else begin
-      if (head_token[2]) begin
+      if (frame_token[3]) begin
         state_1i <= state_new;
       end
-      if (head_token[3]) begin
+      if (frame_token[4]) begin
         state_1q <= state_new;
       end
-      if (head_token[4]) begin
+      if (frame_token[5]) begin
         state_2i <= state_new;
       end
-      if (head_token[5]) begin
+      if (frame_token[6]) begin
         state_2q <= state_new;
       end
     end

@@ -122,6 +122,8 @@ module acr_lane (
   );
 
   // Clock gate of the tracker and comb state
+  // The gate runs for every frame cycle, for the BIST clear and for a DELAY write, which arms the
+  // delay change held in the comb.
   logic lane_clear;
   logic gate_enable;
   logic gclk;
@@ -155,45 +157,45 @@ module acr_lane (
   logic [17:0]      comb_sum_q;
 
   acr_cmac u_cmac (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .slot          (slot),
-    .conj          (cmac_conj),
-    .round         (cmac_round),
-    .carrier_first (carrier_first),
-    .carrier_add   (carrier_add),
-    .comb_first    (comb_first),
-    .comb_add      (comb_add),
-    .error_i       (error_i),
-    .error_q       (error_q),
-    .carrier_i     (carrier_i),
-    .carrier_q     (carrier_q),
-    .amplitude_i   (amplitude_i),
-    .amplitude_q   (amplitude_q),
-    .phasor_i      (phasor_i),
-    .phasor_q      (phasor_q),
-    .gain_p        (gain_p),
-    .gain_i        (gain_i),
-    .phase_error   (phase_error),
-    .weight_i      (weight_i),
-    .weight_q      (weight_q),
-    .tap_i         (tap_i),
-    .tap_q         (tap_q),
-    .product_i     (product_i),
-    .product_q     (product_q),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .slot             (slot),
+    .conj             (cmac_conj),
+    .round            (cmac_round),
+    .carrier_first    (carrier_first),
+    .carrier_add      (carrier_add),
+    .comb_first       (comb_first),
+    .comb_add         (comb_add),
+    .error_i          (error_i),
+    .error_q          (error_q),
+    .carrier_i        (carrier_i),
+    .carrier_q        (carrier_q),
+    .amplitude_i      (amplitude_i),
+    .amplitude_q      (amplitude_q),
+    .phasor_i         (phasor_i),
+    .phasor_q         (phasor_q),
+    .gain_p           (gain_p),
+    .gain_i           (gain_i),
+    .phase_error      (phase_error),
+    .weight_i         (weight_i),
+    .weight_q         (weight_q),
+    .tap_i            (tap_i),
+    .tap_q            (tap_q),
+    .product_i        (product_i),
+    .product_q        (product_q),
     .pll_proportional (pll_proportional),
-    .pll_integral  (pll_integral),
-    .carrier_sum_i (carrier_sum_i),
-    .carrier_sum_q (carrier_sum_q),
-    .comb_sum_i    (comb_sum_i),
-    .comb_sum_q    (comb_sum_q)
+    .pll_integral     (pll_integral),
+    .carrier_sum_i    (carrier_sum_i),
+    .carrier_sum_q    (carrier_sum_q),
+    .comb_sum_i       (comb_sum_i),
+    .comb_sum_q       (comb_sum_q)
   );
 
   // Trackers, each picking up its own slots one cycle after the one before
   acr_tracker u_trk0 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .lms_token      (token[3:1]),
+    .lms_token      ({token[4:3], token[1]}),
     .slot_token     (token[9:5]),
     .pll_token      (token[14:11]),
     .enable         (tracker_enable[0]),
@@ -222,7 +224,7 @@ module acr_lane (
   acr_tracker u_trk1 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .lms_token      (token[3:1]),
+    .lms_token      ({token[4:3], token[1]}),
     .slot_token     (token[10:6]),
     .pll_token      (token[15:12]),
     .enable         (tracker_enable[1]),
@@ -251,7 +253,7 @@ module acr_lane (
   acr_tracker u_trk2 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .lms_token      (token[3:1]),
+    .lms_token      ({token[4:3], token[1]}),
     .slot_token     (token[11:7]),
     .pll_token      (token[16:13]),
     .enable         (tracker_enable[2]),
@@ -290,8 +292,7 @@ module acr_lane (
     .gclk          (gclk),
     .rst_n         (rst_n),
     .accept        (accept),
-    .head_token    (token[5:1]),
-    .tail_token    (token[11:7]),
+    .frame_token   (token[11:1]),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
     .carrier_sum_i (carrier_sum_i),

@@ -34,7 +34,7 @@ module acr_lane_regs (
   input  logic [10:0]      fill_2
 );
 
-  // Boundary register
+  // Boundary register, read only in the cycle after a request
   logic        request;
   logic        write;
   logic [5:0]  word;
@@ -48,11 +48,9 @@ module acr_lane_regs (
       data <= '0;
     end else begin
       request <= reg_req;
-      if (reg_req) begin
-        write <= reg_write;
-        word <= reg_addr[7:2];
-        data <= reg_wdata;
-      end
+      write <= reg_write;
+      word <= reg_addr[7:2];
+      data <= reg_wdata;
     end
   end
 
@@ -158,38 +156,36 @@ module acr_lane_regs (
   end
 
   // Read
+  logic [31:0] readable [0:22];
   logic [31:0] read_value;
   logic        read_error;
 
-  always_comb begin
-    read_value = '0;
-    read_error = 1'b0;
-    case (word)
-      6'd0: read_value = {28'd0, comb_enable, tracker_enable};
-      6'd1: read_value = {23'd0, overrun, 3'd0, stopped, 1'b0, locked};
-      6'd2: read_value = {20'd0, delay};
-      6'd3: read_value = {20'd0, mu_weight, 4'd0, mu_amplitude};
-      6'd4: read_value = {15'd0, lock_threshold};
-      6'd5: read_value = {16'd0, lock_amplitude};
-      6'd6: read_value = {24'd0, lock_count};
-      6'd8: read_value = {8'd0, frequency[0]};
-      6'd9: read_value = {gain_i[0], gain_p[0]};
-      6'd10: read_value = {amplitude_q[0], amplitude_i[0]};
-      6'd11: read_value = {15'd0, filtered_error[0]};
-      6'd12: read_value = {8'd0, frequency[1]};
-      6'd13: read_value = {gain_i[1], gain_p[1]};
-      6'd14: read_value = {amplitude_q[1], amplitude_i[1]};
-      6'd15: read_value = {15'd0, filtered_error[1]};
-      6'd16: read_value = {8'd0, frequency[2]};
-      6'd17: read_value = {gain_i[2], gain_p[2]};
-      6'd18: read_value = {amplitude_q[2], amplitude_i[2]};
-      6'd19: read_value = {15'd0, filtered_error[2]};
-      6'd20: read_value = {weight_q[0], weight_i[0]};
-      6'd21: read_value = {weight_q[1], weight_i[1]};
-      6'd22: read_value = {5'd0, fill_2, 5'd0, fill_1};
-      default: read_error = 1'b1;
-    endcase
-  end
+  assign readable[0] = {28'd0, comb_enable, tracker_enable};
+  assign readable[1] = {23'd0, overrun, 3'd0, stopped, 1'b0, locked};
+  assign readable[2] = {20'd0, delay};
+  assign readable[3] = {20'd0, mu_weight, 4'd0, mu_amplitude};
+  assign readable[4] = {15'd0, lock_threshold};
+  assign readable[5] = {16'd0, lock_amplitude};
+  assign readable[6] = {24'd0, lock_count};
+  assign readable[7] = 32'd0;
+  assign readable[8] = {8'd0, frequency[0]};
+  assign readable[9] = {gain_i[0], gain_p[0]};
+  assign readable[10] = {amplitude_q[0], amplitude_i[0]};
+  assign readable[11] = {15'd0, filtered_error[0]};
+  assign readable[12] = {8'd0, frequency[1]};
+  assign readable[13] = {gain_i[1], gain_p[1]};
+  assign readable[14] = {amplitude_q[1], amplitude_i[1]};
+  assign readable[15] = {15'd0, filtered_error[1]};
+  assign readable[16] = {8'd0, frequency[2]};
+  assign readable[17] = {gain_i[2], gain_p[2]};
+  assign readable[18] = {amplitude_q[2], amplitude_i[2]};
+  assign readable[19] = {15'd0, filtered_error[2]};
+  assign readable[20] = {weight_q[0], weight_i[0]};
+  assign readable[21] = {weight_q[1], weight_i[1]};
+  assign readable[22] = {5'd0, fill_2, 5'd0, fill_1};
+
+  assign read_error = (word == 6'd7) || (word > 6'd22);
+  assign read_value = read_error ? 32'd0 : readable[5'(word)];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,14 +1,14 @@
 // A tracker synthesizes one analog carrier c = a * exp(j theta) with a 24-bit NCO, a second-order PLL and a
-// complex amplitude adapted by sign-error LMS, and reports lock from a filtered phase error.
-// Everything runs on frame tokens. The amplitude is updated one component at a time in frame cycles 2 and 3,
+// complex amplitude adapted by sign-error LMS, and it reports lock from a filtered phase error.
+// Everything runs on frame tokens. The amplitude is updated one component at a time in frame cycles 3 and 4,
 // the CMAC results are picked up in the cycles of the tracker's own slots, and the phase is updated in two
-// steps before the sine table is read for the cosine and then the sine of the new phase.
+// steps before the table is read for the cosine and then the sine of the new phase.
 module acr_tracker (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [2:0]  lms_token,
-  input  logic [4:0]  slot_token,
-  input  logic [3:0]  pll_token,
+  input  logic [2:0]  lms_token,   // frame cycles 1, 3 and 4
+  input  logic [4:0]  slot_token,  // 5 + k to 9 + k
+  input  logic [3:0]  pll_token,   // 11 + k to 14 + k
   input  logic        enable,
   input  logic        error_sign_i,
   input  logic        error_sign_q,
@@ -42,17 +42,18 @@ module acr_tracker (
     return result;
   endfunction
 
+  // Tracker state
   logic [23:0] state_i;
   logic [23:0] state_q;
-  logic [15:0] used_i;
-  logic [15:0] used_q;
+  logic [15:0] multiplied_i;
+  logic [15:0] multiplied_q;
   logic [23:0] integrator;
   logic [23:0] phase;
 
   assign amplitude_i = state_i[23:8];
   assign amplitude_q = state_q[23:8];
 
-  // Amplitude LMS, I in cycle 2 and Q in cycle 3
+  // Amplitude LMS, I in cycle 3 and Q in cycle 4
   logic        negate_first;
   logic        negate_second;
   logic [16:0] next_correction;
@@ -62,10 +63,8 @@ module acr_tracker (
   logic [25:0] state_sum;
   logic [23:0] state_new;
 
-  assign negate_first = lms_token[0] ? error_sign_i : error_sign_q;
-  assign negate_second = lms_token[0] ? error_sign_q : ~error_sign_i;
-  assign next_correction = ({used_i[15], used_i} ^ {17{negate_first}})
-                         + ({used_q[15], used_q} ^ {17{negate_second}})
+  assign next_correction = ({multiplied_i[15], multiplied_i} ^ {17{negate_first}})
+                         + ({multiplied_q[15], multiplied_q} ^ {17{negate_second}})
                          + {16'd0, negate_first}
                          + {16'd0, negate_second};
 
@@ -74,10 +73,16 @@ module acr_tracker (
   assign state_sum = 26'($signed(state_old)) + 26'($signed(step));
   assign state_new = enable ? saturate24(state_sum) : 24'd0;
 
+  // The signs of the two terms are registered first, so that the frame token only drives two flops
+  // and not the adder. Both registers load every cycle and are read only in cycles 2 to 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      negate_first <= 1'b0;
+      negate_second <= 1'b0;
       correction <= '0;
     end else begin
+      negate_first <= lms_token[0] ? error_sign_i : error_sign_q;
+      negate_second <= lms_token[0] ? error_sign_q : ~error_sign_i;
       correction <= next_correction;
     end
   end
@@ -96,19 +101,19 @@ module acr_tracker (
     end
   end
 
-  // The phasor of the carrier product is kept for the next frame's LMS, because the table may
-  // overwrite the phasor register before that frame arrives.
+  // The phasor of the carrier product is kept for the next frame's LMS, because the table
+  // overwrites the phasor register before a late frame arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      used_i <= {1'b0, acr_sine_pkg::sine_quarter(8'd255)};
-      used_q <= {1'b0, acr_sine_pkg::sine_quarter(8'd0)};
+      multiplied_i <= {1'b0, acr_sine_pkg::sine_quarter(8'd255)};
+      multiplied_q <= {1'b0, acr_sine_pkg::sine_quarter(8'd0)};
     end else if (slot_token[0]) begin
-      used_i <= phasor_i;
-      used_q <= phasor_q;
+      multiplied_i <= phasor_i;
+      multiplied_q <= phasor_q;
     end
   end
 
-  // Phase error and carrier results
+  // Slot results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_error <= '0;
@@ -125,8 +130,7 @@ module acr_tracker (
     end
   end
 
-  // Lock detector, filter step in cycle 7 + k, filter update in 8 + k and count in 9 + k.
-  // The amplitude check takes I in 7 + k and Q in 8 + k through one comparator.
+  // Lock detector
   logic [16:0] error_magnitude;
   logic [17:0] error_difference;
   logic [13:0] filter_step;
@@ -138,10 +142,13 @@ module acr_tracker (
 
   assign error_magnitude = phase_error[15] ? 17'd0 - {1'b1, phase_error} : {1'b0, phase_error};
   assign error_difference = {1'b0, error_magnitude} - {1'b0, filtered_error};
+
+  // One comparator checks the amplitude, I in cycle 7 + k and Q in 8 + k
   assign amplitude_part = slot_token[2] ? amplitude_i : amplitude_q;
   assign amplitude_magnitude = amplitude_part[15] ? 17'd0 - {1'b1, amplitude_part} : {1'b0, amplitude_part};
   assign amplitude_large = amplitude_magnitude >= {1'b0, lock_amplitude};
 
+  // Loaded every cycle and read only in cycles 8 + k and 9 + k
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_step <= '0;
@@ -172,8 +179,9 @@ module acr_tracker (
 
   assign locked = (lock_count != 8'd0) && (lock_counter >= lock_count);
 
-  // PLL. The phase adder takes FREQ_k in cycle 5 + k, when the phase is no longer read for this
-  // frame's table lookups, then kp in 11 + k and the new integrator in 12 + k.
+  // PLL
+  // One adder advances the phase by FREQ_k in cycle 5 + k, after the previous frame's table lookups,
+  // then by kp in 11 + k and by the new integrator in 12 + k.
   logic [24:0] integrator_sum;
   logic [23:0] phase_addend;
 
@@ -196,7 +204,7 @@ module acr_tracker (
     end
   end
 
-  // Cosine in the cycle after the phase update, sine in the next
+  // Cosine in 13 + k, sine in 14 + k
   acr_sine u_sine (
     .clk      (clk),
     .rst_n    (rst_n),
