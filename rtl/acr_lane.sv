@@ -123,12 +123,13 @@ module acr_lane (
 
   // Clock gate of the tracker and comb state
   // The gate runs for every frame cycle, for the BIST clear and for a DELAY write, which arms the
-  // delay change held in the comb.
+  // delay change held in the comb. It also runs during reset, because a simulation that holds the
+  // reset from time zero gives the gated flops no reset edge otherwise.
   logic lane_clear;
   logic gate_enable;
   logic gclk;
 
-  assign gate_enable = frame_active | lane_clear | delay_write;
+  assign gate_enable = frame_active | lane_clear | delay_write | ~rst_n;
 
   acr_clkgate u_cg (
     .clk         (clk),
