@@ -14,7 +14,7 @@ module acr_tb;
   localparam int BIST_CYCLES = 5200;
   localparam int APB_TIMEOUT = 200;
   localparam real APB_READY_NS = 100.0;
-  localparam real WATCHDOG_NS = 3.0e6;
+  localparam real WATCHDOG_NS = 1.0e6;
 
   localparam logic [31:0] ID_VALUE = 32'h4143_5201;
   localparam logic [31:0] IDCODE_VALUE = 32'h10AC_5001;
@@ -26,11 +26,9 @@ module acr_tb;
   localparam logic [11:0] REG_SCRATCH = 12'h00C;
 
   // lane slice offsets
-  localparam logic [7:0] OFF_CTRL = 8'h00;
   localparam logic [7:0] OFF_STATUS = 8'h04;
   localparam logic [7:0] OFF_DELAY = 8'h08;
   localparam logic [7:0] OFF_STEP = 8'h0C;
-  localparam logic [7:0] OFF_LOCK_THR = 8'h10;
   localparam logic [7:0] OFF_FREQ0 = 8'h20;
   localparam logic [7:0] OFF_GAIN0 = 8'h24;
   localparam int LANE_REGS = 22;
@@ -162,7 +160,8 @@ module acr_tb;
   // TAP bookkeeping
   tap_state_t tap_state = TLR;
 
-  // test case data, one block of MAXN or MAXR entries per lane; bit 35 or 47 marks an unloaded word
+  // test case data, one block of MAXN or MAXR words per lane
+  // The top bit of a word stays set where the file has no line, which marks the end of a list.
   string case_name;
   logic [35:0] meta_mem [0:15];
   logic [35:0] in_mem [0:4*MAXN-1];
@@ -175,7 +174,7 @@ module acr_tb;
   int regs_count [LANES];
   int final_count [LANES];
 
-  // ---------------------------------------------------------------- clocks
+  // clocks
 
   initial begin : clk_gen
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -232,7 +231,7 @@ module acr_tb;
     fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
   end
 
-  // ---------------------------------------------------------------- reporting
+  // reporting
 
   function automatic void fail(string why);
     if (!failed) $display("BENCH FAIL %s", why);
@@ -253,7 +252,7 @@ module acr_tb;
     return "read";
   endfunction
 
-  // ---------------------------------------------------------------- resets
+  // resets
 
   task automatic core_reset_assert();
     rst_n = 1'b0;
@@ -313,7 +312,7 @@ module acr_tb;
     #(APB_READY_NS + 20.0);
   endtask
 
-  // ---------------------------------------------------------------- sample port
+  // sample port
 
   // Conditions on task variables are polled at clock edges rather than written as wait (...),
   // because Verilator 5 shares the automatic variables of forked tasks that contain a wait.
@@ -405,8 +404,9 @@ module acr_tb;
     note($sformatf("case %s samples %0d..%0d match the model on %0d lanes", case_name, first, last, LANES));
   endtask
 
-  // traffic that survives core resets: after a release lane 1 offers a sample one edge early and
-  // the other lanes at the first edge that accepts one; with default registers e equals x
+  // Traffic that survives core resets. After each release lane 1 offers a sample one edge before the
+  // first edge that can accept one, and the other lanes offer theirs at that edge. Until the lanes are
+  // programmed again the registers hold their reset values, so e equals x.
   task automatic reset_traffic_lane(int k, int first);
     int n = first;
     int resets = reset_count;
@@ -446,7 +446,7 @@ module acr_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- output monitor
+  // output monitor
 
   task automatic check_lane_output(int k);
     logic [31:0] got = {eq_i[16*k +: 16], eq_q[16*k +: 16]};
@@ -497,9 +497,9 @@ module acr_tb;
     for (int k = 0; k < LANES; k++) outputs_seen[k] = 0;
   endfunction
 
-  // ---------------------------------------------------------------- APB
+  // APB
 
-  // one transfer; done stays 0 when preset_n dropped it
+  // one APB transfer, done stays 0 when preset_n drops it
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output bit done);
     int waits = 0;
@@ -570,7 +570,7 @@ module acr_tb;
     return 12'((k + 1) << 8) | 12'(offset);
   endfunction
 
-  // ---------------------------------------------------------------- register map
+  // register map
 
   function automatic logic [7:0] lane_reg_offset(int i);
     if (i < 7) return 8'(4 * i);
@@ -659,7 +659,7 @@ module acr_tb;
     note($sformatf("CONFIG lanes %0d", data[3:0]));
   endtask
 
-  // ---------------------------------------------------------------- TAP
+  // TAP
 
   function automatic tap_state_t tap_next(tap_state_t state, logic tms);
     case (state)
@@ -747,7 +747,8 @@ module acr_tb;
     if (captured !== IR_CAPTURE) fail($sformatf("Capture-IR gave %b, expected %b", captured, IR_CAPTURE));
   endtask
 
-  // data scan of count bits, LSB first; park leaves the TAP in Exit1-DR with TCK held before Update-DR
+  // data scan of count bits, LSB first
+  // With park the TAP stays in Exit1-DR with TCK held, and Update-DR follows when the hold is released.
   task automatic tap_dr(int count, logic [63:0] din, output logic [63:0] dout,
                         input int pause_at = -1, input bit park = 1'b0);
     logic tdo;
@@ -834,7 +835,7 @@ module acr_tb;
                  $sformatf("lane %0d STATUS.STOPPED %s", k, what));
   endtask
 
-  // ---------------------------------------------------------------- test cases
+  // test cases
 
   task automatic load_case(string name);
     string dir = {"tests/cases/", name, "/"};
@@ -915,7 +916,7 @@ module acr_tb;
     if (latency_seen >= 0) $display("FIGURE latency_cycles %0d", latency_seen);
   endtask
 
-  // ---------------------------------------------------------------- runs
+  // runs
 
   task automatic test_workload();
     real mean = 0.0;
@@ -964,7 +965,7 @@ module acr_tb;
     check_final();
   endtask
 
-  // samples 0..K-1, then a BIST start whose Update-DR follows sample K-1, sample K offered until accepted
+  // BIST case on one lane, with sample K offered every 11 cycles until the lane takes it
   task automatic bist_lane(int k, int last);
     bit accepted;
     int refusals = 0;
@@ -991,7 +992,6 @@ module acr_tb;
 
   task automatic test_bist();
     logic [19:0] status;
-    logic [31:0] bist;
     bit accepted;
     load_case("bist");
     if (case_event != 2 || case_event_at < 1) fail("case bist has no BIST event");
@@ -1057,14 +1057,17 @@ module acr_tb;
     note($sformatf("no BIST after rst_n, nominal samples 0..%0d match", PREFIX - 1));
   endtask
 
-  // a pending access meets rst_n; long pulses assert 3 ns after a pclk edge, the short one ends 0.3 ns before
-  // a clk edge and starts outside the last 5.5 ns before a pclk edge, where the bench has already sampled
+  // rst_n during a pending access
+  // Long pulses start 3 ns after a pclk edge. The 10 ns pulse ends 0.3 ns before a clk edge and must not start
+  // in the last 5.5 ns before a pclk edge, because the bench has already sampled pready there.
   task automatic core_reset_trial(bit write, int delay, bit short_pulse, logic [11:0] target, logic [31:0] value,
                                   logic [31:0] held_value);
     logic [31:0] rdata;
     bit error, done;
     real start, phase;
     logic [31:0] scratch = '0;
+    bit trial_error;
+    string outcome;
     fork
       apb_transfer(write, target, value, rdata, error, done);
       begin
@@ -1093,6 +1096,7 @@ module acr_tb;
       end
     join
     if (!done) fail("APB access lost at rst_n");
+    trial_error = error;
     if (apb_done_time > core_reset_time && !error)
       fail($sformatf("APB %s of %03h pending at rst_n completed without PSLVERR (setup %0.1f ns, rst_n low %0.1f ns, completion %0.1f ns)",
                      access_name(write), target, apb_setup_time, core_reset_time, apb_done_time));
@@ -1120,10 +1124,9 @@ module acr_tb;
       else if (rdata !== want)
         fail($sformatf("APB read of %03h after rst_n gave %s, expected %s", addr, hex32(rdata), hex32(want)));
     end
-    if (short_pulse) note($sformatf("10 ns rst_n pulse during a pending %s (+%0d pclk): PSLVERR, no stale completion, no effect",
-                                    access_name(write), delay));
-    else note($sformatf("rst_n during a pending %s (+%0d pclk): access ended, no stale completion, no effect",
-                        access_name(write), delay));
+    outcome = trial_error ? "PSLVERR" : "completed before the reset";
+    note($sformatf("%0s during %s +%0d pclk: %0s, later accesses served with their own data",
+                   short_pulse ? "10 ns rst_n pulse" : "rst_n", access_name(write), delay, outcome));
   endtask
 
   task automatic test_reset_core();
@@ -1167,7 +1170,7 @@ module acr_tb;
     run_case(0, PREFIX - 1, GAP_FIXED, 1);
   endtask
 
-  // a pending access meets preset_n; the next access starts in the first pclk cycle after release
+  // preset_n during a pending access, then an access in the first pclk cycle after release
   task automatic apb_reset_trial(bit write, int delay);
     logic [31:0] rdata;
     bit error, done;
@@ -1439,7 +1442,7 @@ module acr_tb;
     check_bist_pass("BIST after the aborted one");
   endtask
 
-  // ---------------------------------------------------------------- main
+  // main
 
   initial begin : main
     for (int k = 0; k < LANES; k++) begin
