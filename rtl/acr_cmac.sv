@@ -170,6 +170,33 @@ module acr_cmac (
     end
   end
 
+  // Stage controls, registered here from one cycle ahead so that the shared frame tokens drive
+  // only these flops and not the adders
+  logic stage3_conj;
+  logic stage3_round;
+  logic stage4_carrier_first;
+  logic stage4_carrier_add;
+  logic stage4_comb_first;
+  logic stage4_comb_add;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_conj <= 1'b0;
+      stage3_round <= 1'b0;
+      stage4_carrier_first <= 1'b0;
+      stage4_carrier_add <= 1'b0;
+      stage4_comb_first <= 1'b0;
+      stage4_comb_add <= 1'b0;
+    end else begin
+      stage3_conj <= conj;
+      stage3_round <= round;
+      stage4_carrier_first <= carrier_first;
+      stage4_carrier_add <= carrier_add;
+      stage4_comb_first <= comb_first;
+      stage4_comb_add <= comb_add;
+    end
+  end
+
   // Combine, conjugate and round
   logic [32:0] product_ii;
   logic [32:0] product_qq;
@@ -189,9 +216,9 @@ module acr_cmac (
   assign product_qi = {qi_high[23], qi_high, 8'd0} + 33'($signed(qi_low));
 
   // Conjugating B flips the sign of the B_Q products, which stays exact for B_Q = -32768
-  assign negate_qq = ~conj;
-  assign negate_iq = conj;
-  assign round_term = {18'd0, round, 14'd0};
+  assign negate_qq = ~stage3_conj;
+  assign negate_iq = stage3_conj;
+  assign round_term = {18'd0, stage3_round, 14'd0};
 
   assign next_re = product_ii + (product_qq ^ {33{negate_qq}}) + {32'd0, negate_qq} + round_term;
   assign next_im = product_qi + (product_iq ^ {33{negate_iq}}) + {32'd0, negate_iq} + round_term;
@@ -245,17 +272,17 @@ module acr_cmac (
     end else begin
       product_i <= rounded_i;
       product_q <= rounded_q;
-      if (carrier_first) begin
+      if (stage4_carrier_first) begin
         carrier_sum_i <= addend_i;
         carrier_sum_q <= addend_q;
-      end else if (carrier_add) begin
+      end else if (stage4_carrier_add) begin
         carrier_sum_i <= carrier_sum_i + addend_i;
         carrier_sum_q <= carrier_sum_q + addend_q;
       end
-      if (comb_first) begin
+      if (stage4_comb_first) begin
         comb_sum_i <= addend_i;
         comb_sum_q <= addend_q;
-      end else if (comb_add) begin
+      end else if (stage4_comb_add) begin
         comb_sum_i <= comb_sum_i + addend_i;
         comb_sum_q <= comb_sum_q + addend_q;
       end

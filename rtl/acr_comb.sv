@@ -253,7 +253,8 @@ module acr_comb (
     end
   end
 
-  // Line delay 1 captures in cycle 10, and its first word is written straight into line delay 2
+  // Reads arrive from line delay 1 in cycle 10 and from line delay 2 in cycle 11, zeroed by distance.
+  // The first word of line delay 1 goes on into line delay 2 in the same cycle.
   logic [31:0] word_1a;
   logic [31:0] word_1b;
   logic [31:0] word_2a;
@@ -297,7 +298,7 @@ module acr_comb (
   assign next_tap_1i = 16'(sum_1i >> 2);
   assign next_tap_1q = 16'(sum_1q >> 2);
 
-  // Tap 2 is one word, or the rounded-up mean of two for odd b
+  // Tap 2 is one word, or for odd b the mean of two rounded half up
   assign sum_2i = 17'($signed(word_2a[31:16])) + 17'($signed(word_2b[31:16])) + 17'd1;
   assign sum_2q = 17'($signed(word_2a[15:0])) + 17'($signed(word_2b[15:0])) + 17'd1;
   assign next_tap_2i = quarter[0] ? 16'(sum_2i >> 1) : word_2a[31:16];

@@ -62,12 +62,15 @@ module acr_sequencer (
   assign lane_idle = ~(|token);
 
   // CMAC slot control
+  // Slot s issues in cycle s + 2, reaches stage 3 two cycles later and stage 4 three cycles later.
+  // Slots 0 to 2 conjugate B, slots 6 to 8 keep full precision, and the sums collect slots 3 to 5
+  // and slots 9 and 10. The stage controls leave here one cycle early and are registered in the CMAC.
   assign slot = token[12:2];
-  assign cmac_conj = token[4] | token[5] | token[6];
-  assign cmac_round = ~(token[10] | token[11] | token[12]);
-  assign carrier_first = token[8];
-  assign carrier_add = token[9] | token[10];
-  assign comb_first = token[14];
-  assign comb_add = token[15];
+  assign cmac_conj = token[3] | token[4] | token[5];
+  assign cmac_round = ~(token[9] | token[10] | token[11]);
+  assign carrier_first = token[7];
+  assign carrier_add = token[8] | token[9];
+  assign comb_first = token[13];
+  assign comb_add = token[14];
 
 endmodule
