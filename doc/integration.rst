@@ -40,7 +40,9 @@ Clocks and resets
    * - clk
      - 117.93 MHz, 22 times the symbol rate, no phase relation to pclk or tck
    * - pclk
-     - 50 MHz, asynchronous
+     - 50 MHz, asynchronous; clk must stay faster than twice pclk, because
+       the APB slave relies on the core dropping a stale acknowledge within
+       four clk cycles of a preset_n
    * - tck
      - 20 MHz at most, asynchronous
    * - rst_n, preset_n

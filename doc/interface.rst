@@ -170,7 +170,9 @@ apb_pslverr is high, with apb_pready, when:
 
 A write with PSLVERR has no effect, and a read with PSLVERR returns zero. A
 write to a read-only register is ignored without an error. Addresses are
-byte addresses of 32-bit registers; bits 1:0 are ignored.
+byte addresses of 32-bit registers; bits 1:0 are ignored. The request to the
+core is raised in the setup phase, and an error completion comes in the
+access phase after at least one wait state.
 
 Register map
 ------------
@@ -204,9 +206,11 @@ Shared slice (0x000)
      - BIST
      - RO
      - 0
-     - 0 BUSY, 1 DONE (last run completed), 2 ABORTED (last run stopped
-       early), 3 FAIL (any macro failed in the last run), 31:16 fail bit of
-       each macro, bit 16 + 4k + m for lane k and macro m
+     - 0 BUSY, 1 DONE (last run completed the whole march), 2 ABORTED (last
+       run was stopped), 3 FAIL (any macro failed in the last run), 31:16
+       fail bit of each macro, bit 16 + 4k + m for lane k and macro m. DONE
+       and ABORTED exclude each other. After a stop the fail bits hold the
+       operations made.
    * - 0x0C
      - SCRATCH
      - RW
@@ -310,7 +314,10 @@ TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0b0101. TDO is updated at each rising edge of tck: while the controller
+loads 0b0101. Test-Logic-Reset reached through TMS loads IDCODE into the
+instruction register and leaves the BIST request and status alone; only
+trst_n clears those. Update-IR and Update-DR act on the rising edge that
+leaves the state. TDO is updated at each rising edge of tck: while the controller
 is in Shift-IR or Shift-DR after that edge, it shows bit 0 of the selected
 register, and otherwise 0. A host that samples TDO just before each rising
 edge reads the registers LSB first as with any 1149.1 device.

@@ -70,11 +70,20 @@ The CMAC multiplies two complex 16-bit operands A and B:
 * the rounded result is ``P = sat16(rnd15(re)) + j sat16(rnd15(im))``.
 
 Operand B may be conjugated. The PLL products use the full-precision ``re``
-and ``im``. Each product passes four pipeline stages: operand select, two
-multiply stages (each 16 x 16 product is split into two 16 x 8 partial
-products, added in the second stage), and combine, round and accumulate. A
-product issued in cycle t is in its result register, and in the accumulator,
-in cycle t + 4.
+and ``im``. Each product passes four pipeline stages:
+
+#. operand select;
+#. partial products: each 16 x 16 product is formed as A times the low byte
+   of B (read as signed) plus A times the high byte of B plus bit 7, each by
+   four radix-4 Booth rows;
+#. one 33-bit sum per component of the partial products, with the
+   conjugation applied as a sign flip of the B_Q products and the rounding
+   constant 2^14 added except in the PLL slots;
+#. saturation and accumulation.
+
+A product issued in cycle t is in its result register, and in the
+accumulator, in cycle t + 4. The stage controls are decoded one cycle ahead
+and registered inside the CMAC, so the frame tokens drive no adder.
 
 Lane datapath
 -------------
@@ -132,7 +141,9 @@ for i = 0 to 255, so folding is exact:
 A disabled tracker (its bit of CTRL.TRK_EN is 0) keeps a_k and I_k at zero
 and does not adapt, so c_k = 0 and pd_k = 0. Its phase still advances by
 FREQ_k each sample. After reset every a_k, I_k and θ_k is zero, so
-θ_k[0] = θ_k[1] = 0.
+θ_k[0] = θ_k[1] = 0, and φ_k is the phasor of phase zero, (T[255], T[0]).
+Writing CTRL clears nothing at once: AMP_k keeps its value until the next
+frame writes zero.
 
 A tracker is locked when two conditions have both held for LOCK_CNT
 consecutive samples: the filtered phase error is below LOCK_THR, and the
@@ -266,6 +277,10 @@ and the RTL must agree on them bit for bit.
   those zeros count as written words.
 * Both line delays share one sample pointer, which runs on through empty
   marks.
+* A DELAY write takes effect at the end of the cycle after the register
+  request. A frame that starts in that same cycle keeps the old D, and the
+  next frame applies the new one and marks the line delays empty. Several
+  writes before a frame give one empty mark with the last value.
 * After the last sample N, W1 and W2 read w_i[N+1], AMP_k reads a_k[N],
   PERR_k reads pf_k[N], LOCK compares cnt_k[N] with the current LOCK_CNT, and
   FILL includes the last frame's writes.
@@ -315,7 +330,11 @@ spacing the tail of frame n (t = 11 to 16) overlaps the head of frame n+1.
    * - 0
      - e[n] and r[n] formed from the port register and the hold registers
    * - 1
-     - a_k[n+1] and w_i[n+2] formed from e[n], registered at t = 2
+     - sign of e[n] registered for the LMS steps
+   * - 3, 4
+     - a_k[n+1] formed, I then Q, ready at t = 5
+   * - 3 to 6
+     - w_1[n+2] and w_2[n+2] formed, one component a cycle, ready at t = 7
    * - 2
      - line delay 1 writes r[n]
    * - 8
@@ -332,7 +351,12 @@ spacing the tail of frame n (t = 11 to 16) overlaps the head of frame n+1.
 
 A macro read in cycle c returns its word in the capture register at the
 macro's pins in cycle c + 2 (the macro's 6.38 ns clock-to-output leaves no
-room for logic), and interpolation takes one more cycle.
+room for logic), and interpolation takes one more cycle. The capture register
+loads A_DOUT every cycle, and the macro's output holds the last word read. A
+read whose distance is not below the fill count is not issued to the macro,
+nor is the read of a neighbour whose interpolation weight is zero (b = 0 on
+line delay 1, b even on line delay 2); the tap takes zero instead. So no
+unwritten word is ever read.
 
 Loop slack
 ~~~~~~~~~~
@@ -342,20 +366,29 @@ is accumulated into the carrier hold register in cycle 10, and x[n+1] can be
 in the port register in cycle 11, where it is subtracted. A fifth CMAC stage
 would break this loop.
 
-The phase loop has two spare cycles (DR-8). The PLL result of tracker k is
-at t = 12 + k, θ_k[n+2] at 13 + k, and the product that uses φ_k[n+2] issues
-in the next frame at t >= 16 + k. The sine table takes two cycles (cosine,
-then sine), so one cycle is left.
+The phase loop has two spare cycles (DR-8). The PLL step of tracker k takes
+the full-precision products from the CMAC's third stage at t = 11 + k, one
+cycle before the result register, and updates I_k there. θ_k[n+2] is in its
+register at 13 + k, and the product that uses φ_k[n+2] issues in the next
+frame at t >= 16 + k. The sine table takes two cycles (cosine at 13 + k, sine
+at 14 + k), so one cycle is left.
 
-The amplitude loop uses e[n] at t = 1 and the new amplitude at slot 3 (t = 5).
-The comb weights are updated at t = 1 for products at t = 11 and 12.
+The amplitude loop has no spare cycle either: e[n] is registered at t = 1,
+its sign at t = 2, the amplitude steps run one component a cycle at t = 3
+and 4, and slot 3 issues with the new amplitude at t = 5. The comb weights
+are ready at t = 7 for products at t = 11 and 12. Every error thus reaches
+the amplitudes within 5 cycles, the comb weights within 7 and the phases
+within 15, inside the specification's 22.
 
 Hold registers
 ~~~~~~~~~~~~~~
 
-The carrier sum and the comb sum have separate accumulators. The carrier hold
-register is written with Σc[n+1] in cycle 10 of frame n. The comb accumulator
-holds comb[n+2] from cycle 17 of frame n, and the comb hold register copies
+The carrier sum and the comb sum have separate accumulators. The carrier
+accumulator is itself the carrier hold register: it is loaded with c_0[n+1] at
+the end of cycle 8 of frame n and takes c_1 and c_2 in cycles 9 and 10, so it
+holds Σc[n+1] from cycle 11. The next sample cannot arrive before cycle 11,
+so no sample sees a partial sum. The comb accumulator holds comb[n+2] from
+cycle 16 of frame n, and the comb hold register copies
 it in cycle 10 of frame n+1, after x[n+1] has used comb[n+1] (DR-6, DR-13). A sample arriving late therefore always meets its own prediction.
 
 Sample port and acceptance
@@ -398,7 +431,9 @@ The three clocks are asynchronous to each other. Each has one tree from its
 north pin. The SRAM clock pins are on the core tree. Each lane has one clock
 gate (sg13g2_slgcp_1 behind ``acr_clkgate``, test enable from scan_en) that
 stops the per-sample state registers of its trackers and comb while no frame
-is in flight.
+is in flight. Its enable is any frame token, the BIST clear, a DELAY write, or
+the core reset being asserted (so that a reset held from time zero reaches
+the gated flops).
 
 rst_n and preset_n are asserted asynchronously and released through a
 two-flop synchronizer in their own domain (``acr_reset_sync``). trst_n resets
@@ -425,9 +460,23 @@ a request only while the synchronized acknowledge is low and the core-ready
 status is high. preset_n does not clear the held address and data (DR-2).
 
 The core-ready status is the released core reset, synchronized into pclk by
-flops that rst_n also clears asynchronously. A rst_n pulse of any width
+flops that rst_n also clears asynchronously (preset_n does not clear them).
+The held address and data are reset by that status, not by preset_n. A rst_n pulse of any width
 therefore clears it, and while it is low the slave drops a pending request
-and completes the access with PSLVERR (DR-17).
+and completes the access with PSLVERR (DR-17). An rst_n that arrives in the
+completion cycle turns the completion into PSLVERR with zero read data,
+since the reset undoes the access.
+
+The request is raised from the APB setup phase. An edge detector counts a low
+request only once its synchronizer holds a real sample, two cycles after its
+own reset, because the synchronizer's reset value is not an observation.
+A request withdrawn by preset_n before its acknowledge may still be performed
+by the core, but is never acknowledged. The slave has no guard of its own
+against an acknowledge left over from before preset_n: the core drops any
+acknowledge within four clk cycles (33.9 ns) of the request falling, which is
+shorter than the slave's two-pclk reset release (40 ns). This holds while clk
+is faster than twice pclk; 117.93 MHz against 50 MHz leaves 18%, and the
+integration notes state the bound.
 
 TAP to core. MBIST_CTRL sets a request level in the tck domain. The core
 starts BIST only on a rising edge of the synchronized request that it has
@@ -458,7 +507,8 @@ The macro forbids any access in the cycle before and after A_BIST_EN changes,
 and its Liberty has no arc to show it. A run therefore goes through these
 steps, which the SRAM wrapper's assertion checks (DR-3):
 
-#. The lane stops accepting samples and waits until no frame is in flight.
+#. The lane stops accepting samples (STATUS.STOPPED is set) and waits until
+   no frame token is active in cycles 1 to 17.
 #. A_MEN and A_BIST_MEN are held low for two cycles, A_BIST_EN rises, and
    both stay low for two more cycles.
 #. March C- runs. A stop request ends it after the current operation.
@@ -466,7 +516,10 @@ steps, which the SRAM wrapper's assertion checks (DR-3):
 #. The comb weights are cleared and both line delays are marked empty, since
    they now hold test patterns. The lane accepts samples again.
 
-Trackers keep their state through BIST. The shared controller starts every
+Trackers keep their state through BIST. Every start, even one stopped before
+the first operation, goes through the whole handover, so it leaves the comb
+weights at zero and the line delays empty. A stopped run keeps the fail bits
+of the operations it made. The shared controller starts every
 lane at once, which is the all-macro BIST workload for power, and collects
 a pass or fail bit per macro.
 
