@@ -10,7 +10,7 @@ module acr_tb;
   localparam int SPACING = 11;
   localparam int MAXN = 4096;
   localparam int MAXR = 256;
-  localparam int PREFIX = 300;
+  localparam int PREFIX = 800;
   localparam int BIST_CYCLES = 5200;
   localparam int APB_TIMEOUT = 200;
   localparam real APB_READY_NS = 100.0;
@@ -939,8 +939,21 @@ module acr_tb;
     run_case(0, 1499, GAP_MIXED, 0);
   endtask
 
+  // traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words
+  task automatic fill_line_delays();
+    bit accepted;
+    for (int n = 0; n < 1100; n++)
+      for (int k = 0; k < LANES; k++)
+        send_sample(k, in_mem[k*MAXN + n][31:0], n, SPACING, CHECK_VALUE, in_mem[k*MAXN + n][31:0], accepted);
+    drain_outputs();
+    core_reset_pulse(40.0);
+    #(APB_READY_NS);
+    note("line delays filled with stale words before rst_n");
+  endtask
+
   task automatic test_delay(string name);
     load_case(name);
+    fill_line_delays();
     program_case();
     for (int k = 0; k < LANES; k++)
       note($sformatf("lane %0d line delay D %0d, b %0d", k, programmed_delay(k), programmed_delay(k) % 4));
@@ -1135,7 +1148,9 @@ module acr_tb;
     load_case("nominal");
     program_case();
     start_reset_traffic(0);
-    repeat (100 * SPACING) @(negedge clk);
+
+    // fill both line delays first, so that reads after each reset would meet stale words
+    repeat (1100 * SPACING) @(negedge clk);
 
     // the first trial only reads, since a write could land before the reset and change the model's outputs
     core_reset_trial(1'b0, 1, 1'b0, lane_addr(1, OFF_DELAY), '0, 32'(programmed_delay(1)));
