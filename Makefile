@@ -14,7 +14,7 @@ STAGE_DIR = build/acr/$(FLOW_VARIANT)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export SYNTH_ODB STAGE_DIR ACR_ROOT
 
-.PHONY: synth floorplan place ci-flow ci-flow-demo check-floorplan check-floorplan-demo
+.PHONY: synth floorplan place timing congestion ci-flow ci-flow-demo check-floorplan check-floorplan-demo
 
 # Synthesis
 synth: $(SYNTH_ODB) $(STAGE_DIR)/synth_counts.txt
@@ -55,13 +55,23 @@ $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_2_scan_stitch.odb flow/place.tcl $(SDC_
 # Timing of each mode at placement
 MODES = func bist shift
 TIMING_ODB ?= $(STAGE_DIR)/3_place.odb
-.PHONY: timing
 timing: $(TIMING_ODB) flow/report_timing.tcl
 	@mkdir -p $(STAGE_DIR)/logs
 	for mode in $(MODES); do \
 	  MODE=$$mode TIMING_ODB=$(TIMING_ODB) $(OPENROAD) flow/report_timing.tcl \
 	    2>&1 | tee $(STAGE_DIR)/logs/timing_$$mode.log | grep -E '^(func|bist|shift) setup'; \
 	done
+
+# Global routing of the placed database for its congestion, and the layout picture
+congestion: $(STAGE_DIR)/reports/congestion.rpt
+
+$(STAGE_DIR)/reports/congestion.rpt: $(STAGE_DIR)/3_place.odb flow/congestion.tcl
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_4_congestion.log
+
+doc/layout_placed.png: $(STAGE_DIR)/3_place.odb flow/layout_boxes.tcl flow/layout_image.py
+	BOXES_ODB=$(STAGE_DIR)/3_place.odb BOXES_FILE=$(STAGE_DIR)/3_place.boxes \
+	  openroad -no_init -exit flow/layout_boxes.tcl > $(STAGE_DIR)/logs/layout_boxes.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd boxes=$(STAGE_DIR)/3_place.boxes -rd out=$@
 
 # CI: synthesis to global placement and scan stitching, failing on an unconstrained endpoint,
 # an SDC name that matches nothing, an illegal macro placement or an unconnected supply
@@ -91,7 +101,7 @@ CI_CHECKS = MODE=func $(OPENROAD) flow/ci_checks.tcl
 check-floorplan-demo: $(STAGE_DIR)/3_place.odb flow/faults.tcl scripts/check_floorplan.tcl
 	FAULT_ODB=$(STAGE_DIR)/3_place.odb FAULT_DIR=$(FAULT_DIR) $(OPENROAD) flow/faults.tcl > /dev/null
 	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/flipped.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt $(CHECK_FLOORPLAN),flipped_macro,FAIL  macro orientation)
-	$(call expect_failure,DIE_ASPECT=1.5 CHECK_ODB=$(STAGE_DIR)/3_place.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt $(CHECK_FLOORPLAN),wrong_aspect,FAIL  die aspect setting)
+	$(call expect_failure,DIE_ASPECT=1.5 CHECK_ODB=$(STAGE_DIR)/3_place.odb CHECK_CHAINS=$(STAGE_DIR)/scan_chains.txt $(CHECK_FLOORPLAN),wrong_aspect,FAIL  DIE_ASPECT = 1.5)
 
 ci-flow-demo: $(STAGE_DIR)/3_2_scan_stitch.odb flow/faults.tcl flow/ci_checks.tcl
 	FAULT_ODB=$(STAGE_DIR)/3_2_scan_stitch.odb FAULT_DIR=$(FAULT_DIR) $(OPENROAD) flow/faults.tcl > /dev/null

@@ -17,14 +17,16 @@ set flipped [sram 0 u_ld1_even]
 set box [$flipped getBBox]
 $flipped setPlacementStatus PLACED
 $flipped setOrient MX
-$flipped setLocation [$box xMin] [$box yMin]
+lassign [$flipped getOrigin] x y
+$flipped setLocation $x [expr {$y + [$box yMin] - [[$flipped getBBox] yMin]}]
 $flipped setPlacementStatus FIRM
 write_db $dir/flipped.odb
 
 # Back to normal, then lane 0's odd macro moved onto the even one
 $flipped setPlacementStatus PLACED
 $flipped setOrient R0
-$flipped setLocation [$box xMin] [$box yMin]
+lassign [$flipped getOrigin] x y
+$flipped setLocation $x [expr {$y + [$box yMin] - [[$flipped getBBox] yMin]}]
 $flipped setPlacementStatus FIRM
 set moved [sram 0 u_ld1_odd]
 set moved_box [$moved getBBox]

@@ -12,10 +12,11 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
-# Area at the floorplan: cells, their scan growth and the SRAMs
+# Area at the floorplan: cells, their scan growth, fanout buffers and the SRAMs
 set family $::env(SCAN_CELL_FAMILY)
 set cell_area 0.0
 set scan_growth 0.0
+set flop_count 0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -32,8 +33,26 @@ foreach inst [$block getInsts] {
     set twin_master [$db findMaster $twin]
     set growth [expr {double([$twin_master getWidth]) * [$twin_master getHeight] / $dbu / $dbu - $area}]
     set scan_growth [expr {$scan_growth + $growth}]
+    incr flop_count
   }
 }
+
+# Placement buffers every net above the Liberty fanout limit of 8, about one buffer for each
+# seven loads over the limit. Clock nets are left to the tree; scan_en gets every flop's SCE.
+set fanout_buffers 0
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+  set loads [expr {$loads + [llength [$net getBTerms]] + ($net eq $scan_enable ? $flop_count : 0)}]
+  if {$loads <= 8} continue
+  set clock_loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK}}}]
+  if {1 in $clock_loads} continue
+  incr fanout_buffers [expr {($loads - 8 + 6) / 7}]
+}
+set buffer_master [$db findMaster sg13g2_buf_2]
+set buffer_area [expr {$fanout_buffers * [$buffer_master getWidth] * [$buffer_master getHeight] / $dbu / $dbu}]
+
 set lanes [expr {[llength $macros] / 4}]
 foreach inst $macros {
   if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane/(u_ld[12]_(even|odd))/u_macro$} [$inst getName] -> lane bank]} {
@@ -52,7 +71,7 @@ set row_height 3.78
 set grid 30.24
 set util_target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set aspect $::env(DIE_ASPECT)
-set used [expr {$cell_area + $scan_growth + $macro_area}]
+set used [expr {$cell_area + $scan_growth + $buffer_area + $macro_area}]
 set core_target [expr {$used / $util_target}]
 set margin [expr {round($::env(CORE_MARGIN_TARGET) / $grid) * $grid}]
 set width_guess [expr {(-0.8 * $margin + sqrt(0.64 * $margin * $margin + 5.6 * $core_target)) / 2.8}]
@@ -84,7 +103,8 @@ if {$channel < $::env(MIN_CHANNEL)} {
   utl::error FLW 3 [format "lane channel %.1f um is below the %s um minimum" $channel $::env(MIN_CHANNEL)]
 }
 
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2" $cell_area $scan_growth $macro_area]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, %d fanout buffers %.0f um2, SRAMs %.0f um2" \
+  $cell_area $scan_growth $fanout_buffers $buffer_area $macro_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, margin %.2f um" \
   $die_width $die_height $core_width $core_height $margin]
 puts [format "floorplan: utilization %.2f%%, aspect %.5f, channel %.2f um" [expr {$util * 100}] \

@@ -11,7 +11,12 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 
+# buffer_ports skips inputs held by case analysis, so scan_en and scan_mode are free for it
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 buffer_ports
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 global_connect
 
 # Timing-driven placement stays off: its buffer removal and sizing would run before the scan

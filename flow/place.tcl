@@ -12,7 +12,12 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# repair_design leaves nets under case analysis alone: scan_en must get its buffer tree too
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 

@@ -33,35 +33,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The driver of a net, looking through buffers
-proc net_driver {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return [lindex [$net getBTerms] 0] }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $driver }
-    set net [[$inst findITerm A] getNet]
+# The flop that a net reaches on its D pin, through buffers and inverters
+proc data_load {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      lappend found {*}[data_load [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
   }
-  return NULL
+  return $found
 }
 
-# A flop whose data comes from outside its group and whose Q feeds one flop only is taken as the
-# first stage of a synchronizer. Its second stage follows it directly in the chain, so that the
-# first stage still feeds nothing but the second.
+# The first stage of each synchronizer (sync_stage1 in acr_sync and acr_reset_sync) is followed
+# in its chain by the flop it feeds, so that it still feeds nothing but its second stage.
 set follower {}
 dict for {inst group} $flops {
-  set q [[$inst findITerm Q] getNet]
-  if {$q eq "NULL"} continue
-  set loads [$q getITerms]
-  if {[llength $loads] != 2} continue
-  set load [lindex [lsearch -all -inline -not $loads [$inst findITerm Q]] 0]
-  set next [$load getInst]
-  if {[[$load getMTerm] getName] ne "D" || ![dict exists $flops $next]} continue
-  if {[dict get $flops $next] ne $group} continue
-  set source [net_driver [[$inst findITerm D] getNet]]
-  if {$source ne "NULL" && [$source getObjectType] eq "dbITerm"} {
-    set source_inst [$source getInst]
-    if {[dict exists $flops $source_inst] && [dict get $flops $source_inst] eq $group} continue
+  if {![string match */sync_stage1* [$inst getName]]} continue
+  set next [data_load [[$inst findITerm Q] getNet]]
+  if {[llength $next] != 1 || [dict get $flops $next] ne $group} {
+    utl::error FLW 35 "[$inst getName] does not feed one flop of its own group"
   }
   dict set follower $inst $next
 }
@@ -188,11 +183,11 @@ foreach group $groups {
 
     lassign [split $group .] where clock
     puts $list_file [format "%d %s %s %d %s %s" $port $where $clock [llength $chain] \
-      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+      [string map {\\ {}} [[lindex $chain 0] getName]] [string map {\\ {}} [[lindex $chain end] getName]]]
     incr port
   }
 }
 close $list_file
-puts "scan: $port chains, [dict size $flops] flops, [dict size $follower] synchronizer pairs kept together"
+puts "scan: $port chains, [dict size $flops] flops, [dict size $follower] synchronizers kept in order"
 
 save_stage 3_2_scan_stitch

@@ -10,6 +10,7 @@ set lanes $::env(LANES)
 proc count_cells {block} {
   set total 0
   set buffers 0
+  set ties 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,22 +18,24 @@ proc count_cells {block} {
     incr total
     set name [$master getName]
     if {[string match sg13g2_buf_* $name]} { incr buffers }
+    if {[string match sg13g2_tie* $name]} { incr ties }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
-  return [list $total $buffers $area]
+  return [list $total $buffers $ties $area]
 }
 
-lassign [count_cells $block] cells_synth buffers_synth area_synth
+lassign [count_cells $block] cells_synth buffers_synth ties_synth area_synth
 
 # ABC buffers out, as in the floorplan stage
 remove_buffers
-lassign [count_cells $block] cells buffers area
+lassign [count_cells $block] cells buffers ties area
 
 set out [open $::env(STAGE_DIR)/synth_counts.txt w]
 puts $out "lanes $lanes"
 puts $out "cells_with_buffers $cells_synth"
 puts $out "buffers $buffers_synth"
 puts $out "cells_without_buffers $cells"
+puts $out "logic_cells [expr {$cells - $ties}]"
 puts $out [format "cell_area_um2 %.1f" $area]
 puts $out [format "cell_area_with_buffers_um2 %.1f" $area_synth]
 

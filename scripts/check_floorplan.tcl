@@ -34,14 +34,18 @@ set sram_width 416.64
 set sram_height 191.34
 
 # Settings
-check [expr {[setting CORE_UTILIZATION_TARGET] == $util_target}] "utilization setting is $util_target%"
-check [expr {[setting DIE_ASPECT] == $aspect_target}] "die aspect setting is $aspect_target"
-check [expr {[setting MACRO_HALO] == $halo_target}] "macro halo setting is $halo_target um"
-check [expr {[setting LANE_ROW_GAP] == $row_gap_target}] "lane row gap setting is $row_gap_target um"
-check [expr {[setting MIN_CHANNEL] >= $channel_minimum}] "channel minimum setting is at least $channel_minimum um"
-check [expr {[setting SCAN_MAX_LENGTH] <= $chain_limit}] "chain length setting is at most $chain_limit"
-check [expr {[setting MIN_ROUTING_LAYER] eq "Metal2" && [setting MAX_ROUTING_LAYER] eq "Metal5"}] \
-  "signal routing layers are Metal2 to Metal5 (Metal1 inside the cells)"
+proc check_setting {name condition wanted} {
+  set value [setting $name]
+  check [expr "{$value} $condition"] "$name = $value, wanted $wanted"
+}
+check_setting CORE_UTILIZATION_TARGET "== $util_target" "$util_target%"
+check_setting DIE_ASPECT "== $aspect_target" $aspect_target
+check_setting MACRO_HALO "== $halo_target" "$halo_target um"
+check_setting LANE_ROW_GAP "== $row_gap_target" "$row_gap_target um"
+check_setting MIN_CHANNEL ">= $channel_minimum" "at least $channel_minimum um"
+check_setting SCAN_MAX_LENGTH "<= $chain_limit" "at most $chain_limit"
+check_setting MIN_ROUTING_LAYER "eq {Metal2}" Metal2
+check_setting MAX_ROUTING_LAYER "eq {Metal5}" "Metal5 (signals on Metal1 to Metal5)"
 
 if {[catch {read_db $::env(CHECK_ODB)} error]} {
   puts "FAIL  database $::env(CHECK_ODB) can't be read: $error"
@@ -232,15 +236,15 @@ foreach net {VDD VSS} {
       foreach box [$pin getBoxes] {
         set layer [[$box getTechLayer] getName]
         set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set edge [expr {[$box yMax] == [$die yMax] ? "north" : ([$box yMin] == [$die yMin] ? "south" : "inside")}]
-        lappend places [list $layer $edge [expr {round(6 * $x / $die_width)}] $x]
+        set pin_side [expr {[$box yMax] == [$die yMax] ? "north" : ([$box yMin] == [$die yMin] ? "south" : "inside")}]
+        lappend places [list $layer $pin_side [expr {round(6 * $x / $die_width)}] $x]
       }
     }
   }
   set good 0
   foreach place $places {
-    lassign $place layer edge sixth x
-    if {$layer eq "TopMetal1" && $edge ne "inside" && $sixth in {1 3 5} && [near $x [expr {$sixth * $die_width / 6}] 10.0]} {
+    lassign $place layer pin_side sixth x
+    if {$layer eq "TopMetal1" && $pin_side ne "inside" && $sixth in {1 3 5} && [near $x [expr {$sixth * $die_width / 6}] 10.0]} {
       incr good
     }
   }
@@ -251,28 +255,29 @@ foreach net {VDD VSS} {
 # TopMetal2, no signal pin above Metal5
 set top_metal2 [$tech findLayer TopMetal2]
 set grid_layers {}
+set via_layers {}
 foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        if {[$box getTechVia] ne "NULL"} {
-          set via_layers [lmap layer_box [[$box getTechVia] getBoxes] {[[$layer_box getTechLayer] getName]}]
-          if {"TopMetal2" in $via_layers || "TopVia2" in $via_layers} { lappend grid_layers TopMetal2 }
-        } elseif {[$box getBlockVia] ne "NULL"} {
-          set via [$box getBlockVia]
-          foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
-            if {[$layer getName] eq "TopMetal2"} { lappend grid_layers TopMetal2 }
-          }
-        }
+      if {![$box isVia]} {
+        lappend grid_layers [[$box getTechLayer] getName]
         continue
       }
-      lappend grid_layers [[$box getTechLayer] getName]
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      set name [$via getName]
+      if {![dict exists $via_layers $name]} {
+        dict set via_layers $name [lsort -unique [lmap layer_box [$via getBoxes] {[$layer_box getTechLayer] getName}]]
+      }
     }
   }
 }
+dict for {name layers} $via_layers {
+  if {"TopMetal2" in $layers} { lappend grid_layers TopMetal2 }
+}
 set grid_layers [lsort -unique $grid_layers]
-check [expr {[llength [lsearch -all -inline -not -regexp $grid_layers {^(Metal1|Metal5|TopMetal1)$}]] == 0}] \
-  "supply wires on Metal1, Metal5 and TopMetal1 only ([join $grid_layers {, }])"
+set stray_layers [lsearch -all -inline -not -regexp $grid_layers {^(Metal1|Metal5|TopMetal1)$}]
+check [expr {[llength $stray_layers] == 0}] "supply wires on Metal1, Metal5 and TopMetal1 only ([join $grid_layers {, }])"
 set on_top_metal2 [expr {"TopMetal2" in $grid_layers}]
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
@@ -307,10 +312,25 @@ proc sinks {net} {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend found {*}[sinks [[$inst findITerm X] getNet]]
     } else {
-      lappend found $iterm
+      lappend found [list I [[$iterm getMTerm] getName] $iterm]
     }
   }
-  foreach bterm [$net getBTerms] { lappend found $bterm }
+  foreach bterm [$net getBTerms] { lappend found [list B [$bterm getName] $bterm] }
+  return $found
+}
+
+proc data_load {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      lappend found {*}[data_load [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
   return $found
 }
 
@@ -340,7 +360,7 @@ if {[file exists $::env(CHECK_CHAINS)]} {
   set handle [open $::env(CHECK_CHAINS)]
   foreach line [split [read $handle] \n] {
     if {[string match #* $line] || $line eq ""} continue
-    dict set listed [lindex $line 0] $line
+    dict set listed [lindex $line 0] [split $line]
   }
   close $handle
 } else {
@@ -352,9 +372,7 @@ for {set port 0} {$port < $chain_count} {incr port} {
   set flops {}
   set end ""
   while {1} {
-    set scan_sinks [lsearch -all -inline -regexp [lmap s [sinks $net] {
-      expr {[$s getObjectType] eq "dbBTerm" ? "B [$s getName] $s" : "I [[$s getMTerm] getName] $s"}
-    }] {^(B scan_out|I SCD)}]
+    set scan_sinks [lsearch -all -inline -regexp [sinks $net] {^(B \{?scan_out|I SCD)}]
     if {[llength $scan_sinks] != 1} {
       lappend chain_faults "chain $port: [llength $scan_sinks] scan loads after [llength $flops] flops"
       break
@@ -391,16 +409,15 @@ for {set port 0} {$port < $chain_count} {incr port} {
     lappend chain_faults "chain $port mixes [join $groups {, }] and clocks [join $clocks {, }]"
   }
   foreach inst $flops next [lrange $flops 1 end] {
-    if {[string match */sync_stage1* [$inst getName]]} {
-      if {$next eq "" || [$next getName] ne [string map {sync_stage1 sync_stage2} [$inst getName]]} {
-        lappend chain_faults "chain $port: [$inst getName] is not followed by its second stage"
-      }
+    if {[string match */sync_stage1* [$inst getName]] && ($next eq "" || $next ne [data_load [[$inst findITerm Q] getNet]])} {
+      lappend chain_faults "chain $port: [$inst getName] is not followed by its second stage"
     }
   }
   if {[dict exists $listed $port]} {
     lassign [dict get $listed $port] - group clock length first last
     if {$length != [llength $flops] || "$group" ne [lindex $groups 0] || $clock ne [lindex $clocks 0] \
-        || $first ne [[lindex $flops 0] getName] || $last ne [[lindex $flops end] getName]} {
+        || $first ne [string map {\\ {}} [[lindex $flops 0] getName]]
+        || $last ne [string map {\\ {}} [[lindex $flops end] getName]]} {
       lappend chain_faults "chain $port differs from the chain list"
     }
   } else {
