@@ -11,6 +11,7 @@ module acr_tb;
   localparam int MAXN = 4096;
   localparam int MAXR = 256;
   localparam int PREFIX = 800;
+  localparam int FILL = 2200;
   localparam int BIST_CYCLES = 5200;
   localparam int APB_TIMEOUT = 200;
   localparam real APB_READY_NS = 100.0;
@@ -939,12 +940,16 @@ module acr_tb;
     run_case(0, 1499, GAP_MIXED, 0);
   endtask
 
-  // traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words
+  // Traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words.
+  // Line delay 2 is written with zeros until line delay 1 holds a samples, hence the length.
   task automatic fill_line_delays();
     bit accepted;
-    for (int n = 0; n < 1100; n++)
-      for (int k = 0; k < LANES; k++)
-        send_sample(k, in_mem[k*MAXN + n][31:0], n, SPACING, CHECK_VALUE, in_mem[k*MAXN + n][31:0], accepted);
+    int m;
+    for (int n = 0; n < FILL; n++)
+      for (int k = 0; k < LANES; k++) begin
+        m = k*MAXN + n % case_samples;
+        send_sample(k, in_mem[m][31:0], n, SPACING, CHECK_VALUE, in_mem[m][31:0], accepted);
+      end
     drain_outputs();
     core_reset_pulse(40.0);
     #(APB_READY_NS);
@@ -1150,7 +1155,7 @@ module acr_tb;
     start_reset_traffic(0);
 
     // fill both line delays first, so that reads after each reset would meet stale words
-    repeat (1100 * SPACING) @(negedge clk);
+    repeat (FILL * SPACING) @(negedge clk);
 
     // the first trial only reads, since a write could land before the reset and change the model's outputs
     core_reset_trial(1'b0, 1, 1'b0, lane_addr(1, OFF_DELAY), '0, 32'(programmed_delay(1)));
