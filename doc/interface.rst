@@ -199,8 +199,7 @@ Shared slice (0x000)
      - block identifier
    * - 0x04
      - CONFIG
-     - RO
-     - LANES
+     - constant
      - 3:0 LANES, 15:8 SCAN_CHAINS
    * - 0x08
      - BIST
@@ -368,9 +367,16 @@ MBIST_STATUS captures, LSB first:
      - fail bit of each macro, bit 4 + 4k + m for lane k and macro m
 
 The result belongs to the latest start. It is cleared at the start and is
-only valid once the run it belongs to has finished, even if TCK stopped in
-between. A run takes about 5,200 core cycles (44 us) after the request has
-crossed.
+only valid once the run it belongs to has finished the whole march, even if
+TCK stopped in between. A run stopped by trst_n or by START = 0 never becomes
+valid. The lanes stop taking samples at most 10 clk cycles after the rising
+TCK edge that leaves Update-DR with START = 1, and a run takes 5,136 clk
+cycles (43.6 us) from that edge to done with the lanes idle, plus up to 17
+cycles for a frame in flight.
+
+A rst_n during a run ends it without a result and leaves the tck side
+waiting: PENDING stays 1 and VALID 0. The host drops the request with
+START = 0 before it starts again. MBIST_STATUS reads zero after trst_n.
 
 Reset behaviour
 ---------------
@@ -399,15 +405,20 @@ The first access after a reset ends is served as follows:
 
 * Samples: the core reset is released through two synchronizer stages, so a
   sample on fe_valid at the third rising clk edge after rst_n rises is the
-  first that can be accepted, and it is.
+  first that can be accepted, and it is. An earlier sample is ignored
+  without setting OVERRUN, and eq_i and eq_q are zero until the first
+  output.
 * APB after rst_n: the core-ready status needs two clk and up to three pclk
   edges to cross, so an access that begins within 100 ns of the release may
   complete with PSLVERR and no effect. Every later access completes
   normally.
 * APB after preset_n: an access in the first pclk cycle after the release
   completes normally with its own data.
+* An access refused with PSLVERR also has at least one wait state. An access
+  counts as finished before a reset if its completing pclk edge (PREADY
+  high) came before the reset was asserted.
 * TAP after trst_n: the controller follows TMS from the first rising TCK edge
-  after trst_n rises.
+  after trst_n rises. tap_tdo is 0 while trst_n is low.
 
 Shared resources
 ----------------
