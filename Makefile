@@ -63,10 +63,12 @@ timing: $(TIMING_ODB) flow/report_timing.tcl
 	done
 
 # Global routing of the placed database for its congestion, and the layout picture
-congestion: $(STAGE_DIR)/reports/congestion.rpt
+congestion: $(STAGE_DIR)/reports/global_route.txt
 
-$(STAGE_DIR)/reports/congestion.rpt: $(STAGE_DIR)/3_place.odb flow/congestion.tcl
-	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_4_congestion.log
+$(STAGE_DIR)/reports/global_route.txt: $(STAGE_DIR)/3_place.odb flow/congestion.tcl
+	@mkdir -p $(STAGE_DIR)/reports
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
 
 doc/layout_placed.png: $(STAGE_DIR)/3_place.odb flow/layout_boxes.tcl flow/layout_image.py
 	BOXES_ODB=$(STAGE_DIR)/3_place.odb BOXES_FILE=$(STAGE_DIR)/3_place.boxes \
@@ -91,9 +93,9 @@ check-floorplan: $(STAGE_DIR)/3_place.odb scripts/check_floorplan.tcl
 # The checks seen failing: each bad input must fail its check with the expected message
 FAULT_DIR = $(STAGE_DIR)/faults
 define expect_failure
-	if $(1) > $(FAULT_DIR)/$(2).log 2>&1; then echo "$(2): check passed a bad input"; exit 1; fi
-	grep -q '$(3)' $(FAULT_DIR)/$(2).log
-	echo "$(2): failed as expected: $$(grep -m1 '$(3)' $(FAULT_DIR)/$(2).log)"
+	@if $(1) > $(FAULT_DIR)/$(2).log 2>&1; then echo "$(2): check passed a bad input"; exit 1; fi
+	@grep -q '$(3)' $(FAULT_DIR)/$(2).log
+	@echo "$(2): failed as expected: $$(grep -m1 '$(3)' $(FAULT_DIR)/$(2).log)"
 endef
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
 CI_CHECKS = MODE=func $(OPENROAD) flow/ci_checks.tcl

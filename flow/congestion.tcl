@@ -1,4 +1,5 @@
-# Global routing of the placed database, for its overflow and congestion report only
+# Global routing of the placed database, for its overflow and congestion only; the report file
+# is written only where gcells overflow
 
 source $::env(ACR_ROOT)/flow/common.tcl
 open_stage $::env(STAGE_DIR)/3_place.odb

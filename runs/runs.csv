@@ -1,0 +1,10 @@
+run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001-grid-channels,3,floorplan (pdngen failed),,,,,,,stand-in top; PDN-0179 with Metal5 in the followpin grid
+002-synthesis,3,synthesis,,,,,,938489,cells without buffers at RTL 2ae938c; 71277 logic cells
+002-synthesis,4,synthesis,,,,,,1243566,cells without buffers at RTL 2ae938c; 94646 logic cells
+003-scan-enable-paths,3,placement (stopped in repair),-10.136,-23076.6,,,,,scan_en free; figures at the start of repair_timing
+003-scan-enable-paths,3,placement,-0.146,-0.146,-0.357,,0,2171253,operating-mode repair; flow view; placed utilization 55.15%
+005-unpowered-cells,3,scan stitching (CI failed),,,,,,,2130 supply pins open on cells added after the grid
+006-placed-utilization,3,placement,-0.217,-0.44,-0.460,,0,2068911,fanout buffers counted in the floorplan; RTL bd4cc18; make timing
+007-scan-enable-tree,3,global route (failed),-0.005,-0.011,-0.452,GRT-0229,0,2071845,scan_en without buffers; placed 53.19%; flow view
+008-placement-lanes3,3,global route,-0.297,-0.36,-0.439,0,0,2082265,RTL 2ae938c; placed 53.46%; make timing; hold on SRAM inputs
