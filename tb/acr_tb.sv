@@ -13,6 +13,7 @@ module acr_tb;
   localparam int PREFIX = 800;
   localparam int FILL = 2200;
   localparam int BIST_CYCLES = 5200;
+  localparam int STOP_CYCLES = 900;
   localparam int APB_TIMEOUT = 200;
   localparam real APB_READY_NS = 100.0;
   localparam real WATCHDOG_NS = 1.0e6;
@@ -1428,22 +1429,35 @@ module acr_tb;
     check_bist_pass("first BIST");
     expect_lanes_stopped(1'b0, "after BIST");
 
-    // TCK held through the second run
+    // second run, stopped by START = 0 while the march writes ones
+    // The stop lands about 1000 cycles into the march, inside the 1024 operations of up(r0, w1),
+    // so the third run shows whether its element 0 writes zeros again.
+    mbist_request(1'b1);
+    repeat (STOP_CYCLES) @(negedge clk);
+    mbist_request(1'b0, 1'b0, 1);
+    repeat (100) @(negedge clk);
+    expect_lanes_stopped(1'b0, "after START = 0");
+    apb_expect(REG_BIST, '1, BIST_ABORTED, "BIST register after the stopped run");
+    mbist_read(status);
+    if (status[0] || status[1]) fail($sformatf("MBIST_STATUS %05h after START = 0 stopped the run", status));
+    note("START = 0 stopped the second BIST in the march, ABORTED without fail bits, no result");
+
+    // TCK held through the third run
     mbist_request(1'b1);
     mbist_read(status);
-    if (status[0] || !status[1]) fail($sformatf("MBIST_STATUS %05h right after the second start, first result kept", status));
+    if (status[0] || !status[1]) fail($sformatf("MBIST_STATUS %05h right after the third start", status));
     @(negedge tck);
     tck_hold = 1'b1;
     repeat (2 * BIST_CYCLES) @(negedge clk);
     apb_expect(REG_BIST, BIST_BUSY | BIST_DONE, BIST_DONE, "BIST register with TCK held");
     expect_lanes_stopped(1'b0, "after the run with TCK held");
     tck_hold = 1'b0;
-    check_bist_pass("second BIST with TCK held");
+    check_bist_pass("third BIST with TCK held, after the stopped one");
 
-    // third run aborted by rst_n
+    // fourth run aborted by rst_n
     mbist_request(1'b1);
     repeat (300) @(negedge clk);
-    apb_expect(REG_BIST, BIST_BUSY, BIST_BUSY, "BIST.BUSY in the third run");
+    apb_expect(REG_BIST, BIST_BUSY, BIST_BUSY, "BIST.BUSY in the fourth run");
     core_reset_pulse(50.0);
     #(APB_READY_NS);
     apb_expect(REG_BIST, '1, 32'h0, "BIST register after rst_n");
@@ -1454,7 +1468,7 @@ module acr_tb;
       if (status[0]) fail($sformatf("MBIST_STATUS %05h VALID after rst_n aborted the run", status));
     end
     apb_expect(REG_BIST, BIST_BUSY, 32'h0, "BIST.BUSY long after rst_n");
-    note("rst_n aborted the third BIST, no result, no restart");
+    note("rst_n aborted the fourth BIST, no result, no restart");
 
     // the request is still up, so drop it before the next start
     mbist_request(1'b0, 1'b0, -1);
