@@ -30,6 +30,13 @@ Floorplan
    * - scan
      - 7,190 flops in 40 chains of 62 to 190 flops
 
+Line delay 1 sits in each lane's top row (R0, pins down) and line delay 2 in the
+bottom row (MX, pins up), even macros on the west. Both rows face the channel, where
+the comb and the BIST engine are placed: the comb reads both neighbours of a tap from
+the two macros of one row in the same cycle, and the line delay 1 word that line
+delay 2 stores only crosses the channel. No path into or out of an SRAM is among the
+long ones below.
+
 Timing
 ------
 
@@ -152,6 +159,20 @@ so no soft blockage was added:
    Total          1941127        688567           35.47%             0 /  0 /  0
 
    [INFO GRT-0018] Total wirelength: 6602666 um
+
+Checks
+------
+
+make check-floorplan and make ci-flow pass on this database, and the early sign-off
+run on it (signoff run signoff/acr.toml --early) passes its constraint checks in all
+three modes:
+
+.. code-block:: text
+
+   PASS  constrained  26 of 26 items passed, 62 s
+           note: timed by set_max_delay alone, with no port budget: preset_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 62 s
+   PASS  sdc          31 of 31 items passed, 63 s
 
 Not checked at this stage: timing with a clock tree and extracted parasitics, the
 fast-corner hold after the tree, and the static drop with real power.
