@@ -19,8 +19,9 @@ export SYNTH_ODB STAGE_DIR ACR_ROOT
 # Synthesis
 synth: $(SYNTH_ODB) $(STAGE_DIR)/synth_counts.txt
 
+# ORFS does not follow the settings, so a change here synthesizes afresh
 $(SYNTH_ODB): $(RTL_FILES) $(SDC_FILE) flow/config.mk
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) synth
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) clean_synth synth
 
 $(STAGE_DIR)/synth_counts.txt: $(SYNTH_ODB) flow/synth_counts.tcl
 	@mkdir -p $(STAGE_DIR)/logs

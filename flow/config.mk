@@ -1,14 +1,17 @@
-# gmunden-acr flow settings, read by ORFS (synthesis) and by the own OpenROAD stages
+# gmunden-acr flow settings, read by ORFS for synthesis and by our OpenROAD stages
 
 ACR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME = acr_top
 export DESIGN_NICKNAME = acr
 export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 LANES ?= 3
-export LANES
+SCAN_CHAINS ?= 40
+export LANES SCAN_CHAINS
 export FLOW_VARIANT = lanes$(LANES)
+export NUM_CORES ?= 8
 
 # Kit views
 SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -19,12 +22,13 @@ export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # Synthesis
 RTL_FILES ?= $(sort $(wildcard $(ACR_ROOT)/rtl/acr_*.sv))
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = LANES $(LANES)
+export VERILOG_TOP_PARAMS = LANES $(LANES) SCAN_CHAINS $(SCAN_CHAINS)
 export SDC_FILE = $(ACR_ROOT)/constraints/acr.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8479.6
 export SYNTH_HIERARCHICAL = 1
@@ -41,7 +45,7 @@ export LANE_ROW_GAP = 20
 export MIN_CHANNEL = 150
 export SCAN_CELL_FAMILY = sg13g2_sdfrbp
 
-# Power grid, derived in the power grid run record
+# Power grid, derived in runs/004-power-grid.rst
 export PDN_RING_WIDTH = 10
 export PDN_TM1_WIDTH = 10
 export PDN_TM1_PITCH_TARGET = 75
@@ -50,19 +54,13 @@ export PDN_M5_PITCH = 50
 export PDN_MACRO_M5_WIDTH = 3
 export PDN_MACRO_M5_PITCH = 20
 
-# Scan
-export SCAN_CHAINS ?= 40
+# Scan stitching
 export SCAN_MAX_LENGTH = 300
 
 # Placement
+FLOW_SDC ?= $(ACR_ROOT)/constraints/func.sdc
+export FLOW_SDC
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
-
-export NUM_CORES ?= 8
-export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
-export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-FLOW_SDC ?= $(ACR_ROOT)/constraints/func.sdc
-export FLOW_SDC

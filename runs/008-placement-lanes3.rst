@@ -146,19 +146,22 @@ Global routing
 --------------
 
 Global routing with the layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
-above (make congestion) needed seven extra iterations and ended without overflow,
-so no soft blockage was added:
+above (make congestion) needed six or seven extra iterations and ended without
+overflow, so no soft blockage was added:
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   Metal2          222008        126261           56.87%             0 /  0 /  0
-   Metal3          489808        227729           46.49%             0 /  0 /  0
-   Metal4          542860        190134           35.02%             0 /  0 /  0
-   Metal5          686451        144443           21.04%             0 /  0 /  0
-   Total          1941127        688567           35.47%             0 /  0 /  0
+   Metal2          222008        126162           56.83%             0 /  0 /  0
+   Metal3          489808        228117           46.57%             0 /  0 /  0
+   Metal4          542860        190262           35.05%             0 /  0 /  0
+   Metal5          686451        144366           21.03%             0 /  0 /  0
+   Total          1941127        688907           35.49%             0 /  0 /  0
 
-   [INFO GRT-0018] Total wirelength: 6602666 um
+   [INFO GRT-0018] Total wirelength: 6605560 um
+
+The same run from a fresh synthesis gave the same placement and slack; only the
+global route's demand moves by a few hundredths of a percent between runs.
 
 Checks
 ------
