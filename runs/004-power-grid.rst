@@ -5,7 +5,7 @@ The grid is sized for 120 mW, which is 100 mA on each rail at 1.2 V, fed at the 
 TopMetal1 pins of each rail (north and south edges, at 1/6, 1/2 and 5/6 of the die
 width). The targets were about 5 mV in TopMetal1, 5 mV in Metal5 with its via stacks,
 and 5 mV in the Metal1 rails, well inside the 19.2 mV that the 1.6% limit allows.
-Figures below are for the LANES = 3 die of 1736.16 x 2430.54 um.
+Figures below are for the LANES = 3 die of 1719.84 x 2407.86 um.
 
 Sheet resistances are the technology LEF's: Metal1 0.135, Metal5 0.103 and TopMetal1
 0.021 ohm per square; Via1 to Via4 20 ohm and TopVia1 4 ohm a cut.
@@ -27,7 +27,7 @@ Structure
    * - vertical straps, VDD and VSS 16 um apart
      - TopMetal1
      - 10 um
-     - a third of the die width over 8 (72.34 um)
+     - a third of the die width over 8 (71.66 um)
    * - horizontal straps, each on a followpin of its net
      - Metal5
      - 4 um
@@ -51,7 +51,7 @@ Drop estimate
 
 Metal1 rails are fed from both ends by the via stacks under each TopMetal1 strap of
 their net. With all 100 mA in the 3.0 mm2 left beside the SRAMs, a rail carries
-0.126 uA/um, so a 72.34 um segment drops i L^2 R / 8 = 0.126 uA/um x 72.34^2 um^2 x
+0.126 uA/um, so a 71.66 um segment drops i L^2 R / 8 = 0.126 uA/um x 71.66^2 um^2 x
 0.307 ohm/um / 8 = 25 uV. The 9 uA through each via stack (about 3.7 ohm for a
 10 um by 0.44 um crossing) adds 35 uV.
 
@@ -71,7 +71,7 @@ one node at each crossing of a TopMetal1 and a Metal5 strap, a uniform load of
    * - both
      - 6.2 mV
    * - both, at 125 mA
-     - 7.7 mV
+     - 7.8 mV
 
 Most of the drop is the spread from the three pin straps into the rest of the mesh,
 which is why the sum of the parts is less than the whole. The total, about 6.3 mV
