@@ -112,3 +112,23 @@ ci-flow-demo: $(STAGE_DIR)/3_2_scan_stitch.odb flow/faults.tcl flow/ci_checks.tc
 	$(call expect_failure,CHECK_ODB=$(STAGE_DIR)/3_2_scan_stitch.odb CHECK_SDC_DIR=$(FAULT_DIR)/unconstrained $(CI_CHECKS),unconstrained,check_setup reports problems)
 	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/overlap.odb $(CI_CHECKS),overlap,overlaps)
 	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/unpowered.odb $(CI_CHECKS),unpowered,supply pins unconnected)
+
+# Test command of the README and CI: the function checks of the sign-off command run beside
+# the flow through placement, its checks and the early sign-off on the placed database
+SIGNOFF = signoff run signoff/acr.toml -j 4
+.PHONY: test test-function test-model test-flow
+test:
+	$(MAKE) -j2 test-function test-flow
+
+test-function: test-model
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/acr.function
+
+test-model:
+	mkdir -p build
+	python3 model/check_model.py
+	if python3 model/check_model.py --wrong-delay > build/check_model_wrong_delay.log 2>&1; then \
+	  echo "model check passed a wrong line delay"; exit 1; fi
+	echo "model check failed on a wrong line delay, as it must"
+
+test-flow: ci-flow ci-flow-demo check-floorplan check-floorplan-demo
+	$(SIGNOFF) --early $(STAGE_DIR)/3_place.odb

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/acr/1_synth.v"
-odb = "build/acr/final.odb"
-gds = "build/acr/final.gds"
+synth = "build/orfs/results/ihp-sg13g2/acr/lanes3/1_2_yosys.v"
+odb = "build/acr/lanes3/final.odb"
+gds = "build/acr/lanes3/final.gds"
 
 # Modes
 [[mode]]
