@@ -1,15 +1,14 @@
 // The CMAC forms every product of the lane, one complex 16 x 16 multiply a cycle, in four stages.
-// Stage 1 selects the operands of the issuing slot, stage 2 forms eight 16 x 8 partial products from Booth
-// rows, stage 3 adds them into the real and imaginary parts with the optional conjugation of B and the
-// rounding constant, and stage 4 saturates and accumulates the carrier and comb sums.
+// Stage 1 selects the operands of the issuing slot and recodes B into radix-4 Booth digits, with the
+// conjugation applied by negating the digits of B_Q. Stage 2 adds the sixteen Booth rows of each part and
+// the rounding constant into a carry-save pair, stage 3 propagates the carries, and stage 4 saturates and
+// accumulates the carrier and comb sums.
 // The rounded product is in its result register four cycles after issue, while the PLL takes its
 // unrounded products from the stage 3 register one cycle earlier.
 module acr_cmac (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [10:0]      slot,
-  input  logic             conj,
-  input  logic             round,
+  input  logic [10:0]      next_slot,
   input  logic             carrier_first,
   input  logic             carrier_add,
   input  logic             comb_first,
@@ -39,14 +38,25 @@ module acr_cmac (
   output logic [17:0]      comb_sum_q
 );
 
+  // Slot of the next cycle, registered here so that the frame tokens drive only these flops
+  logic [10:0] slot;
+  logic        error_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+      error_slot <= 1'b0;
+    end else begin
+      slot <= next_slot;
+      error_slot <= next_slot[0] | next_slot[1] | next_slot[2];
+    end
+  end
+
   // Operand select
   logic [15:0] select_a_i;
   logic [15:0] select_a_q;
   logic [15:0] select_b_i;
   logic [15:0] select_b_q;
-  logic        error_slot;
-
-  assign error_slot = slot[0] | slot[1] | slot[2];
 
   assign select_a_i = ({16{error_slot}} & error_i)
                     | ({16{slot[3]}} & amplitude_i[0])
@@ -90,90 +100,165 @@ module acr_cmac (
                     | ({16{slot[9]}} & tap_q[0])
                     | ({16{slot[10]}} & tap_q[1]);
 
-  // Stage 1 register
+  // Radix-4 Booth digits of B, digit j from bits 2j + 1 to 2j - 1, as {negative, double, single}.
+  // A zero digit may be marked negative, which its row's increment cancels.
+  function automatic logic [23:0] booth_digits(input logic [15:0] multiplier);
+    logic [16:0] padded;
+    logic [2:0]  window;
+    logic [7:0]  single;
+    logic [7:0]  double;
+    logic [7:0]  negative;
+    padded = {multiplier, 1'b0};
+    for (int j = 0; j < 8; j++) begin
+      window = padded[2*j +: 3];
+      single[j] = window[1] ^ window[0];
+      double[j] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+      negative[j] = window[2] & ~(window[1] & window[0]);
+    end
+    return {negative, double, single};
+  endfunction
+
+  logic [23:0] digits_b_i;
+  logic [23:0] digits_b_q;
+  logic [7:0]  negative_qq;
+  logic [7:0]  negative_iq;
+  logic        round;
+
+  assign digits_b_i = booth_digits(select_b_i);
+  assign digits_b_q = booth_digits(select_b_q);
+
+  // Conjugating B flips the sign of the B_Q products. Negating their digits keeps it exact for
+  // B_Q = -32768.
+  assign negative_qq = digits_b_q[23:16] ^ {8{~error_slot}};
+  assign negative_iq = digits_b_q[23:16] ^ {8{error_slot}};
+  assign round = ~(slot[6] | slot[7] | slot[8]);
+
+  // Stage 1 register. The increments of the top rows and the rounding bit share bit 14, so
+  // their count is formed here.
   logic [15:0] operand_a_i;
   logic [15:0] operand_a_q;
-  logic [15:0] operand_b_i;
-  logic [15:0] operand_b_q;
+  logic [7:0]  single_b_i;
+  logic [7:0]  double_b_i;
+  logic [7:0]  negative_b_i;
+  logic [7:0]  single_b_q;
+  logic [7:0]  double_b_q;
+  logic [7:0]  negative_b_qq;
+  logic [7:0]  negative_b_iq;
+  logic [1:0]  corner_re;
+  logic [1:0]  corner_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a_i <= '0;
       operand_a_q <= '0;
-      operand_b_i <= '0;
-      operand_b_q <= '0;
+      single_b_i <= '0;
+      double_b_i <= '0;
+      negative_b_i <= '0;
+      single_b_q <= '0;
+      double_b_q <= '0;
+      negative_b_qq <= '0;
+      negative_b_iq <= '0;
+      corner_re <= '0;
+      corner_im <= '0;
     end else begin
       operand_a_i <= select_a_i;
       operand_a_q <= select_a_q;
-      operand_b_i <= select_b_i;
-      operand_b_q <= select_b_q;
+      {negative_b_i, double_b_i, single_b_i} <= digits_b_i;
+      {single_b_q, double_b_q} <= {digits_b_q[7:0], digits_b_q[15:8]};
+      negative_b_qq <= negative_qq;
+      negative_b_iq <= negative_iq;
+      corner_re <= 2'(digits_b_i[23]) + 2'(negative_qq[7]) + 2'(round);
+      corner_im <= 2'(digits_b_i[23]) + 2'(negative_iq[7]) + 2'(round);
     end
   end
 
-  // Partial products as radix-4 Booth rows. B is recoded in two groups of four digits, so the low
-  // product is A times the low byte read as signed and the high product is A times the high byte plus
-  // bit 7. Their sum is A * B, and neither needs a fifth row for an unsigned byte.
-  function automatic logic booth_negative(input logic [2:0] window);
-    return window[2] & ~(window[1] & window[0]);
+  // Booth rows of one 16 x 16 product as eight 33-bit vectors. Each row's sign bit is inverted
+  // and its weight of -2^16 goes into one constant, so no row is sign-extended. The increment of a
+  // negative row sits in the free low bits of the next row, and the constant in the free high
+  // bits of row 0 when the product is the first of its part.
+  localparam logic [32:0] ROW_OFFSET = 33'h1_5556_0000;  // -2 * 2^16 * (1 + 4 + ... + 4^7) mod 2^33
+
+  function automatic logic [263:0] booth_rows(input logic [15:0] multiplicand, input logic [7:0] single,
+                                               input logic [7:0] double, input logic [7:0] negative,
+                                               input logic first);
+    logic [263:0] rows;
+    logic [16:0]  row;
+    logic [32:0]  vector;
+    for (int j = 0; j < 8; j++) begin
+      row = (({17{single[j]}} & {multiplicand[15], multiplicand}) | ({17{double[j]}} & {multiplicand, 1'b0}))
+          ^ {17{negative[j]}};
+      vector = 33'({~row[16], row[15:0]}) << (2 * j);
+      if (j > 0) begin
+        vector[2*j-2] = negative[j-1];
+      end else if (first) begin
+        vector[32:17] = ROW_OFFSET[32:17];
+      end
+      rows[33*j +: 33] = vector;
+    end
+    return rows;
   endfunction
 
-  function automatic logic [23:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] window);
-    logic [16:0] magnitude;
-    case (window)
-      3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[15], multiplicand};
-      3'b011, 3'b100: magnitude = {multiplicand, 1'b0};
-      default: magnitude = 17'd0;
-    endcase
-    return 24'($signed(magnitude ^ {17{booth_negative(window)}}));
+  // Carry-save adder tree, 17 vectors to a sum and a carry vector in six levels of full adders
+  function automatic logic [65:0] add_three(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [31:0] carry;
+    carry = (a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]);
+    return {carry, 1'b0, a ^ b ^ c};
   endfunction
 
-  function automatic logic [23:0] partial_product(input logic [15:0] multiplicand, input logic [8:0] window);
-    logic [23:0] increments;
-    increments = {16'd0, 1'b0, booth_negative(window[8:6]), 1'b0, booth_negative(window[6:4]),
-                  1'b0, booth_negative(window[4:2]), 1'b0, booth_negative(window[2:0])};
-    return booth_row(multiplicand, window[2:0])
-         + (booth_row(multiplicand, window[4:2]) << 2)
-         + (booth_row(multiplicand, window[6:4]) << 4)
-         + (booth_row(multiplicand, window[8:6]) << 6)
-         + increments;
+  function automatic logic [65:0] carry_save(input logic [560:0] rows);
+    logic [395:0] level_1;
+    logic [263:0] level_2;
+    logic [197:0] level_3;
+    logic [131:0] level_4;
+    logic [98:0]  level_5;
+    for (int k = 0; k < 5; k++) begin
+      level_1[66*k +: 66] = add_three(rows[99*k +: 33], rows[99*k+33 +: 33], rows[99*k+66 +: 33]);
+    end
+    level_1[395:330] = rows[560:495];
+    for (int k = 0; k < 4; k++) begin
+      level_2[66*k +: 66] = add_three(level_1[99*k +: 33], level_1[99*k+33 +: 33], level_1[99*k+66 +: 33]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      level_3[66*k +: 66] = add_three(level_2[99*k +: 33], level_2[99*k+33 +: 33], level_2[99*k+66 +: 33]);
+    end
+    level_3[197:132] = level_2[263:198];
+    for (int k = 0; k < 2; k++) begin
+      level_4[66*k +: 66] = add_three(level_3[99*k +: 33], level_3[99*k+33 +: 33], level_3[99*k+66 +: 33]);
+    end
+    level_5[65:0] = add_three(level_4[32:0], level_4[65:33], level_4[98:66]);
+    level_5[98:66] = level_4[131:99];
+    return add_three(level_5[32:0], level_5[65:33], level_5[98:66]);
   endfunction
 
-  // Stage 2 register
-  logic [23:0] ii_high;
-  logic [23:0] ii_low;
-  logic [23:0] qq_high;
-  logic [23:0] qq_low;
-  logic [23:0] iq_high;
-  logic [23:0] iq_low;
-  logic [23:0] qi_high;
-  logic [23:0] qi_low;
+  // Stage 2 register, the real and imaginary parts with rounding as carry-save pairs
+  logic [65:0] next_re;
+  logic [65:0] next_im;
+  logic [32:0] sum_re;
+  logic [32:0] carry_re;
+  logic [32:0] sum_im;
+  logic [32:0] carry_im;
+
+  assign next_re = carry_save({33'({corner_re, 14'd0}),
+                               booth_rows(operand_a_q, single_b_q, double_b_q, negative_b_qq, 1'b0),
+                               booth_rows(operand_a_i, single_b_i, double_b_i, negative_b_i, 1'b1)});
+  assign next_im = carry_save({33'({corner_im, 14'd0}),
+                               booth_rows(operand_a_i, single_b_q, double_b_q, negative_b_iq, 1'b0),
+                               booth_rows(operand_a_q, single_b_i, double_b_i, negative_b_i, 1'b1)});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ii_high <= '0;
-      ii_low <= '0;
-      qq_high <= '0;
-      qq_low <= '0;
-      iq_high <= '0;
-      iq_low <= '0;
-      qi_high <= '0;
-      qi_low <= '0;
+      sum_re <= '0;
+      carry_re <= '0;
+      sum_im <= '0;
+      carry_im <= '0;
     end else begin
-      ii_high <= partial_product(operand_a_i, operand_b_i[15:7]);
-      ii_low <= partial_product(operand_a_i, {operand_b_i[7:0], 1'b0});
-      qq_high <= partial_product(operand_a_q, operand_b_q[15:7]);
-      qq_low <= partial_product(operand_a_q, {operand_b_q[7:0], 1'b0});
-      iq_high <= partial_product(operand_a_i, operand_b_q[15:7]);
-      iq_low <= partial_product(operand_a_i, {operand_b_q[7:0], 1'b0});
-      qi_high <= partial_product(operand_a_q, operand_b_i[15:7]);
-      qi_low <= partial_product(operand_a_q, {operand_b_i[7:0], 1'b0});
+      {carry_re, sum_re} <= next_re;
+      {carry_im, sum_im} <= next_im;
     end
   end
 
   // Stage controls, registered here from one cycle ahead so that the shared frame tokens drive
   // only these flops and not the adders
-  logic stage3_conj;
-  logic stage3_round;
   logic stage4_carrier_first;
   logic stage4_carrier_add;
   logic stage4_comb_first;
@@ -181,15 +266,11 @@ module acr_cmac (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage3_conj <= 1'b0;
-      stage3_round <= 1'b0;
       stage4_carrier_first <= 1'b0;
       stage4_carrier_add <= 1'b0;
       stage4_comb_first <= 1'b0;
       stage4_comb_add <= 1'b0;
     end else begin
-      stage3_conj <= conj;
-      stage3_round <= round;
       stage4_carrier_first <= carrier_first;
       stage4_carrier_add <= carrier_add;
       stage4_comb_first <= comb_first;
@@ -197,40 +278,24 @@ module acr_cmac (
     end
   end
 
-  // Combine, conjugate and round
-  logic [32:0] product_ii;
-  logic [32:0] product_qq;
-  logic [32:0] product_iq;
-  logic [32:0] product_qi;
-  logic        negate_qq;
-  logic        negate_iq;
-  logic [32:0] round_term;
-  logic [32:0] next_re;
-  logic [32:0] next_im;
-  logic [32:8] full_re;
+  // Stage 3 register, without the low bits that only carry
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0]  whole_re;
+  logic [32:0]  whole_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:8]  full_re;
   logic [32:15] full_im;
 
-  assign product_ii = {ii_high[23], ii_high, 8'd0} + 33'($signed(ii_low));
-  assign product_qq = {qq_high[23], qq_high, 8'd0} + 33'($signed(qq_low));
-  assign product_iq = {iq_high[23], iq_high, 8'd0} + 33'($signed(iq_low));
-  assign product_qi = {qi_high[23], qi_high, 8'd0} + 33'($signed(qi_low));
+  assign whole_re = sum_re + carry_re;
+  assign whole_im = sum_im + carry_im;
 
-  // Conjugating B flips the sign of the B_Q products, which stays exact for B_Q = -32768
-  assign negate_qq = ~stage3_conj;
-  assign negate_iq = stage3_conj;
-  assign round_term = {18'd0, stage3_round, 14'd0};
-
-  assign next_re = product_ii + (product_qq ^ {33{negate_qq}}) + {32'd0, negate_qq} + round_term;
-  assign next_im = product_qi + (product_iq ^ {33{negate_iq}}) + {32'd0, negate_iq} + round_term;
-
-  // Stage 3 register, without the low bits that only carry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full_re <= '0;
       full_im <= '0;
     end else begin
-      full_re <= 25'(next_re >> 8);
-      full_im <= 18'(next_im >> 15);
+      full_re <= whole_re[32:8];
+      full_im <= whole_im[32:15];
     end
   end
 

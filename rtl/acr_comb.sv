@@ -9,7 +9,9 @@ module acr_comb (
   input  logic             gclk,
   input  logic             rst_n,
   input  logic             accept,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:1]      frame_token,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]      sample_i,
   input  logic [15:0]      sample_q,
   input  logic [17:0]      carrier_sum_i,
@@ -183,31 +185,40 @@ module acr_comb (
   assign valid_2a = {1'b0, fill_2} >= {2'd0, whole_2};
   assign valid_2b = quarter[0] && ({1'b0, fill_2} > {2'd0, whole_2});
 
-  logic odd_first_1;
-  logic odd_first_2;
-  logic keep_1a;
-  logic keep_1b;
-  logic keep_2a;
-  logic keep_2b;
+  // Neighbour selects of both taps, registered with the read so that the interpolation starts from
+  // the capture registers. Each pair picks the even or the odd macro's word, or neither for a zeroed
+  // word: the first word of line delay 1 (also written to line delay 2), the words that tap 1 weights
+  // twice, once and once, and the two words that tap 2 averages.
+  logic [1:0] first_1;
+  logic [1:0] pair_1;
+  logic [1:0] single_1;
+  logic [1:0] other_1;
+  logic [1:0] first_2;
+  logic [1:0] second_2;
+
+  function automatic logic [1:0] pick_word(input logic odd_first, input logic first, input logic keep);
+    return {odd_first == first, odd_first != first} & {2{keep}};
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      odd_first_1 <= 1'b0;
-      keep_1a <= 1'b0;
-      keep_1b <= 1'b0;
-      odd_first_2 <= 1'b0;
-      keep_2a <= 1'b0;
-      keep_2b <= 1'b0;
+      first_1 <= '0;
+      pair_1 <= '0;
+      single_1 <= '0;
+      other_1 <= '0;
+      first_2 <= '0;
+      second_2 <= '0;
     end else begin
       if (frame_token[7]) begin
-        odd_first_1 <= index_1[0];
-        keep_1a <= valid_1a;
-        keep_1b <= valid_1b;
+        first_1 <= pick_word(index_1[0], 1'b1, valid_1a);
+        pair_1 <= (quarter == 2'd3) ? pick_word(index_1[0], 1'b0, valid_1b) : pick_word(index_1[0], 1'b1, valid_1a);
+        single_1 <= (quarter == 2'd2) ? pick_word(index_1[0], 1'b0, valid_1b) : pick_word(index_1[0], 1'b1, valid_1a);
+        other_1 <= (quarter == 2'd0) ? pick_word(index_1[0], 1'b1, valid_1a) : pick_word(index_1[0], 1'b0, valid_1b);
       end
+      // For even b tap 2 is the mean of the first word with itself
       if (frame_token[8]) begin
-        odd_first_2 <= index_2[0];
-        keep_2a <= valid_2a;
-        keep_2b <= valid_2b;
+        first_2 <= pick_word(index_2[0], 1'b1, valid_2a);
+        second_2 <= quarter[0] ? pick_word(index_2[0], 1'b0, valid_2b) : pick_word(index_2[0], 1'b1, valid_2a);
       end
     end
   end
@@ -253,17 +264,25 @@ module acr_comb (
     end
   end
 
-  // Reads arrive from line delay 1 in cycle 10 and from line delay 2 in cycle 11, zeroed by distance.
+  // Reads arrive from line delay 1 in cycle 10 and from line delay 2 in cycle 11.
   // The first word of line delay 1 goes on into line delay 2 in the same cycle.
+  function automatic logic [31:0] choose(input logic [1:0] select, input logic [31:0] even, input logic [31:0] odd);
+    return ({32{select[0]}} & even) | ({32{select[1]}} & odd);
+  endfunction
+
   logic [31:0] word_1a;
-  logic [31:0] word_1b;
+  logic [31:0] pair;
+  logic [31:0] single;
+  logic [31:0] other;
   logic [31:0] word_2a;
   logic [31:0] word_2b;
 
-  assign word_1a = (odd_first_1 ? sram_rdata[1] : sram_rdata[0]) & {32{keep_1a}};
-  assign word_1b = (odd_first_1 ? sram_rdata[0] : sram_rdata[1]) & {32{keep_1b}};
-  assign word_2a = (odd_first_2 ? sram_rdata[3] : sram_rdata[2]) & {32{keep_2a}};
-  assign word_2b = (odd_first_2 ? sram_rdata[2] : sram_rdata[3]) & {32{keep_2b}};
+  assign word_1a = choose(first_1, sram_rdata[0], sram_rdata[1]);
+  assign pair = choose(pair_1, sram_rdata[0], sram_rdata[1]);
+  assign single = choose(single_1, sram_rdata[0], sram_rdata[1]);
+  assign other = choose(other_1, sram_rdata[0], sram_rdata[1]);
+  assign word_2a = choose(first_2, sram_rdata[2], sram_rdata[3]);
+  assign word_2b = choose(second_2, sram_rdata[2], sram_rdata[3]);
 
   assign sram_din[0] = {residual_i, residual_q};
   assign sram_din[1] = {residual_i, residual_q};
@@ -271,12 +290,6 @@ module acr_comb (
   assign sram_din[3] = word_1a;
 
   // Tap 1 weights the two neighbours (4 - b) and b as twice one word plus one of each
-  logic [15:0] pair_i;
-  logic [15:0] pair_q;
-  logic [15:0] single_i;
-  logic [15:0] single_q;
-  logic [15:0] other_i;
-  logic [15:0] other_q;
   logic [17:0] sum_1i;
   logic [17:0] sum_1q;
   logic [16:0] sum_2i;
@@ -286,23 +299,16 @@ module acr_comb (
   logic [15:0] next_tap_2i;
   logic [15:0] next_tap_2q;
 
-  assign pair_i = (quarter == 2'd3) ? word_1b[31:16] : word_1a[31:16];
-  assign pair_q = (quarter == 2'd3) ? word_1b[15:0] : word_1a[15:0];
-  assign single_i = (quarter == 2'd2) ? word_1b[31:16] : word_1a[31:16];
-  assign single_q = (quarter == 2'd2) ? word_1b[15:0] : word_1a[15:0];
-  assign other_i = (quarter == 2'd0) ? word_1a[31:16] : word_1b[31:16];
-  assign other_q = (quarter == 2'd0) ? word_1a[15:0] : word_1b[15:0];
-
-  assign sum_1i = {pair_i[15], pair_i, 1'b0} + 18'($signed(single_i)) + 18'($signed(other_i)) + 18'd2;
-  assign sum_1q = {pair_q[15], pair_q, 1'b0} + 18'($signed(single_q)) + 18'($signed(other_q)) + 18'd2;
+  assign sum_1i = {pair[31], pair[31:16], 1'b0} + 18'($signed(single[31:16])) + 18'($signed(other[31:16])) + 18'd2;
+  assign sum_1q = {pair[15], pair[15:0], 1'b0} + 18'($signed(single[15:0])) + 18'($signed(other[15:0])) + 18'd2;
   assign next_tap_1i = 16'(sum_1i >> 2);
   assign next_tap_1q = 16'(sum_1q >> 2);
 
-  // Tap 2 is one word, or for odd b the mean of two rounded half up
+  // Tap 2 is the mean of two words rounded half up
   assign sum_2i = 17'($signed(word_2a[31:16])) + 17'($signed(word_2b[31:16])) + 17'd1;
   assign sum_2q = 17'($signed(word_2a[15:0])) + 17'($signed(word_2b[15:0])) + 17'd1;
-  assign next_tap_2i = quarter[0] ? 16'(sum_2i >> 1) : word_2a[31:16];
-  assign next_tap_2q = quarter[0] ? 16'(sum_2q >> 1) : word_2a[15:0];
+  assign next_tap_2i = 16'(sum_2i >> 1);
+  assign next_tap_2q = 16'(sum_2q >> 1);
 
   // Each tap is kept for two frames, because the LMS of a frame uses the taps of its own sample
   logic [1:0][15:0] previous_i;
@@ -349,10 +355,11 @@ module acr_comb (
   logic        first_weight;
   logic        negate_first;
   logic        negate_second;
+  logic [3:0]  update;
   logic [15:0] source_i;
   logic [15:0] source_q;
-  logic [16:0] next_correction;
   logic [16:0] correction;
+  logic [24:0] next_step;
   logic [24:0] step;
   logic [23:0] state_old;
   logic [25:0] state_sum;
@@ -360,32 +367,37 @@ module acr_comb (
 
   assign source_i = first_weight ? previous_i[0] : previous_i[1];
   assign source_q = first_weight ? previous_q[0] : previous_q[1];
-  assign next_correction = ({source_i[15], source_i} ^ {17{negate_first}})
-                         + ({source_q[15], source_q} ^ {17{negate_second}})
-                         + {16'd0, negate_first}
-                         + {16'd0, negate_second};
+  assign correction = ({source_i[15], source_i} ^ {17{negate_first}})
+                    + ({source_q[15], source_q} ^ {17{negate_second}})
+                    + {16'd0, negate_first}
+                    + {16'd0, negate_second};
 
-  assign step = $signed({correction, 8'd0}) >>> mu;
-  assign state_old = frame_token[3] ? state_1i
-                   : frame_token[4] ? state_1q
-                   : frame_token[5] ? state_2i
-                   : state_2q;
+  // The step is shifted before its register, so that MU_W does not reach the state adder
+  assign next_step = $signed({correction, 8'd0}) >>> mu;
+  assign state_old = ({24{update[0]}} & state_1i)
+                   | ({24{update[1]}} & state_1q)
+                   | ({24{update[2]}} & state_2i)
+                   | ({24{update[3]}} & state_2q);
   assign state_sum = 26'($signed(state_old)) + 26'($signed(step));
   assign state_new = comb_enable ? saturate24(state_sum) : 24'd0;
 
-  // The tap choice and the signs are registered first, so that the frame tokens only drive
-  // three flops and not the adder. These registers load every cycle and are read in cycles 2 to 6.
+  // The tap choice, the signs and the component to update are registered first, so that the frame
+  // tokens only drive these flops and not the adders. The choice and the signs load every cycle and
+  // are read in cycles 2 to 5. The clock stops only after a cycle without tokens, which has cleared
+  // the update flags.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       first_weight <= 1'b0;
       negate_first <= 1'b0;
       negate_second <= 1'b0;
-      correction <= '0;
+      update <= '0;
+      step <= '0;
     end else begin
       first_weight <= frame_token[1] | frame_token[2];
       negate_first <= (frame_token[1] | frame_token[3]) ? error_i[15] : error_q[15];
       negate_second <= (frame_token[1] | frame_token[3]) ? error_q[15] : ~error_i[15];
-      correction <= next_correction;
+      update <= frame_token[5:2];
+      step <= next_step;
     end
   end
 
@@ -401,16 +413,16 @@ module acr_comb (
       state_2i <= '0;
       state_2q <= '0;
     end else begin
-      if (frame_token[3]) begin
+      if (update[0]) begin
         state_1i <= state_new;
       end
-      if (frame_token[4]) begin
+      if (update[1]) begin
         state_1q <= state_new;
       end
-      if (frame_token[5]) begin
+      if (update[2]) begin
         state_2i <= state_new;
       end
-      if (frame_token[6]) begin
+      if (update[3]) begin
         state_2q <= state_new;
       end
     end

@@ -87,12 +87,10 @@ module acr_lane (
   logic [15:0] sample_i;
   logic [15:0] sample_q;
   logic        accept;
-  logic [16:1] token;
+  logic [15:1] token;
   logic        frame_active;
   logic        lane_idle;
-  logic [10:0] slot;
-  logic        cmac_conj;
-  logic        cmac_round;
+  logic [10:0] next_slot;
   logic        carrier_first;
   logic        carrier_add;
   logic        comb_first;
@@ -112,9 +110,7 @@ module acr_lane (
     .frame_active  (frame_active),
     .lane_idle     (lane_idle),
     .overrun_set   (overrun_set),
-    .slot          (slot),
-    .cmac_conj     (cmac_conj),
-    .cmac_round    (cmac_round),
+    .next_slot     (next_slot),
     .carrier_first (carrier_first),
     .carrier_add   (carrier_add),
     .comb_first    (comb_first),
@@ -160,9 +156,7 @@ module acr_lane (
   acr_cmac u_cmac (
     .clk              (clk),
     .rst_n            (rst_n),
-    .slot             (slot),
-    .conj             (cmac_conj),
-    .round            (cmac_round),
+    .next_slot        (next_slot),
     .carrier_first    (carrier_first),
     .carrier_add      (carrier_add),
     .comb_first       (comb_first),
@@ -192,13 +186,15 @@ module acr_lane (
     .comb_sum_q       (comb_sum_q)
   );
 
-  // Trackers, each picking up its own slots one cycle after the one before
+  // Trackers, each picking up its own slots one cycle after the one before, with their frame
+  // controls one cycle early
   acr_tracker u_trk0 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .lms_token      ({token[4:3], token[1]}),
-    .slot_token     (token[9:5]),
-    .pll_token      (token[14:11]),
+    .sign_token     (token[1]),
+    .next_lms       (token[3:2]),
+    .next_slot      (token[8:4]),
+    .next_pll       (token[13:10]),
     .enable         (tracker_enable[0]),
     .error_sign_i   (error_i[15]),
     .error_sign_q   (error_q[15]),
@@ -225,9 +221,10 @@ module acr_lane (
   acr_tracker u_trk1 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .lms_token      ({token[4:3], token[1]}),
-    .slot_token     (token[10:6]),
-    .pll_token      (token[15:12]),
+    .sign_token     (token[1]),
+    .next_lms       (token[3:2]),
+    .next_slot      (token[9:5]),
+    .next_pll       (token[14:11]),
     .enable         (tracker_enable[1]),
     .error_sign_i   (error_i[15]),
     .error_sign_q   (error_q[15]),
@@ -254,9 +251,10 @@ module acr_lane (
   acr_tracker u_trk2 (
     .clk            (gclk),
     .rst_n          (rst_n),
-    .lms_token      ({token[4:3], token[1]}),
-    .slot_token     (token[11:7]),
-    .pll_token      (token[16:13]),
+    .sign_token     (token[1]),
+    .next_lms       (token[3:2]),
+    .next_slot      (token[10:6]),
+    .next_pll       (token[15:12]),
     .enable         (tracker_enable[2]),
     .error_sign_i   (error_i[15]),
     .error_sign_q   (error_q[15]),

@@ -34,22 +34,36 @@ module acr_lane_regs (
   input  logic [10:0]      fill_2
 );
 
-  // Boundary register, read only in the cycle after a request
-  logic        request;
-  logic        write;
-  logic [5:0]  word;
-  logic [31:0] data;
+  // Boundary register, read only in the cycle after a request. The word is decoded in front of it,
+  // one flop per register, so that the read mux has no select decoder and no wide fanout of the
+  // address bits.
+  localparam int WORDS = 23;
+
+  logic             request;
+  logic             write;
+  logic [WORDS-1:0] word;
+  logic             unmapped;
+  logic [31:0]      data;
+  logic [WORDS-1:0] next_word;
+
+  always_comb begin
+    for (int k = 0; k < WORDS; k++) begin
+      next_word[k] = (reg_addr[7:2] == 6'(k)) && (k != 7);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       write <= 1'b0;
       word <= '0;
+      unmapped <= 1'b0;
       data <= '0;
     end else begin
       request <= reg_req;
       write <= reg_write;
-      word <= reg_addr[7:2];
+      word <= next_word;
+      unmapped <= ~(|next_word);
       data <= reg_wdata;
     end
   end
@@ -65,19 +79,19 @@ module acr_lane_regs (
   logic [2:0] write_frequency;
   logic [2:0] write_gain;
 
-  assign write_ctrl = request && write && word == 6'd0;
-  assign write_status = request && write && word == 6'd1;
-  assign write_delay = request && write && word == 6'd2;
-  assign write_step = request && write && word == 6'd3;
-  assign write_threshold = request && write && word == 6'd4;
-  assign write_amplitude = request && write && word == 6'd5;
-  assign write_count = request && write && word == 6'd6;
-  assign write_frequency[0] = request && write && word == 6'd8;
-  assign write_gain[0] = request && write && word == 6'd9;
-  assign write_frequency[1] = request && write && word == 6'd12;
-  assign write_gain[1] = request && write && word == 6'd13;
-  assign write_frequency[2] = request && write && word == 6'd16;
-  assign write_gain[2] = request && write && word == 6'd17;
+  assign write_ctrl = request && write && word[0];
+  assign write_status = request && write && word[1];
+  assign write_delay = request && write && word[2];
+  assign write_step = request && write && word[3];
+  assign write_threshold = request && write && word[4];
+  assign write_amplitude = request && write && word[5];
+  assign write_count = request && write && word[6];
+  assign write_frequency[0] = request && write && word[8];
+  assign write_gain[0] = request && write && word[9];
+  assign write_frequency[1] = request && write && word[12];
+  assign write_gain[1] = request && write && word[13];
+  assign write_frequency[2] = request && write && word[16];
+  assign write_gain[2] = request && write && word[17];
 
   assign delay_write = write_delay;
 
@@ -156,9 +170,8 @@ module acr_lane_regs (
   end
 
   // Read
-  logic [31:0] readable [0:22];
+  logic [31:0] readable [0:WORDS-1];
   logic [31:0] read_value;
-  logic        read_error;
 
   assign readable[0] = {28'd0, comb_enable, tracker_enable};
   assign readable[1] = {23'd0, overrun, 3'd0, stopped, 1'b0, locked};
@@ -184,8 +197,12 @@ module acr_lane_regs (
   assign readable[21] = {weight_q[1], weight_i[1]};
   assign readable[22] = {5'd0, fill_2, 5'd0, fill_1};
 
-  assign read_error = (word == 6'd7) || (word > 6'd22);
-  assign read_value = read_error ? 32'd0 : readable[5'(word)];
+  always_comb begin
+    read_value = '0;
+    for (int k = 0; k < WORDS; k++) begin
+      read_value = read_value | ({32{word[k]}} & readable[k]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +210,7 @@ module acr_lane_regs (
       reg_err <= 1'b0;
     end else begin
       reg_rdata <= (request && !write) ? read_value : 32'd0;
-      reg_err <= request && read_error;
+      reg_err <= request && unmapped;
     end
   end
 

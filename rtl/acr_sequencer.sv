@@ -2,7 +2,8 @@
 // A sample is accepted while the lane runs and no frame has started in the ten cycles before it, and a
 // refused sample sets the overrun flag unless the BIST engine has stopped the lane.
 // Each accepted sample sends a token down a shift register through frame cycles 1 to 17, so overlapping
-// frames are tracked independently, and the CMAC slot controls are decoded from the token positions.
+// frames are tracked independently. The units take their controls from the token positions one cycle
+// early and register them next to their logic.
 module acr_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,13 +14,11 @@ module acr_sequencer (
   output logic [15:0] sample_i,
   output logic [15:0] sample_q,
   output logic        accept,
-  output logic [16:1] frame_token,
+  output logic [15:1] frame_token,
   output logic        frame_active,
   output logic        lane_idle,
   output logic        overrun_set,
-  output logic [10:0] slot,
-  output logic        cmac_conj,
-  output logic        cmac_round,
+  output logic [10:0] next_slot,
   output logic        carrier_first,
   output logic        carrier_add,
   output logic        comb_first,
@@ -44,7 +43,7 @@ module acr_sequencer (
   end
 
   // Acceptance
-  assign busy = |token[10:1];
+  // busy is token[10:1] reduced one cycle early, so that accept is two gates deep
   assign accept = sample_valid & ~lane_stop & ~busy;
   assign overrun_set = sample_valid & ~lane_stop & busy;
 
@@ -52,22 +51,21 @@ module acr_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token <= '0;
+      busy <= 1'b0;
     end else begin
       token <= {token[16:1], accept};
+      busy <= accept | (|token[9:1]);
     end
   end
 
-  assign frame_token = token[16:1];
+  assign frame_token = token[15:1];
   assign frame_active = accept | (|token);
   assign lane_idle = ~(|token);
 
   // CMAC slot control
-  // Slot s issues in cycle s + 2, reaches stage 3 two cycles later and stage 4 three cycles later.
-  // Slots 0 to 2 conjugate B, slots 6 to 8 keep full precision, and the sums collect slots 3 to 5
-  // and slots 9 and 10. The stage controls leave here one cycle early and are registered in the CMAC.
-  assign slot = token[12:2];
-  assign cmac_conj = token[3] | token[4] | token[5];
-  assign cmac_round = ~(token[9] | token[10] | token[11]);
+  // Slot s issues in cycle s + 2 and reaches stage 4 three cycles later, where the sums collect
+  // slots 3 to 5 and slots 9 and 10. Both leave here one cycle early and are registered in the CMAC.
+  assign next_slot = token[11:1];
   assign carrier_first = token[7];
   assign carrier_add = token[8] | token[9];
   assign comb_first = token[13];

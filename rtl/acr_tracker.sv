@@ -1,14 +1,16 @@
 // A tracker synthesizes one analog carrier c = a * exp(j theta) with a 24-bit NCO, a second-order PLL and a
 // complex amplitude adapted by sign-error LMS, and it reports lock from a filtered phase error.
-// Everything runs on frame tokens. The amplitude is updated one component at a time in frame cycles 3 and 4,
-// the CMAC results are picked up in the cycles of the tracker's own slots, and the phase is updated in two
-// steps before the table is read for the cosine and then the sine of the new phase.
+// Everything runs on frame tokens, which arrive one cycle early and are registered here. The amplitude is
+// updated one component at a time in frame cycles 3 and 4, the CMAC results are picked up in the cycles of
+// the tracker's own slots, and the phase is updated in two steps before the table is read for the cosine
+// and then the sine of the new phase.
 module acr_tracker (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [2:0]  lms_token,   // frame cycles 1, 3 and 4
-  input  logic [4:0]  slot_token,  // 5 + k to 9 + k
-  input  logic [3:0]  pll_token,   // 11 + k to 14 + k
+  input  logic        sign_token,  // frame cycle 1
+  input  logic [1:0]  next_lms,    // frame cycles 2 and 3
+  input  logic [4:0]  next_slot,   // 4 + k to 8 + k
+  input  logic [3:0]  next_pll,    // 10 + k to 13 + k
   input  logic        enable,
   input  logic        error_sign_i,
   input  logic        error_sign_q,
@@ -42,6 +44,24 @@ module acr_tracker (
     return result;
   endfunction
 
+  // Frame controls, one cycle after the tokens they are taken from. The clock stops only after a
+  // cycle without tokens, which has cleared them.
+  logic [1:0] lms_token;
+  logic [4:0] slot_token;
+  logic [3:0] pll_token;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_token <= '0;
+      slot_token <= '0;
+      pll_token <= '0;
+    end else begin
+      lms_token <= next_lms;
+      slot_token <= next_slot;
+      pll_token <= next_pll;
+    end
+  end
+
   // Tracker state
   logic [23:0] state_i;
   logic [23:0] state_q;
@@ -56,34 +76,35 @@ module acr_tracker (
   // Amplitude LMS, I in cycle 3 and Q in cycle 4
   logic        negate_first;
   logic        negate_second;
-  logic [16:0] next_correction;
   logic [16:0] correction;
+  logic [24:0] next_step;
   logic [24:0] step;
   logic [23:0] state_old;
   logic [25:0] state_sum;
   logic [23:0] state_new;
 
-  assign next_correction = ({multiplied_i[15], multiplied_i} ^ {17{negate_first}})
-                         + ({multiplied_q[15], multiplied_q} ^ {17{negate_second}})
-                         + {16'd0, negate_first}
-                         + {16'd0, negate_second};
+  assign correction = ({multiplied_i[15], multiplied_i} ^ {17{negate_first}})
+                    + ({multiplied_q[15], multiplied_q} ^ {17{negate_second}})
+                    + {16'd0, negate_first}
+                    + {16'd0, negate_second};
 
-  assign step = $signed({correction, 8'd0}) >>> mu;
-  assign state_old = lms_token[2] ? state_q : state_i;
+  // The step is shifted before its register, so that MU_A does not reach the state adder
+  assign next_step = $signed({correction, 8'd0}) >>> mu;
+  assign state_old = lms_token[1] ? state_q : state_i;
   assign state_sum = 26'($signed(state_old)) + 26'($signed(step));
   assign state_new = enable ? saturate24(state_sum) : 24'd0;
 
   // The signs of the two terms are registered first, so that the frame token only drives two flops
-  // and not the adder. Both registers load every cycle and are read only in cycles 2 to 4.
+  // and not the adder. These registers load every cycle and are read only in cycles 2 to 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       negate_first <= 1'b0;
       negate_second <= 1'b0;
-      correction <= '0;
+      step <= '0;
     end else begin
-      negate_first <= lms_token[0] ? error_sign_i : error_sign_q;
-      negate_second <= lms_token[0] ? error_sign_q : ~error_sign_i;
-      correction <= next_correction;
+      negate_first <= sign_token ? error_sign_i : error_sign_q;
+      negate_second <= sign_token ? error_sign_q : ~error_sign_i;
+      step <= next_step;
     end
   end
 
@@ -92,10 +113,10 @@ module acr_tracker (
       state_i <= '0;
       state_q <= '0;
     end else begin
-      if (lms_token[1]) begin
+      if (lms_token[0]) begin
         state_i <= state_new;
       end
-      if (lms_token[2]) begin
+      if (lms_token[1]) begin
         state_q <= state_new;
       end
     end
