@@ -83,7 +83,11 @@ and ``im``. Each product passes four pipeline stages:
 
 A product issued in cycle t is in its result register, and in the
 accumulator, in cycle t + 4. The stage controls are decoded one cycle ahead
-and registered inside the CMAC, so the frame tokens drive no adder.
+and registered inside the CMAC, so the frame tokens drive no adder. The
+trackers and the comb take their frame controls in the same way, from the
+token one position earlier, and register them beside their own logic. The
+sequencer's busy flag is registered too, which keeps the acceptance decision
+two gates deep behind ``fe_valid``.
 
 Lane datapath
 -------------
