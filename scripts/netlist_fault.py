@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+"""Bad netlist for the failure demonstrations: one pin of one instance tied to a constant"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--instance", required=True, help="instance name as in the database")
+    parser.add_argument("--pin", required=True)
+    parser.add_argument("--value", choices=("0", "1"), required=True)
+    args = parser.parse_args()
+
+    text = Path(args.netlist).read_text()
+    name = args.instance if re.fullmatch(r"\w+", args.instance) else f"\\{args.instance} "
+    start = text.find(f" {name} (")
+    if start < 0:
+        sys.exit(f"no instance {args.instance} in {args.netlist}")
+    end = text.index(";", start)
+    statement, count = re.subn(rf"\.{args.pin}\([^()]*\)", f".{args.pin}(1'b{args.value})", text[start:end])
+    if count != 1:
+        sys.exit(f"{args.instance} has no pin {args.pin}")
+
+    Path(args.output).write_text(text[:start] + statement + text[end:])
+    print(f"{args.output}: {args.instance} {args.pin} tied to {args.value}")
+
+
+if __name__ == "__main__":
+    main()
