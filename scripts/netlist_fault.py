@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad netlist for the failure demonstrations: one pin of one instance tied to a constant"""
+"""Bad netlist for the failure demonstrations: one pin of one instance tied to a constant or left open"""
 
 import argparse
 import re
@@ -13,7 +13,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--instance", required=True, help="instance name as in the database")
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--value", choices=("0", "1"), required=True)
+    parser.add_argument("--value", choices=("0", "1", "x", "open"), required=True)
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
@@ -22,12 +22,13 @@ def main():
     if start < 0:
         sys.exit(f"no instance {args.instance} in {args.netlist}")
     end = text.index(";", start)
-    statement, count = re.subn(rf"\.{args.pin}\([^()]*\)", f".{args.pin}(1'b{args.value})", text[start:end])
+    connection = "" if args.value == "open" else f"1'b{args.value}"
+    statement, count = re.subn(rf"\.{args.pin}\([^()]*\)", f".{args.pin}({connection})", text[start:end])
     if count != 1:
         sys.exit(f"{args.instance} has no pin {args.pin}")
 
     Path(args.output).write_text(text[:start] + statement + text[end:])
-    print(f"{args.output}: {args.instance} {args.pin} tied to {args.value}")
+    print(f"{args.output}: {args.instance} {args.pin} {'left open' if args.value == 'open' else 'tied to ' + args.value}")
 
 
 if __name__ == "__main__":
