@@ -64,3 +64,21 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SETUP_SLACK_MARGIN = 0.0
+
+# Spares
+export SPARE_PITCH = 140
+
+# Clock trees
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Repair after the tree, with a hold margin for the difference between the flow's and sign-off's parasitics
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing, decap and fill. Decap is placed before detailed routing and fill after it;
+# FILL_CELLS holds no decap.
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
