@@ -31,6 +31,7 @@ module acr_tb;
   localparam logic [7:0] OFF_STATUS = 8'h04;
   localparam logic [7:0] OFF_DELAY = 8'h08;
   localparam logic [7:0] OFF_STEP = 8'h0C;
+  localparam logic [7:0] OFF_LOCK_CNT = 8'h18;
   localparam logic [7:0] OFF_FREQ0 = 8'h20;
   localparam logic [7:0] OFF_GAIN0 = 8'h24;
   localparam int LANE_REGS = 22;
@@ -904,6 +905,17 @@ module acr_tb;
     note($sformatf("case %s final registers match the model", case_name));
   endtask
 
+  // last value the case writes to a lane register, else its reset value
+  function automatic logic [31:0] programmed_value(int k, logic [7:0] offset, logic [31:0] otherwise);
+    logic [47:0] entry;
+    logic [31:0] value = otherwise;
+    for (int i = 0; i < regs_count[k]; i++) begin
+      entry = regs_mem[k*MAXR + i];
+      if (entry[43:32] == lane_addr(k, offset)) value = entry[31:0];
+    end
+    return value;
+  endfunction
+
   function automatic int programmed_delay(int k);
     logic [47:0] entry;
     int d = 2725;
@@ -933,6 +945,15 @@ module acr_tb;
     end
     $display("FIGURE cycles_per_sample %0.3f", mean / LANES);
     check_final();
+
+    // LOCK_CNT = 0 clears LOCK on locked trackers
+    for (int k = 0; k < LANES; k++) begin
+      apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h0);
+      apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK, 32'h0, $sformatf("lane %0d LOCK with LOCK_CNT 0", k));
+      apb_write(lane_addr(k, OFF_LOCK_CNT), programmed_value(k, OFF_LOCK_CNT, 32'd64));
+    end
+    check_final();
+    note("LOCK reads 0 on every tracker while LOCK_CNT is 0 and returns with the programmed LOCK_CNT");
   endtask
 
   task automatic test_spacing();
@@ -1279,6 +1300,13 @@ module acr_tb;
     note("case nominal samples 0..899 match the model with TAP activity and trst_n");
   endtask
 
+  // Lane 1 overruns in two windows and the other lanes in one window between them, so that every
+  // lane's flag is set and cleared while the others read 0.
+  function automatic bit overrun_window(int k, int n);
+    if (k == 1 % LANES) return (n >= 100 && n < 200) || (n >= 400 && n < 500);
+    return n >= 250 && n < 320;
+  endfunction
+
   task automatic overrun_lane(int k, int last);
     bit accepted;
     int extra = 0;
@@ -1288,7 +1316,7 @@ module acr_tb;
       if (!accepted) fail("bench: overrun lane schedule");
       lane_progress[k] = n;
       extra = 0;
-      if ((n >= 100 && n < 200) || (n >= 400 && n < 500)) begin
+      if (overrun_window(k, n)) begin
         extra = 3 + (n * 5) % 8;
         send_sample(k, $urandom(), -1, extra, CHECK_VALUE, '0, accepted);
         if (accepted) fail("bench: extra sample taken as accepted");
@@ -1306,8 +1334,7 @@ module acr_tb;
       fork
         automatic int kk = k;
         begin
-          if (kk == lane) overrun_lane(kk, 599);
-          else case_lane(kk, 0, 599, GAP_FIXED, 0);
+          overrun_lane(kk, 599);
           lanes_busy--;
         end
       join_none
@@ -1317,20 +1344,40 @@ module acr_tb;
       apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN before extra samples", k));
     while (lane_progress[lane] < 110) @(negedge clk);
     apb_expect(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN, STATUS_OVERRUN, "OVERRUN after extra samples");
+    for (int k = 0; k < LANES; k++)
+      if (k != lane) apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN beside lane %0d", k, lane));
     while (lane_progress[lane] < 210) @(negedge clk);
     apb_write(lane_addr(lane, OFF_STATUS), ~STATUS_OVERRUN);
     apb_expect(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN, STATUS_OVERRUN, "OVERRUN after writing 0 to it");
     apb_write(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN);
     apb_expect(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN, 32'h0, "OVERRUN after write-one-to-clear");
     for (int k = 0; k < LANES; k++)
-      if (k != lane) apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN", k));
+      if (k != lane) begin
+        apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN", k));
+        if (lane_progress[k] >= 250) fail($sformatf("bench: lane %0d reached its overrun window before the check", k));
+      end
     note($sformatf("lane %0d OVERRUN set by extra samples, kept by a 0 write, cleared by a 1 write", lane));
+
+    // the other lanes, once their window has passed and before lane 1 overruns again
+    for (int k = 0; k < LANES; k++)
+      if (k != lane) while (lane_progress[k] < 330) @(negedge clk);
+    apb_expect(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN beside the other lanes", lane));
+    for (int k = 0; k < LANES; k++) begin
+      if (k == lane) continue;
+      apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, STATUS_OVERRUN, $sformatf("lane %0d OVERRUN after extra samples", k));
+      apb_write(lane_addr(k, OFF_STATUS), ~STATUS_OVERRUN);
+      apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, STATUS_OVERRUN, $sformatf("lane %0d OVERRUN after writing 0 to it", k));
+      apb_write(lane_addr(k, OFF_STATUS), STATUS_OVERRUN);
+      apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN after write-one-to-clear", k));
+    end
+    if (lane_progress[lane] >= 400) fail("bench: lane 1 reached its second overrun window before the other lanes were checked");
+    note("the other lanes' OVERRUN set, kept and cleared the same way");
     drain_outputs();
     apb_expect(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN, STATUS_OVERRUN, "OVERRUN at the end");
     apb_write(lane_addr(lane, OFF_STATUS), STATUS_OVERRUN);
     for (int k = 0; k < LANES; k++)
       apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN after clearing", k));
-    note($sformatf("case nominal samples 0..599 match with extra samples on lane %0d, none output", lane));
+    note("case nominal samples 0..599 match with extra samples on every lane, none output");
   endtask
 
   function automatic logic [31:0] rw_pattern(int k, int i, int round);
