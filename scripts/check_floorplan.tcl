@@ -1,4 +1,4 @@
-# Floorplan targets of gmunden-acr, checked on a placed database and the flow settings.
+# Floorplan targets of gmunden-acr, checked on a placed or later database and the flow settings.
 # Run by 'make check-floorplan'; prints one line a check and exits 1 if any fails.
 
 set failures 0
@@ -286,30 +286,48 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Signal wires: the layer of every path, via and patch
 set routed 0
-set wires_above 0
+set nets_above {}
 set metal5_level [[$tech findLayer Metal5] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
-  set decoder [odb::dbWireDecoder]
+  set layers {}
   $decoder begin $wire
-  while {[set op [$decoder next]] ne "END_DECODE" && $op != 7} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $metal5_level} { incr wires_above }
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend layers {*}[lmap box [[$decoder getTechVia] getBoxes] {$box getTechLayer}]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend layers {*}[lmap box [[$decoder getVia] getBoxes] {$box getTechLayer}]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+      lappend layers [$decoder getLayer]
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $metal5_level} {
+      lappend nets_above "[$net getName] on [$layer getName]"
+      if {$layer eq $top_metal2} { set on_top_metal2 1 }
+    }
   }
 }
 check [expr {!$on_top_metal2}] "nothing drawn on TopMetal2"
-check [expr {$wires_above == 0}] "no signal wire above Metal5 ($routed nets routed)"
+check [expr {[llength $nets_above] == 0}] "no signal wire above Metal5 ($routed nets routed, [llength $nets_above] above)"
+foreach line [lrange $nets_above 0 9] { puts "      $line" }
 
-# Scan chains: traced from each scan_in through SCD to its scan_out
+# Scan chains: traced from each scan_in through SCD to its scan_out. Buffers and hold delay
+# cells on the way are passed through.
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       lappend found {*}[sinks [[$inst findITerm X] getNet]]
     } else {
       lappend found [list I [[$iterm getMTerm] getName] $iterm]
@@ -325,7 +343,7 @@ proc data_load {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
       lappend found {*}[data_load [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
     } elseif {[[$iterm getMTerm] getName] eq "D"} {
       lappend found $inst
@@ -409,7 +427,10 @@ for {set port 0} {$port < $chain_count} {incr port} {
     lappend chain_faults "chain $port mixes [join $groups {, }] and clocks [join $clocks {, }]"
   }
   foreach inst $flops next [lrange $flops 1 end] {
-    if {[string match */sync_stage1* [$inst getName]] && ($next eq "" || $next ne [data_load [[$inst findITerm Q] getNet]])} {
+    if {![string match */sync_stage1* [$inst getName]]} continue
+    if {$next eq ""} {
+      lappend chain_faults "chain $port ends on the synchronizer first stage [$inst getName]"
+    } elseif {$next ne [data_load [[$inst findITerm Q] getNet]]} {
       lappend chain_faults "chain $port: [$inst getName] is not followed by its second stage"
     }
   }
@@ -427,7 +448,9 @@ for {set port 0} {$port < $chain_count} {incr port} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr scan_flops
+  }
 }
 check [expr {$chained == $scan_flops}] "every one of $scan_flops scan flops is in a chain ($chained chained)"
 check [expr {[llength $chain_faults] == 0}] \
