@@ -48,6 +48,9 @@ def main():
     lines = sim.simulate(work, "four_state", binary, ["+run=four_state"])
     ports = read_ports(lines)
     errors = bench_errors(lines)
+    idcodes = [line.split()[1] for line in lines if line.startswith("IDCODE ")]
+    if len(idcodes) != 2 or set(idcodes) != {"10ac5001"}:
+        errors.append(f"IDCODE reads {' '.join(idcodes) or 'missing'}, expected 10ac5001 twice")
     for line in errors:
         print(f"FAIL  {line}")
 

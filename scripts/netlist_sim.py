@@ -44,7 +44,8 @@ def write_netlist(odb, netlist):
     env = dict(os.environ, NETLIST_ODB=str(Path(odb).resolve()), NETLIST_V=str(netlist))
     log = netlist.with_suffix(".log")
     with open(log, "w") as out:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "write_netlist.tcl")],
+        result = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit",
+                                 str(ROOT / "scripts" / "write_netlist.tcl")],
                                 stdout=out, stderr=subprocess.STDOUT, env=env, timeout=COMPILE_SECONDS)
     if result.returncode or not netlist.is_file():
         raise CheckError(f"write_verilog from {odb} failed, see {log}")
@@ -134,8 +135,8 @@ def main_guard(function):
     start = time.monotonic()
     try:
         passed = function()
-    except CheckError as error:
+    except (CheckError, OSError, subprocess.SubprocessError) as error:
         print(f"FAIL  {error}")
         passed = False
-    print(f"{'ok   ' if passed else 'FAIL '} {Path(sys.argv[0]).stem} in {time.monotonic() - start:.0f} s")
+    print(f"{Path(sys.argv[0]).stem}: {'pass' if passed else 'FAIL'} in {time.monotonic() - start:.0f} s")
     sys.exit(0 if passed else 1)

@@ -27,12 +27,18 @@ class Chain:
         return [1] * MARKER + [0] + index + [0]
 
 
-def read_chains(path):
+def read_chains(path, count):
     chains = [Chain(line) for line in sim.need(path).read_text().splitlines()
               if line.strip() and not line.startswith("#")]
-    if [chain.port for chain in chains] != list(range(len(chains))):
-        raise sim.CheckError(f"{path} does not list chains 0 to {len(chains) - 1} in order")
+    if [chain.port for chain in chains] != list(range(count)):
+        raise sim.CheckError(f"{path} does not list chains 0 to {count - 1} in order")
     return chains
+
+
+def scan_flops(netlist):
+    """Flip-flops of the netlist by instance name, spares left out"""
+    names = re.findall(r"^\s*sg13g2_s?df\w+\s+(\\\S+|\w+)", Path(netlist).read_text(), flags=re.M)
+    return [name.lstrip("\\") for name in names if not name.startswith("spare_")]
 
 
 def build_stimulus(chains):
@@ -125,14 +131,16 @@ def main():
     source.add_argument("--odb", help="database to write the netlist from")
     source.add_argument("--netlist", help="Verilog netlist")
     parser.add_argument("--chains", required=True, help="chain list of the scan stitching")
+    parser.add_argument("--chain-count", type=int, default=40, help="scan_in and scan_out ports")
     parser.add_argument("--work", required=True, help="folder for the run")
     parser.add_argument("--lanes", type=int, default=3)
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(args.chains)
+    chains = read_chains(args.chains, args.chain_count)
     netlist = sim.netlist_from(args, work)
+    flops = scan_flops(netlist)
 
     steps = build_stimulus(chains)
     write_probes(chains, work / "scan_probes.svh")
@@ -147,6 +155,7 @@ def main():
     records = read_steps(lines, len(steps) + 1)
 
     passed = 0
+    shifted = 0
     for chain in chains:
         problem = judge(chain, steps, records)
         where = f"chain {chain.port:2d} {chain.group} {chain.clock}"
@@ -155,9 +164,18 @@ def main():
         else:
             print(f"ok    {where}: {chain.length} flops from scan_in to scan_out")
             passed += 1
-    print(f"scan shift: {passed} of {len(chains)} chains passed, {len(steps)} shifts at 25 MHz")
-    sim.write_figure(work, "scan_shift", dict(chains_passed=passed, chains=len(chains), shifts=len(steps)))
-    return passed == len(chains)
+            shifted += chain.length
+
+    # Every scan flop of the netlist on a listed chain
+    listed = sum(chain.length for chain in chains)
+    if listed != len(flops):
+        print(f"FAIL  the chains list {listed} flops, the netlist has {len(flops)} besides the spares")
+
+    print(f"scan shift: {passed} of {len(chains)} chains passed, {shifted} of {len(flops)} flops shifted, "
+          f"{len(steps)} shifts at 25 MHz")
+    sim.write_figure(work, "scan_shift", dict(chains_passed=passed, chains=len(chains), flops_shifted=shifted,
+                                              flops=len(flops), shifts=len(steps)))
+    return passed == len(chains) and listed == len(flops)
 
 
 if __name__ == "__main__":

@@ -304,6 +304,20 @@ module netlist_top;
     send_samples(4);
     expect_outputs(12, "after the second reset");
     apb_expect(1'b0, 12'h00C, '0, '0, 1'b0);
+
+    @(negedge pclk);
+    preset_n = 1'b0;
+    #50.0;
+    @(negedge pclk);
+    preset_n = 1'b1;
+    apb_expect(1'b0, 12'h000, '0, 32'h4143_5201, 1'b0);
+
+    @(negedge tck);
+    trst_n = 1'b0;
+    #30.0;
+    @(negedge tck);
+    trst_n = 1'b1;
+    read_idcode();
   endtask
 
   // BIST run through the TAP: IDCODE, start, poll MBIST_STATUS, then the BIST register
