@@ -113,6 +113,8 @@ ci-flow-demo: $(STAGE_DIR)/3_2_scan_stitch.odb flow/faults.tcl flow/ci_checks.tc
 	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/overlap.odb $(CI_CHECKS),overlap,overlaps)
 	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/unpowered.odb $(CI_CHECKS),unpowered,supply pins unconnected)
 
+include scripts/checks.mk
+
 # Test command of the README and CI: the function checks of the sign-off command run beside
 # the flow through placement, its checks and the early sign-off on the placed database
 SIGNOFF = signoff run signoff/acr.toml -j 4
