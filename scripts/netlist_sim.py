@@ -1,4 +1,4 @@
-"""Icarus set-up shared by the own netlist checks"""
+"""Icarus set-up shared by the netlist checks"""
 
 import json
 import os
@@ -23,11 +23,6 @@ RUN_SECONDS = 600
 
 class CheckError(Exception):
     """The check could not run, which counts as a failure"""
-
-
-def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
-    return [ROOT / name for name in design["files"]]
 
 
 def need(path):
@@ -60,12 +55,12 @@ def netlist_from(args, work):
 
 
 def cell_models(work):
-    """Run-time copy of the kit's cell models, changed in two ways for a zero-delay netlist.
+    """Run-time copy of the kit's cell models for a zero-delay netlist.
 
-    Flip-flop and latch outputs get 10 ps: with the sequential primitives switching in
-    the same time step as a clock tree of zero-delay buffers, a flop behind the tree
-    would otherwise take its neighbour's new value. The kit's sg13g2_slgcp_1 is left
-    out, since tb/netlist_slgcp.sv stands in for it.
+    Flop and latch outputs get a 10 ps delay. Without it Icarus can update a flop in the
+    same time step as the zero-delay buffers of the clock tree, so that a flop at the end
+    of a deeper branch takes its neighbour's new value and the chains lose bits in shift.
+    The kit's sg13g2_slgcp_1 is left out, since tb/netlist_slgcp.sv replaces it.
     """
     text = need(CELLS).read_text()
     text, delayed = re.subn(r"^(\s*)buf \((Q|Q_N),", r"\1buf #(0.01) (\2,", text, flags=re.M)
