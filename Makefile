@@ -114,6 +114,7 @@ ci-flow-demo: $(STAGE_DIR)/3_2_scan_stitch.odb flow/faults.tcl flow/ci_checks.tc
 	$(call expect_failure,CHECK_ODB=$(FAULT_DIR)/unpowered.odb $(CI_CHECKS),unpowered,supply pins unconnected)
 
 include scripts/checks.mk
+include scripts/layout_checks.mk
 
 # Test command of the README and CI: the function checks of the sign-off command run beside
 # the flow through placement, its checks and the early sign-off on the placed database

@@ -1,9 +1,111 @@
-# Bad inputs for the floorplan and CI checks, each with one fault, written under FAULT_DIR
+# Bad inputs for the floorplan, CI and layout checks, each with one fault, written under FAULT_DIR
 
 read_db $::env(FAULT_ODB)
 set block [ord::get_db_block]
 set dir $::env(FAULT_DIR)
 file mkdir $dir
+
+# Layout faults, on a routed database, when FAULT_SET is layout
+if {[info exists ::env(FAULT_SET)] && $::env(FAULT_SET) eq "layout"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+
+  # TopMetal2 strap on VDD over the middle feed point, as if the chip's strap were drawn in the block
+  set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set strap [odb::dbSBox_create $vdd_wire [[[ord::get_db] getTech] findLayer TopMetal2] \
+    [expr {$middle - 5 * $dbu}] [$core yMin] [expr {$middle + 5 * $dbu}] [$core yMax] STRIPE]
+  write_db $dir/top_metal2.odb
+  odb::dbSBox_destroy $strap
+
+  # The pclk and tck chains cross over at their second flops: each then mixes both clocks
+  proc scan_next {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm X] getNet]
+        }
+      }
+    }
+    error "no scan load after [$inst getName]"
+  }
+  set handle [open $::env(FAULT_CHAINS)]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 6 && [lindex $line 1] eq "shared"} { set head([lindex $line 4]) [lindex $line 2] }
+  }
+  close $handle
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[info exists head($name)]} { set first($head($name)) $inst }
+  }
+  set pclk_scd [scan_next $first(pclk)]
+  set tck_scd [scan_next $first(tck)]
+  set pclk_net [$pclk_scd getNet]
+  set tck_net [$tck_scd getNet]
+  $pclk_scd disconnect
+  $tck_scd disconnect
+  $pclk_scd connect $tck_net
+  $tck_scd connect $pclk_net
+  write_db $dir/mixed_clock.odb
+  $pclk_scd disconnect
+  $tck_scd disconnect
+  $pclk_scd connect $pclk_net
+  $tck_scd connect $tck_net
+
+  # The spare group nearest the middle of the core and its eight neighbours
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} { dict lappend spares $group $inst }
+  }
+  set nearest ""
+  dict for {group insts} $spares {
+    lassign [[lindex $insts 0] getLocation] x y
+    set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [list $x $y]
+      set best $distance
+    }
+  }
+  lassign $nearest middle_x middle_y
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+  }
+  set removed 0
+  dict for {group insts} $spares {
+    lassign [[lindex $insts 0] getLocation] x y
+    if {abs($x - $middle_x) > 1.5 * $pitch || abs($y - $middle_y) > 1.5 * $pitch} continue
+    foreach inst $insts {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    incr removed
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_*_low_* [$net getName]] && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  puts "faults: $removed spare groups removed"
+  write_db $dir/no_spares.odb
+
+  # One decap cell taken out, leaving its gap empty
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+      set decap_name [$inst getName]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+  if {![info exists decap_name]} { error "no decap cell in $::env(FAULT_ODB)" }
+  write_db $dir/decap_removed.odb
+  exit 0
+}
 
 proc sram {lane bank} {
   foreach inst [$::block getInsts] {
