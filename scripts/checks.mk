@@ -66,12 +66,11 @@ four-state-demo:
 bist-netlist:
 	$(call netlist_check,netlist_bist.py,bist_netlist)
 
-# The bad input: the model of lane 1 macro 2 with data bit 13 stuck at 0, which must fail
-# that macro alone
-MACROS = $(shell echo $$((4 * $(LANES))))
+# The bad inputs: the model of lane 1 macro 2 with data bit 13 stuck at 0, then three macros
+# of different lanes and positions with bit 31 stuck. Exactly those macros must fail.
+BIST_DEMO = python3 scripts/netlist_bist.py --odb $(NETLIST_ODB) --lanes $(LANES)
+BIST_STUCK_MACROS = 0,7,9
 bist-netlist-demo:
 	@mkdir -p $(DEMO_DIR)
-	$(call netlist_expect_failure,python3 scripts/netlist_bist.py --odb $(NETLIST_ODB) --lanes $(LANES) \
-	  --work $(DEMO_DIR)/stuck_bit --stuck-macro 6 --stuck-bit 13,stuck_bit,FAIL  lane 1 macro 2)
-	@grep -q ' $(shell echo $$(($(MACROS) - 1))) of $(MACROS) macros passed' $(DEMO_DIR)/stuck_bit.log \
-	  || { echo "stuck_bit: other macros failed too, see $(DEMO_DIR)/stuck_bit.log"; exit 1; }
+	$(call netlist_expect_failure,$(BIST_DEMO) --work $(DEMO_DIR)/stuck_bit --stuck-macros 6 --stuck-bit 13,stuck_bit,failing macros: 6$$)
+	$(call netlist_expect_failure,$(BIST_DEMO) --work $(DEMO_DIR)/stuck_bits --stuck-macros $(BIST_STUCK_MACROS) --stuck-bit 31,stuck_bits,failing macros: 0 7 9$$)
