@@ -286,8 +286,9 @@ module acr_tb;
     core_reset_release();
   endtask
 
-  task automatic trst_pulse();
-    @(posedge tck);
+  // 10 ns after this or the next rising TCK edge
+  task automatic trst_pulse(input bit this_edge = 1'b0);
+    if (!this_edge) @(posedge tck);
     #10.0;
     trst_n = 1'b0;
     tdo_check_on = 1'b0;
@@ -777,6 +778,17 @@ module acr_tb;
     tck_hold = 1'b0;
     @(posedge tck);
     tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // scans that leave Capture-IR and Capture-DR with TMS high, so that nothing is shifted
+  task automatic tap_ir_empty();
+    tap_idle();
+    tap_steps(8'b0001_1011, 6);
+  endtask
+
+  task automatic tap_dr_empty();
+    tap_idle();
+    tap_steps(8'b0000_1101, 5);
   endtask
 
   task automatic check_idcode(string when, input int pause_at = -1);
@@ -1284,6 +1296,11 @@ module acr_tb;
     tap_reset();
     check_idcode("after a TMS reset");
     note("TMS reset selects IDCODE");
+    tap_dr_empty();
+    check_idcode("after an empty data scan");
+    tap_ir_empty();
+    check_bypass("instruction 0101 from an empty instruction scan");
+    note("empty scans: IDCODE kept through Capture-DR and Update-DR, Capture-IR 0101 loaded by Update-IR");
     tap_load(IR_BYPASS);
     trst_pulse();
     check_idcode("after trst_n");
@@ -1521,6 +1538,19 @@ module acr_tb;
     mbist_request(1'b0, 1'b0, -1);
     mbist_request(1'b1);
     check_bist_pass("BIST after the aborted one");
+
+    // sixth run stopped by trst_n 10 ns after its request, which drops the request before the
+    // lanes have settled into BIST mode, so that the march never starts
+    mbist_request(1'b1);
+    trst_pulse(1'b1);
+    repeat (100) @(negedge clk);
+    expect_lanes_stopped(1'b0, "after a run stopped before its march");
+    apb_expect(REG_BIST, '1, BIST_ABORTED, "BIST register after a run stopped before its march");
+    mbist_read(status);
+    if (status[0] || status[1]) fail($sformatf("MBIST_STATUS %05h after trst_n stopped the run at its start", status));
+    note("trst_n right after the start stopped the sixth BIST, ABORTED without fail bits");
+    mbist_request(1'b1);
+    check_bist_pass("BIST after the one stopped at its start");
   endtask
 
   // main
