@@ -30,20 +30,26 @@ CASES = {
     "bist": dict(samples=2000, delays=[2725] * 4, seed=500,
                  event=model.BIST_CLEAR, event_sample=900),
     "nocarrier": dict(samples=1000, delays=[2725] * 4, seed=600, analog=False, silent_lane=3),
+    # MU_A = 2 and KI = -32768 throw the trackers off the carriers, so that the error, the products
+    # and the amplitudes saturate on every lane
+    "saturate": dict(samples=1000, delays=[2725, 2726, 2724, 2727], seed=700, mu_a=2, kp=[0] * 3, ki=[-32768] * 3),
 }
 
 
-def register_writes(lane, delay):
+def register_writes(lane, delay, case=None):
+    case = case or {}
+    kp = case.get("kp", KP)
+    ki = case.get("ki", KI)
     writes = [
         (model.DELAY, delay),
-        (model.STEP, MU_A | MU_W << 8),
+        (model.STEP, case.get("mu_a", MU_A) | MU_W << 8),
         (model.LOCK_THR, LOCK_THR),
         (model.LOCK_AMP, AMP_MIN),
         (model.LOCK_CNT, LOCK_CNT),
     ]
     for k, frequency in enumerate(stimulus.nominal_carriers(lane)):
         writes.append((model.FREQ[k], stimulus.freq_word(frequency)))
-        writes.append((model.GAIN[k], (KP[k] & 0xFFFF) | (KI[k] & 0xFFFF) << 16))
+        writes.append((model.GAIN[k], (kp[k] & 0xFFFF) | (ki[k] & 0xFFFF) << 16))
     writes.append((model.CTRL, CTRL))
     return writes
 
@@ -61,7 +67,7 @@ def case_input(case, lane):
 def run_case(case, lane, delay=None):
     delay = case["delays"][lane] if delay is None else delay
     samples, wanted, interference = case_input(case, lane)
-    writes = register_writes(lane, delay)
+    writes = register_writes(lane, delay, case)
     event = case.get("event", model.NO_EVENT)
     new_delay = case["new_delays"][lane] if event == model.NEW_DELAY else 0
     outputs, final, _ = model.run_lane(writes, samples, event, case.get("event_sample", 0), new_delay)

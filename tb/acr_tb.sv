@@ -1479,6 +1479,14 @@ module acr_tb;
       apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK, 32'h0, $sformatf("lane %0d LOCK without carriers", k));
     note("no tracker locks without carriers");
     check_final();
+
+    // saturating error, products and amplitudes, from reset
+    core_reset_pulse(40.0);
+    #(APB_READY_NS);
+    load_case("saturate");
+    program_case();
+    run_case(0, case_samples - 1, GAP_FIXED, 3);
+    check_final();
   endtask
 
   task automatic test_bist_status();
