@@ -55,6 +55,13 @@ eq_i or eq_q between outputs fails the run. TDO must be low outside the shift
 states, an APB access fails after 200 pclk cycles, and a watchdog ends a run
 at 1 ms of simulated time.
 
+Besides the cases made from the nominal stimulus, the ``saturate`` case
+drives the trackers off their carriers on purpose. It programs MU_A = 2 and
+KI = -32768 on every tracker, with KP = 0, so that the error, the CMAC
+products and the tracker amplitudes all clip, in both directions, on each of
+the three lanes. Between 55 and 82 of its 1000 outputs per lane are at full
+scale, and the others still carry the exact arithmetic of the datapath.
+
 .. list-table::
    :header-rows: 1
 
@@ -64,7 +71,8 @@ at 1 ms of simulated time.
    * - workload
      - nominal
      - 3000 samples per lane at 11 cycles, final registers, cycles per sample
-       and latency; power is taken from this run
+       and latency. LOCK must read 0 on every tracker while LOCK_CNT is 0 and
+       return when LOCK_CNT is written back. Power is taken from this run.
    * - spacing
      - nominal
      - 1500 samples with spacings of 11, 12, 14, 15, 40 and 11 to 30 at
@@ -92,25 +100,164 @@ at 1 ms of simulated time.
        access in the first pclk cycle after release
    * - tap
      - nominal
-     - IDCODE, BYPASS and the codes that decode to it, Pause states, TMS reset,
-       trst_n and an instruction scan from the first TCK after it, with
-       traffic running
+     - IDCODE, BYPASS and the codes that decode to it, Pause states, empty
+       instruction and data scans, TMS reset, trst_n and an instruction scan
+       from the first TCK after it, with traffic running
    * - overrun
      - nominal
-     - extra samples 3 to 10 cycles after accepted ones, OVERRUN set, kept by
-       a 0 write and cleared by a 1 write
+     - extra samples 3 to 10 cycles after accepted ones, on lane 1 in two
+       windows and on lanes 0 and 2 in one window between them. Each lane's
+       OVERRUN is set, kept by a 0 write and cleared by a 1 write while the
+       other lanes read 0.
    * - regs
-     - nocarrier
+     - nocarrier, saturate
      - reset values, read-write and read-only fields, DELAY clamping,
-       unmapped addresses and lane slice 3, no lock without carriers
+       unmapped addresses and lane slice 3, no lock without carriers, then the
+       saturate case from reset
    * - bist_status
      -
      - a plain BIST, one with TCK held through the run, one aborted by rst_n,
-       and one stopped inside the march
+       one stopped inside the march, and one stopped by trst_n 10 ns after its
+       request, before the lanes have settled into BIST mode
 
-The twelve runs take about 3.5 s together on the RTL. The testbench was seen
-to fail on a changed expected sample, a changed expected register, a missing
-case file, a stretched clock (watchdog) and an unknown run name.
+The twelve runs take 2.4 s together on the RTL (Verilator's wall time, summed
+over the runs of ``signoff run signoff/acr.toml --only lock,design,bench
+-j 4``). The testbench was seen to fail on a changed expected sample, a
+changed expected register, a missing case file, a stretched clock (watchdog)
+and an unknown run name. The LOCK_CNT and per-lane OVERRUN checks were seen
+to fail on the two mutants they were written for (next section).
+
+Mutants
+-------
+
+We run the mutants with
+
+.. code-block:: none
+
+   signoff run signoff/acr.toml --only lock,design,bench,mutants -j 4
+
+which draws 30 mutants over all modules and 20 more in control logic, with
+the default seed. Mutants proved equivalent by the command are replaced and
+not counted. The first column below is the testbench as it stood before the
+LOCK_CNT and OVERRUN checks were added, the second is the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Caught before
+     - Caught now
+   * - all
+     - 26 of 30
+     - 26 of 30
+     - 28 of 30
+   * - control
+     - 14 of 20
+     - 17 of 20
+     - 17 of 20
+
+.. list-table:: Survivors of the first run
+   :header-rows: 1
+
+   * - Id
+     - Mutant
+     - Outcome
+   * - 21
+     - ``acr_comb``: valid_2a stuck at 1 in the odd read select of line
+       delay 2 (read_odd_2), lane 0
+     - equivalent at the ports
+   * - 28
+     - ``acr_bist_engine``: the MARCH arm for stop or last_op never taken in
+       the logic of bist_ren, lane 2
+     - equivalent at the ports
+   * - 34
+     - ``acr_lane_regs``: write_status stuck at 0, lane 2
+     - caught by overrun
+   * - 35
+     - ``acr_tracker``: lock_count bit 6 stuck at 1 in ``lock_count != 0``,
+       lane 0
+     - caught by workload
+   * - 90
+     - ``acr_comb``: frame_token[7] stuck at 1 as the load enable of pair_1,
+       lane 0
+     - equivalent at the ports
+   * - 94
+     - ``acr_comb``: frame_token[7] inverted as the load enable of first_1,
+       lane 0
+     - equivalent at the ports
+   * - 104
+     - ``acr_sine``: the sine load enable (pll_token[3]) of tracker 0 stuck
+       at 1, lane 2
+     - equivalent at the ports
+
+Mutant 34 survived because only lane 1 overran, and 35 because no run wrote
+LOCK_CNT = 0. The five others change no output of ``acr_top`` under any
+input, for the reasons below. The command's proof works on one module at a
+time with the instances cut out, so it cannot see the frame schedule that the
+reasoning rests on, and it stops undecided.
+
+All five arguments use two facts of the sequencer. Frames start at least
+11 cycles apart, because a sample is only accepted when no token is in
+cycles 1 to 10. And reset clears every register involved at once, so a
+frame cut by rst_n leaves nothing behind.
+
+**21.** With the mutant, read_odd_2 is also raised when index_2 is odd and
+valid_2a is 0, so the odd macro of line delay 2 is read at a word the
+line delay does not hold (possibly never written). valid_2a = 0 implies
+valid_2b = 0, so first_2 and second_2 are both 0 in that frame and the tap
+takes zero from both words, as without the mutant. The extra word stays in
+the capture register until the next read of that macro. The comb only uses
+the register's word through first_2 or second_2, and a select is set only in
+a frame that reads the macro in the same cycle, so the stale word is never
+selected. The BIST engine compares only the words of its own reads. Only
+the macro's pins change, and the specification's rule that no unwritten word
+is read (section Frame schedule) is broken without any effect at the ports.
+
+**28.** The mutant leaves bist_ren at !next_write instead of 0 when the
+march ends or is stopped. bist_men is cleared in the same cycle and stays 0
+until the next run sets bist_men and clears bist_ren together, so the
+difference is only seen while bist_men is 0. The macro ignores its BIST
+pins while A_BIST_EN is low and makes no access through them while
+A_BIST_MEN is low, whatever A_BIST_REN is. The engine's read check is formed
+from ``bist_men && bist_ren``. No output changes.
+
+**90 and 94.** first_1 and pair_1 (like single_1 and other_1) only matter
+in cycle 10 of a frame. There pair_1 weights the line delay 1
+words for y_1 and first_1 selects the word written to line delay 2, which
+happens in the same cycle. Mutant 90 loads pair_1 in every cycle and mutant
+94 loads first_1 in every cycle except cycle 7. Both therefore hold, in
+cycle 10, the value computed in cycle 9 instead of cycle 7. The value
+depends only on newest, fill_1 and delay_active. These change at the end of
+cycle 0 (accept) and cycle 2 (the line delay 1 write) of a frame, or on a
+BIST clear, which only happens with no frame in flight. The next frame starts
+in cycle 11 at the earliest, so the three are constant from cycle 3 to
+cycle 10 and cycles 7 and 9 give the same value.
+
+**104.** With load_sin stuck at 1, phasor_q of tracker 0 loads the table
+output on every gclk edge instead of only in cycle 14 (14 + k for tracker
+k). The CMAC reads phasor_q only in cycle 5 + k of a frame (slot 3 + k), and
+the tracker copies it for the next amplitude step in the same cycle. The
+phase changes at the ends of cycles 5 + k, 11 + k and 12 + k, and the cosine
+load in cycle 13 + k is followed by the sine load in 14 + k. From cycle
+15 + k of one frame to cycle 5 + k of the next, which starts 11 or more
+cycles later, the phase is constant and load_cos is 0, so every extra load
+rewrites the sine just loaded. The only cycles where phasor_q differs are
+6 + k to 14 + k, and nothing reads it there. After reset the phase is 0 and
+the table gives the register's reset value, sin 0.
+
+Coverage
+--------
+
+.. code-block:: none
+
+   signoff run signoff/acr.toml --only coverage -j 4
+
+The twelve runs together reach 100 % of the RTL's lines (888 of 888) and
+99.5 % of its branches (411 of 413). The two branches not reached are the
+scan_mode = 1 arms that bypass the reset synchronizers in ``acr_apb_slave``
+and ``acr_reset_sync``. The testbench holds scan_mode low, as in functional
+use. No coverage exclusions are configured.
 
 Known weaknesses
 ----------------
@@ -123,3 +270,11 @@ Known weaknesses
 * The kit's behavioural model of sg13g2_slgcp_1 drives GCLK from nets that
   only its specify block drives, so a hand-made Verilator build with that
   file freezes the lanes. The sign-off command uses its own cell models.
+* A read of a line-delay word that has not been written is invisible at the
+  ports (mutant 21), so the testbench cannot check that no such read is
+  issued. Only the SRAM pins show it.
+* No case saturates the PLL integrator I_k. Its clipping goes through the
+  same function as the amplitudes, which the saturate case does clip, but
+  the integrator path itself is not compared at the limit.
+* Scan mode is not simulated, so the reset bypass in scan_mode = 1 is
+  checked by neither the testbench nor the coverage.
