@@ -60,6 +60,7 @@ module acr_tb;
   localparam int CHECK_VALUE = 0;
   localparam int CHECK_ANY = 1;
   localparam int CHECK_TENTATIVE = 2;
+  localparam int CHECK_MAYBE = 3;
   localparam int TENT_WAIT = 0;
   localparam int TENT_ACCEPTED = 1;
   localparam int TENT_REFUSED = 2;
@@ -329,6 +330,7 @@ module acr_tb;
   task automatic drive_sample(int k, logic [31:0] sample, int index, int kind, logic [31:0] value,
                               output bit accepted);
     longint edge_no = cycle + 1;
+    pending_t entry;
     fe_valid[k] = 1'b1;
     fe_i[16*k +: 16] = sample[31:16];
     fe_q[16*k +: 16] = sample[15:0];
@@ -336,8 +338,11 @@ module acr_tb;
     accepted = lane_accepts(k, edge_no);
     if (accepted) begin
       if (kind == CHECK_TENTATIVE) tentative_result[k] = TENT_WAIT;
-      else last_accept[k] = edge_no;
-      expected_q[k].push_back('{index, edge_no, kind, value});
+      else if (kind != CHECK_MAYBE) last_accept[k] = edge_no;
+      // The queues of this array are only ever assigned whole, because push_back and delete(0) on them
+      // inside an automatic task lose the other entries in Verilator 5.046.
+      entry = '{index, edge_no, kind, value};
+      expected_q[k] = {expected_q[k], entry};
     end
   endtask
 
@@ -452,6 +457,12 @@ module acr_tb;
 
   // output monitor
 
+  function automatic void drop_expected(int k);
+    pending_t rest [$];
+    for (int i = 1; i < expected_q[k].size(); i++) rest.push_back(expected_q[k][i]);
+    expected_q[k] = rest;
+  endfunction
+
   task automatic check_lane_output(int k);
     logic [31:0] got = {eq_i[16*k +: 16], eq_q[16*k +: 16]};
     pending_t entry;
@@ -461,17 +472,15 @@ module acr_tb;
       if (expected_q[k].size() == 0)
         fail($sformatf("lane %0d: output with no accepted sample after edge %0d", k, cycle));
       entry = expected_q[k][0];
-      expected_q[k].delete(0);
+      drop_expected(k);
       latency = int'(cycle - entry.edge_no);
       if (latency != LATENCY)
         fail($sformatf("lane %0d sample %0d: latency %0d cycles, specification %0d", k, entry.index, latency, LATENCY));
       latency_seen = latency;
-      if (entry.kind != CHECK_ANY && got !== entry.value)
+      if ((entry.kind == CHECK_VALUE || entry.kind == CHECK_TENTATIVE) && got !== entry.value)
         fail($sformatf("lane %0d sample %0d: e %s, model %s", k, entry.index, hex32(got), hex32(entry.value)));
-      if (entry.kind == CHECK_TENTATIVE) begin
-        tentative_result[k] = TENT_ACCEPTED;
-        last_accept[k] = entry.edge_no;
-      end
+      if (entry.kind == CHECK_TENTATIVE) tentative_result[k] = TENT_ACCEPTED;
+      if (entry.kind == CHECK_TENTATIVE || entry.kind == CHECK_MAYBE) last_accept[k] = entry.edge_no;
       if (outputs_seen[k] == 0) first_output[k] = cycle;
       last_output[k] = cycle;
       outputs_seen[k]++;
@@ -482,9 +491,9 @@ module acr_tb;
         fail($sformatf("lane %0d: eq_i/eq_q changed to %s without eq_valid", k, hex32(got)));
       if (expected_q[k].size() != 0 && cycle - expected_q[k][0].edge_no >= LATENCY) begin
         entry = expected_q[k][0];
-        expected_q[k].delete(0);
+        drop_expected(k);
         if (entry.kind == CHECK_TENTATIVE) tentative_result[k] = TENT_REFUSED;
-        else fail($sformatf("lane %0d sample %0d: no output %0d cycles after it was accepted", k, entry.index, LATENCY));
+        else if (entry.kind != CHECK_MAYBE) fail($sformatf("lane %0d sample %0d: no output %0d cycles after it was accepted", k, entry.index, LATENCY));
       end
     end
   endtask
@@ -1489,6 +1498,38 @@ module acr_tb;
     check_final();
   endtask
 
+  // From shortly after the start until each lane has taken one, every lane is offered a sample at every
+  // edge. The lanes are idle at the start and go through the same handover and march, so all of them
+  // must take their first sample at the same edge. The offers that follow it set OVERRUN, which is cleared.
+  task automatic bist_resume_check(string what);
+    bit accepted;
+    bit waiting;
+    longint start;
+    clear_output_counts();
+    mbist_request(1'b1);
+    start = cycle;
+    repeat (30) @(negedge clk);
+    expect_lanes_stopped(1'b1, what);
+    do begin
+      @(negedge clk);
+      waiting = 1'b0;
+      for (int k = 0; k < LANES; k++)
+        if (outputs_seen[k] == 0) begin
+          waiting = 1'b1;
+          drive_sample(k, $urandom(), -1, CHECK_MAYBE, '0, accepted);
+        end
+      if (cycle - start > 3 * BIST_CYCLES) fail($sformatf("%s: lanes not running %0d cycles after the start", what, cycle - start));
+    end while (waiting);
+    for (int k = 1; k < LANES; k++)
+      if (first_output[k] != first_output[0])
+        fail($sformatf("%s: lane %0d took its first sample %0d cycles after lane 0", what, k, first_output[k] - first_output[0]));
+    if (first_output[0] - start < 10 * 512) fail($sformatf("%s: lanes took a sample %0d cycles after the start", what, first_output[0] - start));
+    repeat (LATENCY + 3) @(negedge clk);
+    for (int k = 0; k < LANES; k++) apb_write(lane_addr(k, OFF_STATUS), STATUS_OVERRUN);
+    check_bist_pass(what);
+    note($sformatf("%s: all lanes took their first sample %0d cycles after the request", what, first_output[0] - 4 - start));
+  endtask
+
   task automatic test_bist_status();
     logic [19:0] status;
     real limit;
@@ -1559,6 +1600,17 @@ module acr_tb;
     note("trst_n right after the start stopped the sixth BIST, ABORTED without fail bits");
     mbist_request(1'b1);
     check_bist_pass("BIST after the one stopped at its start");
+
+    // rst_n in one of the first cycles of the handover, each time followed by a run whose lanes must
+    // resume together. A handover register that rst_n missed would shorten one lane's next run.
+    for (int delay = 4; delay <= 9; delay++) begin
+      mbist_request(1'b1);
+      repeat (delay) @(posedge clk);
+      core_reset_pulse(20.0);
+      #(APB_READY_NS);
+      mbist_request(1'b0, 1'b0, -1);
+      bist_resume_check($sformatf("BIST after rst_n %0d cycles after the request", delay + 1));
+    end
   endtask
 
   // main
