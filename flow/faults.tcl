@@ -57,6 +57,25 @@ if {[info exists ::env(FAULT_SET)] && $::env(FAULT_SET) eq "layout"} {
   $pclk_scd connect $pclk_net
   $tck_scd connect $tck_net
 
+  # One decap cell taken out, leaving its gap empty
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+      set decap_name [$inst getName]
+      set decap_master [$inst getMaster]
+      set decap_origin [$inst getOrigin]
+      set decap_orient [$inst getOrient]
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+  if {![info exists decap_name]} { error "no decap cell in $::env(FAULT_ODB)" }
+  write_db $dir/decap_removed.odb
+  set decap [odb::dbInst_create $block $decap_master $decap_name]
+  $decap setOrient $decap_orient
+  $decap setOrigin {*}$decap_origin
+  $decap setPlacementStatus PLACED
+  global_connect
+
   # The spare group nearest the middle of the core and its eight neighbours
   set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -94,16 +113,6 @@ if {[info exists ::env(FAULT_SET)] && $::env(FAULT_SET) eq "layout"} {
   puts "faults: $removed spare groups removed"
   write_db $dir/no_spares.odb
 
-  # One decap cell taken out, leaving its gap empty
-  foreach inst [$block getInsts] {
-    if {[string match DECAP_* [$inst getName]]} {
-      set decap_name [$inst getName]
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
-  if {![info exists decap_name]} { error "no decap cell in $::env(FAULT_ODB)" }
-  write_db $dir/decap_removed.odb
   exit 0
 }
 
