@@ -118,14 +118,24 @@ scale, and the others still carry the exact arithmetic of the datapath.
      -
      - a plain BIST, one with TCK held through the run, one aborted by rst_n,
        one stopped inside the march, and one stopped by trst_n 10 ns after its
-       request, before the lanes have settled into BIST mode
+       request, before the lanes have settled into BIST mode. Then rst_n
+       lands 5 to 10 cycles after a request, inside the handover, and every
+       such reset is followed by a run in which all lanes must take their
+       first sample at the same edge.
 
-The twelve runs take 2.4 s together on the RTL (Verilator's wall time, summed
-over the runs of ``signoff run signoff/acr.toml --only lock,design,bench
+The twelve runs take about 2.5 s together on the RTL (Verilator's wall time,
+summed over the runs of ``signoff run signoff/acr.toml --only lock,design,bench
 -j 4``). The testbench was seen to fail on a changed expected sample, a
 changed expected register, a missing case file, a stretched clock (watchdog)
-and an unknown run name. The LOCK_CNT and per-lane OVERRUN checks were seen
-to fail on the two mutants they were written for (next section).
+and an unknown run name. The LOCK_CNT, per-lane OVERRUN and equal-resume
+checks were seen to fail on the mutants they were written for (next
+section).
+
+The bench keeps a queue of pending outputs per lane in an array of queues.
+Verilator 5.046 loses the other entries when push_back or delete(0) is
+applied to such a queue inside an automatic task, so the bench only assigns
+these queues whole. Before the equal-resume check no run had more than one
+output pending per lane, so no earlier result depended on it.
 
 Mutants
 -------
@@ -157,7 +167,7 @@ LOCK_CNT and OVERRUN checks were added, the second is the current one.
      - 17 of 20
      - 17 of 20
 
-.. list-table:: Survivors of the first run
+.. list-table:: Survivors of the default draw
    :header-rows: 1
 
    * - Id
@@ -193,9 +203,10 @@ LOCK_CNT and OVERRUN checks were added, the second is the current one.
 
 Mutant 34 survived because only lane 1 overran, and 35 because no run wrote
 LOCK_CNT = 0. The five others change no output of ``acr_top`` under any
-input, for the reasons below. The command's proof works on one module at a
-time with the instances cut out, so it cannot see the frame schedule that the
-reasoning rests on, and it stops undecided.
+input, for the reasons below. The command's proofs, which cut the macro
+instances out, reported a difference for 21 and 94 and no result for 28, 90
+and 104. The arguments below take the macros and the rest of the lane into
+account.
 
 All five arguments use two facts of the sequencer. Frames start at least
 11 cycles apart, because a sample is only accepted when no token is in
@@ -246,6 +257,52 @@ rewrites the sine just loaded. The only cycles where phasor_q differs are
 6 + k to 14 + k, and nothing reads it there. After reset the phase is 0 and
 the table gives the register's reset value, sin 0.
 
+A second draw with ``--seed 2`` added to the same command left three
+survivors on the testbench as it stood before the equal-resume check, with
+29 of 30 and 18 of 20 caught. That check then caught one of them, which
+gives 29 of 30 and 19 of 20.
+
+.. list-table:: Survivors of the draw with seed 2
+   :header-rows: 1
+
+   * - Id
+     - Mutant
+     - Outcome
+   * - 9
+     - ``acr_bist_ctrl``: state[1] stuck at 1 in the start condition, in the
+       logic of fail
+     - not caught, no BIST can fail in simulation
+   * - 109
+     - ``acr_comb``: frame_token[8] inverted as the load enable of second_2,
+       lane 2
+     - equivalent at the ports
+   * - 111
+     - ``acr_bist_engine``: gap_cycle never reset, lane 0
+     - caught by bist_status
+
+**9.** The controller's fail bits are no longer cleared at a start. They are
+loaded from the lanes when every lane has finished, so the mutant only shows
+in the BIST register's fail field during a run that follows a failing one.
+The macro models hold what is written to them and the testbench cannot
+inject a fault through the ports, so no BIST ever fails and the mutant stays
+a survivor (see Known weaknesses).
+
+**109.** second_2 only matters in cycle 11, where it selects the second word
+of tap 2. With the mutant it loads in every cycle except cycle 8, so cycle
+11 sees the value computed in cycle 10 instead of cycle 8. The value depends
+on newest, fill_2 and delay_active. fill_2 is written at the end of cycle 10
+(the line delay 2 write), so during cycle 10 it still holds the value of
+cycle 8. The other two only change at the end of cycle 0, and a BIST clear
+empties the line delays only with no frame in flight. The value is
+therefore the same.
+
+**111.** gap_cycle toggles in every cycle of the four two-cycle handover
+steps and is 1 in the second cycle of each. An rst_n in such a cycle leaves
+it at 1 in the mutant, and the next run on that lane then spends one cycle
+in GAP_IN instead of two and resumes one cycle before the other lanes. The
+bist_status run places rst_n in each of the first cycles of a handover and
+requires the lanes to resume together afterwards.
+
 Coverage
 --------
 
@@ -276,5 +333,9 @@ Known weaknesses
 * No case saturates the PLL integrator I_k. Its clipping goes through the
   same function as the amplitudes, which the saturate case does clip, but
   the integrator path itself is not compared at the limit.
+* The memory BIST is only ever seen to pass. The macro models are
+  fault-free and the testbench reaches no fault into them, so the fail
+  bits, the FAIL flag and the result capture in the TAP only ever carry
+  zeros (mutant 9 of the draw with seed 2).
 * Scan mode is not simulated, so the reset bypass in scan_mode = 1 is
   checked by neither the testbench nor the coverage.
