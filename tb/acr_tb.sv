@@ -31,6 +31,7 @@ module acr_tb;
   localparam logic [7:0] OFF_STATUS = 8'h04;
   localparam logic [7:0] OFF_DELAY = 8'h08;
   localparam logic [7:0] OFF_STEP = 8'h0C;
+  localparam logic [7:0] OFF_LOCK_AMP = 8'h14;
   localparam logic [7:0] OFF_LOCK_CNT = 8'h18;
   localparam logic [7:0] OFF_FREQ0 = 8'h20;
   localparam logic [7:0] OFF_GAIN0 = 8'h24;
@@ -981,6 +982,18 @@ module acr_tb;
     load_case("nominal");
     program_case();
     run_case(0, 1499, GAP_MIXED, 0);
+
+    // LOCK_AMP above every amplitude drops LOCK in the next frame, and the outputs do not change
+    for (int k = 0; k < LANES; k++) begin
+      apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK, STATUS_LOCK, $sformatf("lane %0d LOCK after sample 1499", k));
+      apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h0000_FFFF);
+    end
+    run_case(1500, 1509, GAP_FIXED, 0);
+    for (int k = 0; k < LANES; k++) begin
+      apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK, 32'h0, $sformatf("lane %0d LOCK with LOCK_AMP FFFF", k));
+      apb_write(lane_addr(k, OFF_LOCK_AMP), programmed_value(k, OFF_LOCK_AMP, 32'h0000_0100));
+    end
+    note("LOCK drops in the frame after LOCK_AMP is raised above the amplitudes");
   endtask
 
   // Traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words.
