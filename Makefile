@@ -14,7 +14,8 @@ STAGE_DIR = build/acr/$(FLOW_VARIANT)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export SYNTH_ODB STAGE_DIR ACR_ROOT
 
-.PHONY: synth floorplan place timing congestion ci-flow ci-flow-demo check-floorplan check-floorplan-demo
+.PHONY: synth floorplan place cts route final gds views signoff timing congestion ci-flow ci-flow-demo \
+  check-floorplan check-floorplan-demo
 
 # Synthesis
 synth: $(SYNTH_ODB) $(STAGE_DIR)/synth_counts.txt
@@ -52,6 +53,67 @@ $(STAGE_DIR)/3_2_scan_stitch.odb: $(STAGE_DIR)/3_1_global_place.odb flow/scan_st
 
 $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_2_scan_stitch.odb flow/place.tcl $(SDC_DEPS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_3_place.log
+
+# Spares, reset and clock trees, repair after the tree
+cts: $(STAGE_DIR)/4_cts.odb
+
+$(STAGE_DIR)/4_1_spares.odb: $(STAGE_DIR)/3_place.odb flow/spares.tcl
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(STAGE_DIR)/logs/4_1_spares.log
+
+$(STAGE_DIR)/4_2_cts.odb: $(STAGE_DIR)/4_1_spares.odb flow/cts.tcl $(SDC_DEPS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_DIR)/logs/4_2_cts.log
+
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_2_cts.odb flow/cts_repair.tcl $(SDC_DEPS)
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(STAGE_DIR)/logs/4_3_cts_repair.log
+
+# Global route with antenna repair, decap and detailed route, fill
+route: $(STAGE_DIR)/5_3_fill.odb
+
+$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_1_grt.log
+
+$(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_route.log
+
+$(STAGE_DIR)/5_3_fill.odb: $(STAGE_DIR)/5_2_route.odb flow/fill.tcl
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_fill.log
+
+# Timing ECO on the routed database: final.odb, its DEF and netlist
+final: $(STAGE_DIR)/final.odb
+
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/5_3_fill.odb flow/eco.tcl $(SDC_DEPS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_eco.log
+
+# GDS: streamed from the DEF's own folder, since the layer file finds the LEFs relative to it,
+# then filled
+GDS_DIR = $(STAGE_DIR)/gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+gds: $(STAGE_DIR)/final.gds
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb flow/gds_fill.py
+	@mkdir -p $(GDS_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(GDS_DIR)/klayout.lyt --reference-dir $(STAGE_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(STAGE_DIR) && GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=gds/streamed.gds -rd tech_file=gds/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/7_1_stream.log
+	klayout -b -r flow/gds_fill.py -rd input=$(GDS_DIR)/streamed.gds -rd output=$(GDS_DIR)/filled.gds \
+	  2>&1 | tee $(STAGE_DIR)/logs/7_2_fill.log
+	cp $(GDS_DIR)/filled.gds $@
+
+# Hand-off views: GDS, LEF, Liberty for each corner in a session of its own, netlist, SPEF and SDC
+VIEW_CORNERS = slow typ fast
+views: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.odb flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(STAGE_DIR)/logs/8_views_$$corner.log; \
+	done
+	cp $(STAGE_DIR)/final.gds $(STAGE_DIR)/views/acr_top.gds
+	ls -l $(STAGE_DIR)/views
 
 # Timing of each mode at placement
 MODES = func bist shift

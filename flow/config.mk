@@ -78,6 +78,9 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Repair after the tree, with a hold margin for the difference between the flow's and sign-off's parasitics
 export HOLD_SLACK_MARGIN = 0.1
 
+# Timing ECO on the routed database
+export ECO_REPAIR ?= 1
+
 # Routing, decap and fill. Decap is placed before detailed routing and fill after it;
 # FILL_CELLS holds no decap.
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4

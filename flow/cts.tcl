@@ -73,7 +73,7 @@ proc build_tree {net prefix cells} {
       set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create [ord::get_db_block] $name]
+      set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
       if {[$net getSigType] eq "CLOCK"} { $branch setSigType CLOCK }
       [$buffer findITerm X] connect $branch
       foreach item $cluster {
@@ -144,6 +144,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock nets over the fanout limit: $split buffers added"
+
+# The builder delays the SRAM clocks to the registers' latency with chains of delay buffers. At
+# the slow corner the SRAM inputs need 0.88 ns of hold, and a macro clock that trails its
+# registers adds to that, while those inputs have over 5 ns of setup slack to give. The chain
+# buffers that lead only to SRAM clock pins are taken out, so the SRAMs are clocked early.
+proc macro_clock_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || ![macro_clock_only $out]} { return 0 }
+  }
+  return 1
+}
+set macro_delay {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set out [[$inst findITerm X] getNet]
+  if {$out eq "NULL"} continue
+  set loads [llength [lsearch -all -not [lmap iterm [$out getITerms] {$iterm isOutputSignal}] 1]]
+  if {$loads == 1 && [macro_clock_only $out]} { lappend macro_delay [$inst getName] }
+}
+puts "SRAM clock delay buffers removed: [llength $macro_delay]"
+if {[llength $macro_delay] > 0} { remove_buffers {*}$macro_delay }
 detailed_placement
 
 # Port budgets now follow the tree: the SDC is read again with propagated clocks

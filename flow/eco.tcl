@@ -1,0 +1,111 @@
+# Timing ECO on the routed database with extracted parasitics, and the final database
+
+source $::env(ACR_ROOT)/flow/common.tcl
+open_stage $::env(STAGE_DIR)/5_3_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set reports $::stage_dir/reports
+file mkdir $reports
+set rc_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+proc report_stage {title} {
+  puts "$title"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+report_stage "routed, extracted"
+
+# Hold is judged with both SRAM ports timed and the scan enable free, as in the tree's repair
+proc free_test_controls {} {
+  unset_case_analysis [get_pins {g_lane[*].u_lane/u_bist/bist_en*/Q}]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+}
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+free_test_controls
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+read_sdc $::env(FLOW_SDC)
+puts [format "eco: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# ECO_REPAIR = 0 writes the routed database as it is, for a sign-off run that shows every miss
+if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < 0.0)} {
+  # Fill and decap are taken out so that the hold buffers find room beside the SRAM pins;
+  # decap goes back in before the router runs
+  foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]] || [string match DECAP_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  # Cells in place stay where they are: only the cells that the repair adds or resizes move
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+  free_test_controls
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -skip_buffer_removal
+  read_sdc $::env(FLOW_SDC)
+  detailed_placement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1]
+  foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]] && [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_connect
+
+  # Nets on new or resized cells lose their wires and are routed again
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $reports/6_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  filler_placement -prefix FILLER_ $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  extract_parasitics -ext_model_file $rc_rules
+  report_stage "after the ECO, extracted"
+}
+
+check_antennas -report_file $reports/6_final_antennas.rpt
+report_design_area
+
+# The database and the DEF are written before any further extraction, which drops the router's
+# patches
+write_db $::stage_dir/final.odb
+write_def $::stage_dir/final.def
+write_verilog $::stage_dir/final.v
