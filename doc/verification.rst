@@ -76,7 +76,8 @@ scale, and the others still carry the exact arithmetic of the datapath.
    * - spacing
      - nominal
      - 1500 samples with spacings of 11, 12, 14, 15, 40 and 11 to 30 at
-       random, different per lane
+       random, different per lane. LOCK must read 7 after them and 0 after
+       ten more samples with LOCK_AMP at FFFF, whose outputs still match.
    * - delay_a, delay_b
      - delay_a, delay_b
      - D of every residue mod 4, 2725, 8 and 4088, with stale words in the
@@ -127,8 +128,8 @@ The twelve runs take about 2.5 s together on the RTL (Verilator's wall time,
 summed over the runs of ``signoff run signoff/acr.toml --only lock,design,bench
 -j 4``). The testbench was seen to fail on a changed expected sample, a
 changed expected register, a missing case file, a stretched clock (watchdog)
-and an unknown run name. The LOCK_CNT, per-lane OVERRUN and equal-resume
-checks were seen to fail on the mutants they were written for (next
+and an unknown run name. The LOCK_CNT, LOCK_AMP, per-lane OVERRUN and
+equal-resume checks were seen to fail on the mutants they were written for (next
 section).
 
 The bench keeps a queue of pending outputs per lane in an array of queues.
@@ -303,6 +304,59 @@ in GAP_IN instead of two and resumes one cycle before the other lanes. The
 bist_status run places rst_n in each of the first cycles of a handover and
 requires the lanes to resume together afterwards.
 
+A third draw with ``--seed 3`` failed the bar for all modules with 25 of 30
+(18 of 20 in control logic). The LOCK_AMP check in the spacing run then
+caught mutant 20, which gives 26 of 30 and 18 of 20.
+
+.. list-table:: Survivors of the draw with seed 3
+   :header-rows: 1
+
+   * - Id
+     - Mutant
+     - Outcome
+   * - 8
+     - ``acr_lane_regs``: ``!write`` stuck at 1 in the read data register,
+       lane 0
+     - equivalent at the ports
+   * - 10
+     - ``acr_reset_sync``: rst_n_in stuck at 0 in the scan_mode arm, core
+       reset
+     - not caught, scan mode is not simulated
+   * - 19
+     - ``acr_apb_slave``: req_wdata loaded in every pclk cycle
+     - open
+   * - 20
+     - ``acr_tracker``: amplitude_ok never cleared at the start of its check,
+       lane 1
+     - caught by spacing
+   * - 31
+     - ``acr_bist_engine``: the clear of the fail bits at a start removed,
+       lane 0
+     - not caught, no BIST can fail in simulation
+   * - 105
+     - ``acr_tap``: START = 1 taken while the core's done is still high in
+       tck
+     - open
+   * - 108
+     - ``acr_bist_engine``: the SETTLE_IN case match inverted in the logic
+       of bist_wen, lane 1
+     - open, not analysed
+
+**8.** A lane slice now returns its read value for a write request too. The
+bridge ORs it into the response, but the APB slave only loads PRDATA for a
+read and drives zero after a write, so no port changes.
+
+**19.** PWDATA is stable from the setup phase to the completion under the
+APB rules, so loading it in every cycle gives the word of the start cycle
+while the access is pending. The open case is a preset_n that withdraws a
+request the core is still taking, followed at once by a new transfer. We
+have not reasoned it through, and no run places a transfer there.
+
+**105.** The interface specification (section TAP) requires an
+Update-DR with START = 1 to be ignored while the core's done is high as seen
+in tck. That is the case for two or three TCK edges after the result is
+taken, and no run places an update inside that window.
+
 Coverage
 --------
 
@@ -336,6 +390,11 @@ Known weaknesses
 * The memory BIST is only ever seen to pass. The macro models are
   fault-free and the testbench reaches no fault into them, so the fail
   bits, the FAIL flag and the result capture in the TAP only ever carry
-  zeros (mutant 9 of the draw with seed 2).
+  zeros (mutant 9 of the draw with seed 2, mutant 31 of the draw with
+  seed 3).
 * Scan mode is not simulated, so the reset bypass in scan_mode = 1 is
-  checked by neither the testbench nor the coverage.
+  checked by neither the testbench nor the coverage (mutant 10 of the draw
+  with seed 3).
+* No run issues START = 1 in the few TCK edges after a result while done is
+  still high in tck, so that rule of the interface specification is
+  unchecked (mutant 105 of the draw with seed 3).
