@@ -124,9 +124,10 @@ scale, and the others still carry the exact arithmetic of the datapath.
        such reset is followed by a run in which all lanes must take their
        first sample at the same edge.
 
-The twelve runs take about 2.5 s together on the RTL (Verilator's wall time,
+The twelve runs take about 3 s together on the RTL (Verilator's wall time,
 summed over the runs of ``signoff run signoff/acr.toml --only lock,design,bench
--j 4``). The testbench was seen to fail on a changed expected sample, a
+-j 4``). bist_status is the longest, at 0.64 ms of simulated time against
+the 1 ms watchdog. The testbench was seen to fail on a changed expected sample, a
 changed expected register, a missing case file, a stretched clock (watchdog)
 and an unknown run name. The LOCK_CNT, LOCK_AMP, per-lane OVERRUN and
 equal-resume checks were seen to fail on the mutants they were written for (next
