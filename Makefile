@@ -178,6 +178,19 @@ ci-flow-demo: $(STAGE_DIR)/3_2_scan_stitch.odb flow/faults.tcl flow/ci_checks.tc
 include scripts/checks.mk
 include scripts/layout_checks.mk
 
+# Whole sign-off from a clean checkout: every stage to the filled GDS and the hand-off views, the
+# project's own checks on the final database and netlist, power on both workloads, then the
+# sign-off command. Every part runs, and the target fails at the end if any part failed.
+OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo
+signoff: gds views
+	status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	python3 scripts/power_workloads.py || { echo "own check failed: power workloads"; status=1; }; \
+	$(SIGNOFF) --out build/signoff/acr || status=1; \
+	exit $$status
+
 # Test command of the README and CI: the function checks of the sign-off command run beside
 # the flow through placement, its checks and the early sign-off on the placed database
 SIGNOFF = signoff run signoff/acr.toml -j 4
@@ -185,8 +198,9 @@ SIGNOFF = signoff run signoff/acr.toml -j 4
 test:
 	$(MAKE) -j2 test-function test-flow
 
+# Coverage joins from RTL freeze on
 test-function: test-model
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/acr.function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/acr.function
 
 test-model:
 	mkdir -p build
