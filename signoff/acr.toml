@@ -37,3 +37,27 @@ scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func", "bist"]
 reason = "outside resets, asserted asynchronously and released through acr_reset_sync"
+
+# Power on full-load traffic, the higher of the two workloads (scripts/power_workloads.py), fed at the
+# six TopMetal1 pins of each rail
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = 7000
+to_ns = 286000
+sources.VDD = [
+  ["TopMetal1", 277.76, 9.12],
+  ["TopMetal1", 849.28, 15.37],
+  ["TopMetal1", 1420.8, 15.37],
+  ["TopMetal1", 277.76, 2391.18],
+  ["TopMetal1", 849.28, 2381.26],
+  ["TopMetal1", 1420.8, 2381.26]
+]
+sources.VSS = [
+  ["TopMetal1", 293.76, 3.12],
+  ["TopMetal1", 865.28, 3.12],
+  ["TopMetal1", 1436.8, 3.12],
+  ["TopMetal1", 293.76, 2397.18],
+  ["TopMetal1", 865.28, 2397.18],
+  ["TopMetal1", 1436.8, 2397.18]
+]
