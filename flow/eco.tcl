@@ -9,7 +9,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::stage_dir/reports
 file mkdir $reports
-set rc_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 proc report_stage {title} {
   puts "$title"
@@ -18,8 +17,10 @@ proc report_stage {title} {
   report_worst_slack -min -digits 3
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
+# Parasitics from the extraction stage's own session, since extraction here would drop the
+# router's patches from the database that this stage writes
+read_spef -corner slow $::stage_dir/5_3_fill_slow.spef
+read_spef -corner fast $::stage_dir/5_3_fill_fast.spef
 report_stage "routed, extracted"
 
 # Hold is judged with both SRAM ports timed and the scan enable free, as in the tree's repair
@@ -58,6 +59,12 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
+
+  # Slew and capacitance first, with the test controls free, since repair leaves the nets under
+  # case analysis alone (A_BIST_EN behind the BIST engine's enable flops)
+  free_test_controls
+  repair_design -slew_margin 10 -cap_margin 10
+  read_sdc $::env(FLOW_SDC)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
   free_test_controls
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -skip_buffer_removal
@@ -88,7 +95,7 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
     }
   }
   puts "eco: $touched nets rerouted"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route \
     -output_drc $reports/6_eco_drc.rpt \
     -droute_end_iter 64 \
@@ -96,16 +103,11 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
   filler_placement -prefix FILLER_ $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-
-  extract_parasitics -ext_model_file $rc_rules
-  report_stage "after the ECO, extracted"
 }
 
 check_antennas -report_file $reports/6_final_antennas.rpt
 report_design_area
 
-# The database and the DEF are written before any further extraction, which drops the router's
-# patches
 write_db $::stage_dir/final.odb
 write_def $::stage_dir/final.def
 write_verilog $::stage_dir/final.v

@@ -36,15 +36,19 @@ for instance in top.each_inst():
 
 # Each entry: the filled layer, the shapes (width, height, x offset within the motif) of one
 # motif, the motif's pitch, and the keep-outs as (layer, distance). Metal squares of 2.5 um at
-# 3.5 um give about half of the free area, inside the global 35 to 60% of Mn.j and Mn.k.
+# 3.1 um, the filler spacing of 0.6 um, cover 65% of the free area, since the SRAMs, about half
+# of the core, take no fill below Metal5.
 metal_shapes = [(2.5, 2.5, 0.0)]
 specs = []
 for layer in (8, 10, 30, 50, 67):
     keep = [((layer, 0), 0.5), ((layer, 2), 0.5), ((layer, 23), 0.0), (TRANS, 1.0), (NO_METAL_FILL, 0.0)]
     specs.append({"name": f"metal {layer}", "layer": (layer, 22), "shapes": metal_shapes,
-                  "pitch": (3.5, 3.5), "keep": keep, "over_macros": layer == 67})
+                  "pitch": (3.1, 3.1), "keep": keep, "over_macros": layer == 67})
 specs.append({"name": "TopMetal1", "layer": (126, 22), "shapes": [(5.0, 10.0, 0.0)], "pitch": (8.05, 13.05),
               "keep": [((126, 0), 3.0), ((126, 2), 3.0), ((126, 23), 0.0), (TRANS, 4.9)],
+              "over_macros": True})
+specs.append({"name": "TopMetal2", "layer": (134, 22), "shapes": [(5.0, 10.0, 0.0)], "pitch": (8.05, 13.05),
+              "keep": [((134, 0), 3.0), ((134, 2), 3.0), ((134, 23), 0.0), (TRANS, 4.9)],
               "over_macros": True})
 # Activ and GatPoly share one motif outside the cell outlines, GatPoly 1.1 um clear of Activ
 # (GFil.d) on both sides
