@@ -139,6 +139,10 @@ $(STAGE_DIR)/reports/global_route.txt: $(STAGE_DIR)/3_place.odb flow/congestion.
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
 
+doc/layout_routed.png: $(STAGE_DIR)/final.gds flow/gds_image.py
+	klayout -zz -r flow/gds_image.py -rd gds=$(STAGE_DIR)/final.gds \
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@
+
 doc/layout_placed.png: $(STAGE_DIR)/3_place.odb flow/layout_boxes.tcl flow/layout_image.py
 	BOXES_ODB=$(STAGE_DIR)/3_place.odb BOXES_FILE=$(STAGE_DIR)/3_place.boxes \
 	  openroad -no_init -exit flow/layout_boxes.tcl > $(STAGE_DIR)/logs/layout_boxes.log 2>&1

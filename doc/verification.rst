@@ -139,6 +139,61 @@ applied to such a queue inside an automatic task, so the bench only assigns
 these queues whole. Before the equal-resume check no run had more than one
 output pending per lane, so no earlier result depended on it.
 
+Checks on the final database and netlist
+----------------------------------------
+
+Four scripts of our own cover what the sign-off command does not. Each runs in
+``make signoff`` and each has a ``-demo`` target that feeds it bad inputs and
+requires it to fail with the expected message. They read a netlist written
+from a database (``NETLIST_ODB`` or ``LAYOUT_ODB``, by default the final
+database), and a missing database fails them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Bad inputs of its demo
+   * - ``make scan-shift``
+     - With scan_mode and scan_en at 1, a marker and the chain number are shifted
+       through each of the 40 chains in Icarus and must come out after exactly
+       the listed length, and every flop but the spares must be on a chain
+     - a chain cut at its first flop, a chain list one flop out
+   * - ``make four-state``
+     - After each reset, eq_valid, apb_pready, apb_pslverr and tap_tdo are never
+       X or Z at their clock's sample points, and the data outputs are known
+       whenever they are valid, through APB accesses, traffic, IDCODE reads and
+       pulses of each reset
+     - the reset pin of the TDO flop, then of the PREADY flop, left open
+   * - ``make bist-netlist``
+     - BIST started through the TAP over all 12 macros must pass with the kit's
+       SRAM model, IDCODE must read 32'h10AC5001, and the TAP result must agree
+       with the APB BIST register
+     - a run-time copy of the SRAM model with a stuck data bit in one macro, then
+       in three macros of different lanes, which must be reported failing
+   * - ``make check-layout``
+     - the floorplan targets again, spare share (at least 2%), spacing (every
+       group within 150 um of another) and reach, decap in every gap that fits
+       one, chains by length, lane and clock, signal wires on Metal2 to Metal5
+     - nine spare groups removed, one decap removed, a TopMetal2 strap, two
+       chains of different clocks crossed
+
+The netlist simulations use Icarus with the kit's cell models copied at run
+time, with a 10 ps delay on flop outputs. Without it Icarus lets a flop at the
+end of a deeper clock-tree branch take its neighbour's new value, and 24 of
+the 40 chains failed. The kit's model of sg13g2_slgcp_1 drives GCLK only
+through the delayed nets of its timing checks, so ``tb/netlist_slgcp.sv``
+replaces it in every simulator. All of these runs are zero-delay: they check
+connectivity and function, not timing. The scan check compares each chain's
+length, first and last flop with the list, not the order of the flops in
+between.
+
+``scripts/power_workloads.py`` runs the sign-off power and drop checks once
+with full-load traffic (bench run ``workload``, 7.0 to 286.0 us, func mode)
+and once with all-macro BIST (bench run ``bist``, 91.5 to 134.7 us, bist
+mode), and names the higher one, which signoff/acr.toml then takes as its
+workload.
+
 Mutants
 -------
 

@@ -8,3 +8,7 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006-placed-utilization,3,placement,-0.217,-0.44,-0.460,,0,2068911,fanout buffers counted in the floorplan; RTL bd4cc18; make timing
 007-scan-enable-tree,3,global route (failed),-0.005,-0.011,-0.452,GRT-0229,0,2071845,scan_en without buffers; placed 53.19%; flow view
 008-placement-lanes3,3,global route,-0.297,-0.36,-0.439,0,0,2082265,RTL 2ae938c; placed 53.46%; make timing; hold on SRAM inputs
+009-first-route,3,placement,0.016,0.0,-0.440,,,2063847,RTL 3cb4af2; make timing; ideal clocks; 53.3% placed
+009-first-route,3,global route,-0.912,-226.3,-0.368,0,,2240657,global-route parasitics; 2256 SRAM-edge diodes
+009-first-route,3,detailed route,-1.012,-91.884,-0.043,0,0,2240657,router markers 0; flow extraction read back (first read +0.561/-0.832 had pin caps only)
+010-signoff-first-route,3,sign-off (FAIL),-1.012,-91.88,-0.038,0,111244,1284432,whole run on run 009 with ECO_REPAIR=0; cell area from sign-off; LVS clean
