@@ -85,10 +85,13 @@ $(STAGE_DIR)/5_3_fill_slow.spef: $(STAGE_DIR)/5_3_fill.odb flow/extract.tcl
 	EXTRACT_ODB=$(STAGE_DIR)/5_3_fill.odb EXTRACT_SPEF=$(STAGE_DIR)/5_3_fill $(OPENROAD) flow/extract.tcl \
 	  2>&1 | tee $(STAGE_DIR)/logs/5_4_extract.log
 
-$(STAGE_DIR)/final.odb: $(STAGE_DIR)/5_3_fill.odb $(STAGE_DIR)/5_3_fill_slow.spef flow/eco.tcl $(SDC_DEPS)
+$(STAGE_DIR)/6_1_eco.odb: $(STAGE_DIR)/5_3_fill.odb $(STAGE_DIR)/5_3_fill_slow.spef flow/eco.tcl $(SDC_DEPS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_1_eco.log
+
+$(STAGE_DIR)/final.odb: $(STAGE_DIR)/6_1_eco.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_2_final.log
 	EXTRACT_ODB=$@ EXTRACT_SPEF=$(STAGE_DIR)/final $(OPENROAD) flow/extract.tcl \
-	  2>&1 | tee $(STAGE_DIR)/logs/6_2_extract.log
+	  2>&1 | tee $(STAGE_DIR)/logs/6_3_extract.log
 
 # GDS: streamed from the DEF's own folder, since the layer file finds the LEFs relative to it,
 # then filled

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database with extracted parasitics, and the final database
+# Timing ECO on the routed database with extracted parasitics
 
 source $::env(ACR_ROOT)/flow/common.tcl
 open_stage $::env(STAGE_DIR)/5_3_fill.odb
@@ -100,14 +100,6 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
     -output_drc $reports/6_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-  filler_placement -prefix FILLER_ $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
 }
 
-check_antennas -report_file $reports/6_final_antennas.rpt
-report_design_area
-
-write_db $::stage_dir/final.odb
-write_def $::stage_dir/final.def
-write_verilog $::stage_dir/final.v
+save_stage 6_1_eco
