@@ -69,8 +69,16 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
   free_test_controls
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -skip_buffer_removal
   read_sdc $::env(FLOW_SDC)
+
+  # Resized cells are free to move as well, or they overlap their locked neighbours
+  foreach inst $fixed {
+    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   foreach inst $fixed { $inst setPlacementStatus PLACED }
+  check_placement -verbose
   filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1]
   foreach inst [$block getInsts] {
     if {[string match DECAP_* [$inst getName]] && [string match sg13g2_fill_* [[$inst getMaster] getName]]} {

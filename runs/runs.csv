@@ -12,3 +12,6 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009-first-route,3,global route,-0.912,-226.3,-0.368,0,,2240657,global-route parasitics; 2256 SRAM-edge diodes
 009-first-route,3,detailed route,-1.012,-91.884,-0.043,0,0,2240657,router markers 0; flow extraction read back (first read +0.561/-0.832 had pin caps only)
 010-signoff-first-route,3,sign-off (FAIL),-1.012,-91.88,-0.038,0,111244,1284432,whole run on run 009 with ECO_REPAIR=0; cell area from sign-off; LVS clean
+011-second-route,3,global route,-0.907,-232.9,-0.219,0,,2232124,SRAM delay chains out of the tree; global-route parasitics
+011-second-route,3,detailed route,-0.711,-85.14,0.001,0,0,2232124,flow extraction read back
+011-second-route,3,ECO,-0.203,-2.725,0.054,0,0,2236270,220 design-repair buffers, 63 upsized, 122 hold buffers
