@@ -6,6 +6,15 @@ slow, typical and fast corners, netlist, SPEF and SDC. This page lists what
 the chip has to provide around it. Port and register behaviour is in the
 interface specification.
 
+``make views`` writes the views into ``build/acr/lanes3/views``: acr_top.gds
+(filled), acr_top.lef (abstract), acr_top_slow.lib, acr_top_typ.lib and
+acr_top_fast.lib (timing models, each written in an OpenROAD session that holds
+only its own corner, so that the fast model cannot take the slow corner's
+delays), acr_top_CORNER.spef, acr_top.v and acr_top.sdc. The timing models
+come from the block's func constraints, whose port driver is sg13g2_buf_4, so
+their arcs include that driver. The block is not signed off (see the README),
+so the views are for floorplanning and early timing at the chip level.
+
 Placement and pins
 ------------------
 
@@ -14,8 +23,8 @@ the west edge and the equalizer on the east edge, each lane's pins at its own
 height, with lane 0 at the north end. APB, TAP, scan, the three clocks and the
 three resets are on the north edge, with clk at the centre. Signal pins are on
 Metal3 (west and east) and Metal2 or Metal4 (north). The block uses Metal1 to
-Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is free
-for the chip over the whole block.
+Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 holds
+only the block's density fill, which the chip may remove where it routes.
 
 Power
 -----

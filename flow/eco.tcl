@@ -108,6 +108,18 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
     -output_drc $reports/6_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+  # New wires on the scan inputs broke antenna rules in run 012: diodes and the router again
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    global_connect
+    detailed_route \
+      -output_drc $reports/6_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+    incr round
+  }
 }
 
 save_stage 6_1_eco

@@ -18,10 +18,14 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires, at 1.12 and 0.88 times the rules' capacitance for the slow and
+# fast corners, read back since the timer does not see the extraction itself
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $views/acr_top_$corner.spef
+read_spef $views/acr_top_$corner.spef
 
 # Timing model
 write_timing_model -library_name acr_top_$corner $views/acr_top_$corner.lib

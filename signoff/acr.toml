@@ -31,6 +31,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# Request and acknowledge of the APB bridge, BIST start and done
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_bist.done", "u_bridge.ack", "u_tap.bist_request"]
+reason = "four-phase request and acknowledge levels, each through a two-flop acr_sync"
+
+# The core reset releases the pclk side's core-ready status only through its synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.sync_stage2"]
+reason = "the core reset clears the core-ready synchronizer of the APB slave, which the slave reads after two pclk edges"
+
+# Data held stable while a synchronized request or acknowledge takes it
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+to = ["u_bridge.addr", "u_bridge.bus_wdata", "u_bridge.bus_write"]
+reason = "held by the APB slave from the request until the acknowledge, taken on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_rdata", "u_bridge.ack_err"]
+to = ["u_apb.prdata_q", "u_apb.pslverr_q"]
+reason = "held by the bridge while its acknowledge is high, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+to = ["u_tap.result"]
+reason = "fail bits held while done is high, taken into the TAP result on the synchronized done"
+
+# APB word addresses: the two low address bits select no register
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, and the interface specification (Ports) ignores address bits 1:0"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
