@@ -1,0 +1,87 @@
+Whole sign-off run on the second routed database
+================================================
+
+`signoff run signoff/acr.toml -j 12 --record --out build/signoff/acr` read the final database
+and filled GDS of run 011 in every mode at the slow, typical and fast corners. The
+configuration then had its crossing entries for the reset only, and the pending list was still
+that of run 010, so several checks also failed on pending rows under which nothing failed any
+more; those rows were removed after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 010
+     - Run 012
+   * - lock, design, size, bench, coverage, mutants, placement, macros, grid, corners, sdc,
+       constrained, exceptions, lvs
+     - pass
+     - pass
+   * - equiv, rtl, gatesim, parasitics, power, ir
+     - could not run (netlist names)
+     - pass; power 108.33 mW on full-load traffic
+   * - routing
+     - 18,387 markers (dropped patches)
+     - router check clean
+   * - slack
+     - setup -1.012 ns, 468 endpoints, TNS -91.88 ns; hold -0.038 ns
+     - setup -0.203 ns, 35 endpoints, TNS -2.725 ns; hold met
+   * - structure
+     - could not run
+     - PADDR[1:0] unread, not yet allowed; passes with the [[allow]] entry
+       (`--only structure,crossings --out build/signoff/xing`)
+   * - crossings
+     - could not run
+     - 125 crossings without an entry; passes with the entries now in signoff/acr.toml (same
+       partial run)
+   * - antenna
+     - pass
+     - 40 scan-input nets, lengthened by the ECO's hold buffers (scan_in[10] at ratio 1104)
+   * - electrical
+     - A_BIST_EN 3.89 ns, 45 capacitance faults, 58 scan ports unbuffered
+     - A_MEN 0.625 ns and A_BIST_EN 1.024 ns, 31 capacitance faults (BIST fail bits up to
+       334.5 fF, A_DOUT up to 74.8 fF), scan ports unbuffered
+   * - clocks
+     - 418 ps slew on 6 flops
+     - 377.7 ps slew on the same 6 flops
+   * - drc
+     - 111,244 markers
+     - see below
+
+The setup misses now run from the CMAC's full-precision result into the trackers' PLL
+integrators and amplitude updates, for example
+`g_lane[1].u_lane/u_cmac/full_im[17]` to `g_lane[1].u_lane/u_trk1/integrator[0]`.
+
+The own checks on this database are in runs/011: scan shift 40 of 40 chains, four-state 0
+unknown, BIST 12 of 12 macros, and every layout target but utilization (57.78%).
+
+Metal density in the GDS of run 011 (the deck's density table), after the denser fill and the
+new TopMetal2 fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 010
+     - Run 012
+     - Rule
+   * - Metal2
+     - 21.89%
+     - 23.89%
+     - 35 to 60%
+   * - Metal3
+     - 24.79%
+     - 26.84%
+     - 35 to 60%
+   * - Metal4
+     - 28.72%
+     - 31.75%
+     - 35 to 60%
+   * - TopMetal2
+     - 0%
+     - 44.22%
+     - 25 to 70%
+
+Metal2 to Metal4 stay under the global minimum. The deck reads the SRAMs as black boxes, which
+cover about a quarter of the die, and below Metal5 the fill may not enter them.
+
