@@ -36,8 +36,8 @@ for instance in top.each_inst():
 
 # Each entry: the filled layer, the shapes (width, height, x offset within the motif) of one
 # motif, the motif's pitch, and the keep-outs as (layer, distance). Metal squares of 2.5 um at
-# 3.1 um, the filler spacing of 0.6 um, cover 65% of the free area, since the SRAMs, about half
-# of the core, take no fill below Metal5.
+# 3.1 um, the filler spacing of 0.6 um, cover 65% of the free area, since the SRAMs, about a quarter
+# of the die, take no fill below Metal5.
 metal_shapes = [(2.5, 2.5, 0.0)]
 specs = []
 for layer in (8, 10, 30, 50, 67):
