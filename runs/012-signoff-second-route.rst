@@ -85,3 +85,9 @@ new TopMetal2 fill:
 Metal2 to Metal4 stay under the global minimum. The deck reads the SRAMs as black boxes, which
 cover about a quarter of the die, and below Metal5 the fill may not enter them.
 
+`python3 scripts/power_workloads.py -j 2 --out-prefix build/signoff/power_` on the same
+database gave 108.33 mW (0.83 mW in the macros) and 0.857% of drop for full-load traffic, and
+93.64 mW (44.59 mW in the macros) and 0.666% for all-macro BIST, so traffic stays the sign-off
+workload. The script exited 1 because that run still read the old pending list, whose rows for
+power and ir no longer failed; the power and drop items themselves passed.
+

@@ -43,8 +43,8 @@ from the runs named in each row: RTL `3cb4af2`, with the flow of commit
 | DRC | no violation | see runs/012 | runs/012 |
 | LVS | clean | 10 of 10 items pass | runs/012 |
 | Power, full-load traffic | grid sized for 120 mW | 108.33 mW (sign-off workload) | runs/012 |
-| Power, all-macro BIST | below traffic | 94.41 mW on a renamed copy of the run 009 database | scripts/power_workloads.py |
-| Static IR drop at the traffic workload | 1.6% | passes | runs/012 |
+| Power, all-macro BIST | below traffic | 93.64 mW (44.59 mW of it in the macros) | scripts/power_workloads.py on the run 011 database |
+| Static IR drop | 1.6% | 0.857% at traffic (10.28 mV), 0.666% at BIST | scripts/power_workloads.py, runs/012 |
 | Scan chains | at most 300 flops, one lane or shared, one clock | 40 chains of 62 to 195 flops; all 40 shift in simulation | runs/011 (`make scan-shift`, `make check-layout`) |
 | BIST on the netlist | every macro | 12 of 12 pass, a stuck bit is reported | runs/011 (`make bist-netlist`) |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass; 100% lines, 99.5% branches; 28/30 and 17/20 | runs/012 |
