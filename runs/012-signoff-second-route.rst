@@ -46,7 +46,9 @@ more; those rows were removed after the run.
      - 377.7 ps slew on the same 6 flops
    * - drc
      - 111,244 markers
-     - see below
+     - 16,090 markers: TopVia1 width (16,060), global density of Metal2 to Metal4, and 27
+       windows of 800 um under 25% coverage on Metal2 to Metal4; no minimum-area or spacing
+       faults
 
 The setup misses now run from the CMAC's full-precision result into the trackers' PLL
 integrators and amplitude updates, for example
@@ -90,4 +92,8 @@ database gave 108.33 mW (0.83 mW in the macros) and 0.857% of drop for full-load
 93.64 mW (44.59 mW in the macros) and 0.666% for all-macro BIST, so traffic stays the sign-off
 workload. The script exited 1 because that run still read the old pending list, whose rows for
 power and ir no longer failed; the power and drop items themselves passed.
+
+The run wrote runs/signoff.csv (16 figures) for the record check of later runs: setup -0.2028
+ns, hold +0.039 ns, cell area 1,279,631 um2, utilization 57.78%, 5.31 m of wire, power 108.33
+mW, drop 0.857%, clock latency 2.63 ns, clock skew 0.56 ns, port skew 0.26 ns.
 

@@ -40,7 +40,7 @@ from the runs named in each row: RTL `3cb4af2`, with the flow of commit
 | Hold at sign-off, every mode and corner | >= 0 | met | runs/012 |
 | Shift setup (40 ns) | >= 0 | met | runs/012 |
 | Routing, antennas | no violation | router check clean; 40 scan-input nets over the antenna ratio after the ECO | runs/012 |
-| DRC | no violation | see runs/012 | runs/012 |
+| DRC | no violation | 16,090 markers: TopVia1 width 16,060, Metal2 to Metal4 density (global and 27 windows) | runs/012 |
 | LVS | clean | 10 of 10 items pass | runs/012 |
 | Power, full-load traffic | grid sized for 120 mW | 108.33 mW (sign-off workload) | runs/012 |
 | Power, all-macro BIST | below traffic | 93.64 mW (44.59 mW of it in the macros) | scripts/power_workloads.py on the run 011 database |
