@@ -44,6 +44,94 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro diodes: $diode_count"
+
+# Each macro input's diode goes on the free sites of the row nearest its pin and is held there
+# (FIRM) while the other cells are legalized around it. Left to the legalizer, a diode lands
+# behind the capture flops and the other diodes of the macro edge, up to 550 um from its pin,
+# and a route that joins it only above Metal4 breaks the antenna rule in the GDS although the
+# router counts the diode (design review DR-35). Rows are cut at the macro halos, so every row
+# site is outside them. A pin with no free site within the search keeps the legalizer's place.
+set dbu [$block getDbUnitsPerMicron]
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] \
+    [$row getOrient] [expr {[$box yMax] - [$box yMin]}]]
+}
+set row_ys [lsort -integer [dict keys $row_segments]]
+set row_taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  foreach y $row_ys {
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend row_taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+proc diode_site_free {y x0 x1} {
+  if {![dict exists $::row_taken $y]} { return 1 }
+  foreach span [dict get $::row_taken $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} { return 0 }
+  }
+  return 1
+}
+set diode_width [$diode_master getWidth]
+set search_sites 60
+set search_dbu [expr {$search_sites * 480}]
+set diode_distances {}
+set diodes_kept 0
+foreach diode [$block getInsts] {
+  if {[$diode getMaster] ne $diode_master || ![string match macro_diode_* [$diode getName]]} continue
+  set iterm [$diode findITerm A]
+  set pin_iterm ""
+  foreach sink [[$iterm getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock] && [$sink isInputSignal]} { set pin_iterm $sink }
+  }
+  if {$pin_iterm eq ""} continue
+  lassign [$pin_iterm getAvgXY] ok px py
+  set best ""
+  set best_d Inf
+  set nearest_rows [lsort -real -index 0 [lmap y $row_ys {list [expr {abs($y - $py)}] $y}]]
+  foreach entry $nearest_rows {
+    set y [lindex $entry 1]
+    if {[lindex $entry 0] - $search_dbu >= $best_d} break
+    foreach segment [dict get $row_segments $y] {
+      lassign $segment x_lo x_hi site_w orient row_h
+      set dy [expr {abs($y + $row_h / 2.0 - $py)}]
+      if {$dy >= $best_d || $x_hi < $px - $search_dbu || $x_lo > $px + $search_dbu} continue
+      set x_start [expr {$x_lo + round(($px - $diode_width / 2.0 - $x_lo) / double($site_w)) * $site_w}]
+      for {set k 0} {$k <= $search_sites} {incr k} {
+        foreach sign [expr {$k == 0 ? "1" : "1 -1"}] {
+          set x0 [expr {$x_start + $sign * $k * $site_w}]
+          set x1 [expr {$x0 + $diode_width}]
+          if {$x0 < $x_lo || $x1 > $x_hi || ![diode_site_free $y $x0 $x1]} continue
+          set d [expr {hypot($x0 + $diode_width / 2.0 - $px, $dy)}]
+          if {$d < $best_d} {
+            set best_d $d
+            set best [list $x0 $y $orient]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    incr diodes_kept
+    continue
+  }
+  lassign $best x0 y orient
+  $diode setOrient $orient
+  $diode setLocation $x0 $y
+  $diode setPlacementStatus FIRM
+  dict lappend row_taken $y [list $x0 [expr {$x0 + $diode_width}]]
+  lappend diode_distances [expr {$best_d / $dbu}]
+}
+set diode_distances [lsort -real $diode_distances]
+if {[llength $diode_distances]} {
+  puts [format "macro input diodes on their nearest rows: %d, pin to diode median %.1f um, largest %.1f um; left to the legalizer: %d" \
+    [llength $diode_distances] [lindex $diode_distances [expr {[llength $diode_distances] / 2}]] \
+    [lindex $diode_distances end] $diodes_kept]
+}
 global_connect
 detailed_placement
 check_placement -verbose
