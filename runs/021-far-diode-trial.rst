@@ -96,3 +96,11 @@ The repair leaves one endpoint 0.19 ns further behind than in run 020, which the
 may or may not recover (run 020 gained 0.38 ns from global route to the ECO). The stages after
 global route, the strict check and the sign-off were not run. The next whole run should read
 that endpoint before starting detailed routing.
+
+Later note
+----------
+
+The branch dr35-diode-rows, with flow/eco_antenna.tcl, was not carried into the repository
+when the work moved to a new machine, and neither file exists in it now. The placement change
+was written again on main (commit ``32d27d0``, flow/global_route.tcl) from the description
+above, and its figures come from run 022, not from this trial.
