@@ -409,12 +409,10 @@ runs are named by their ``+test`` argument.
        Metal4 against the limit of 200 (220 allowed by the check). The router's check and
        the sign-off's antenna check pass, since they count the diode on every layer.
      - high
-     - Open. Run 019, with the macros 0.96 um further east, had no marker. The fix is a
-       diode that joins the net at or below the lowest metal of the pin's route, for
-       example placed inside the halo at the pin or by a routed jumper to the top metal,
-       with the strict check as a flow step ahead of the ECO's route. An ECO that moves
-       the diode and routes the net again found no nearer free site and left the ratio at
-       251.2 (run 021). Placing the SRAM input diodes on the rows nearest their pins before
-       the other cells are legalized brings all of them within 18.7 um (run 021, to
-       legalization only); it needs a whole run.
-     - make check-antenna-strict on run 020 (fails) and check-antenna-strict-demo
+     - Closed on run 022. The global-route stage now puts each SRAM input diode on the
+       free sites of the row nearest its pin and holds it there (FIRM) while the other cells
+       are legalized, so the router can join it below Metal4. In run 022 all 1,872 input
+       diodes lie within 18.8 um of their pins (median 14.5 um), and the strict check finds
+       28 markers, the worst at 214.4 on Metal4 and above, none over 220. An ECO that moved
+       only the diode of run 020 found no nearer free site (run 021).
+     - make check-antenna-strict on run 020 (fails) and on run 022 (passes), and check-antenna-strict-demo
