@@ -12,7 +12,7 @@ an IEEE 1149.1 TAP complete it. It is built in IHP SG13G2 at 117.93 MHz.
 
 <img src="doc/layout_routed.png" width="300" alt="Routed and filled layout: SRAM rows in the east half, logic in the west half and the lane channels">
 
-The routed and filled GDS (run 020, drawn by flow/gds_image.py from its
+The routed and filled GDS (run 022, drawn by flow/gds_image.py from its
 final.gds): the twelve SRAMs (yellow) stand in three lane pairs of rows in the
 east half, each lane's logic fills the region west of them and the channel
 between its two macro rows, and the power grid's straps cross the whole core.
@@ -20,64 +20,62 @@ doc/layout_placed.png shows the placement by lane (run 008).
 
 ## Status
 
-The design is **not signed off**. Its latest whole run, run 020, is one
-`make signoff` of commit `1a80c40` from a fresh clone with an empty build
-folder at NUM_CORES = 12 (runs/020). It is the first with 0.96 um between
-the two SRAMs of each row (design review DR-34) and with the TopMetal fill
-kept 3.0 um inside the die edge (DR-28). It built every stage to the filled
-GDS and the views, and every own check and demonstration passed but one: the
-strict antenna check of the GDS finds one SRAM address input at a ratio of
-251.2 against the limit of 200 (DR-35, open).
+The design is **not signed off**. Its latest whole run, run 022, is one
+`make signoff` of commit `32d27d0` from a fresh clone with an empty build
+folder at NUM_CORES = 12, with sign-off 1.6d (runs/022). It is the first
+with each SRAM input diode placed on the row nearest its pin (design review
+DR-35), and the strict antenna check of its GDS now passes (28 markers, none
+over the allowed 220). It built every stage to the filled GDS and the views,
+and every own check and demonstration passed. The kit's whole DRC deck on the filled GDS with the SRAMs' own layouts
+(`make check-drc-kit`) completed all 39 tables and found only the 6,144
+off-grid pin markers inside the macros, which the check allows.
 
-The sign-off step of `make signoff` was given `--record --release`, which
-the command refuses (a release compares its figures with the record, so the
-record must be written by a run of its own). The sign-off was then run by
-hand on the same build with `--record`. It ended with `SIGNOFF FAIL acr: 28
-passed; failed: drc`. Setup at the slow corner is +0.273 ns and hold
-+0.083 ns in every mode. The DRC markers (NBL.c, NBL.d and NW.b1) all lie
-in the 0.96 um gaps between the macros of a row, where the sign-off's view of
-the SRAMs keeps their wells but not the ties inside them, so it takes the two
-wells as different nets. The kit's whole deck on the same GDS with the
-macros' own layouts (`make check-drc-kit`, run on this GDS by hand, since it
-came after `1a80c40`) finds none of them. The three rules stand in
-signoff/pending as 'tool:' rows, with `make check-drc-kit` in their place.
-With that list the same build gives `SIGNOFF OPEN acr (not signed off): 29
-passed; open: drc`, the record check included, and `signoff run --release`
-gives `SIGNOFF FAIL acr (not signed off): 29 passed; failed: drc`, since a
-release allows nothing open.
+The sign-off of `make signoff` runs last, after the kit's whole deck, so the
+same command was run by hand on the same build beside the own checks
+(`signoff run signoff/acr.toml -j 6 --record`), and the make's own step was
+stopped before its end. It gave `SIGNOFF OPEN acr
+(not signed off): 28 passed; open: drc`. Setup at the slow corner is
++0.277 ns and hold +0.072 ns in every mode. The only open items are the
+three 'tool:' rows of signoff/pending (NBL.c, NBL.d and NW.b1, 60 markers):
+sign-off 1.6d still reads the SRAMs' wells without the ties inside them, so
+it takes the wells of the two macros of a row, 0.96 um apart, as different
+nets. In the layout both are on VDD, and the kit's whole deck with the
+macros' own layouts (`make check-drc-kit`) stands in for the three rules.
+`signoff run --release` was not run, since a release allows nothing open,
+and no release was made.
 
 Release 1.0 (tag `v1.0`, run 019 of commit `554885b`, SIGNOFF PASS) is not
 fit for tapeout: its two SRAMs of each row abut. The kit's whole deck with
 the macros' layouts finds 1,206 M1.b markers at the shared edges of run 018,
 whose macros stand where run 019's do, and the sign-off's own DRC report of
-run 019 holds 1,208 M1.b markers there that it does not count (DR-34). No later release has been made.
-The RTL is frozen at `3cb4af2`. The figures below come from run 020 unless a
-row names another run.
+run 019 holds 1,208 M1.b markers there that it does not count (DR-34). No
+later release has been made. The RTL is frozen at `3cb4af2`. The figures
+below come from run 022 unless a row names another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 11 cycles per sample per lane | 11.0 | bench `workload`, runs/020 |
-| Latency, port register to port register | at most 12, same everywhere | 4 on every lane, run and setting | bench, runs/020 |
-| Cells at synthesis (planned 62,000, 1.5x allowed) | 93,000 | 70,801 logic cells at LANES = 3 (94,646 at LANES = 4, RTL 2ae938c) | runs/020, runs/002 |
-| Macro area | at least 956,000 um2 | 956,639 um2 (12 macros) | runs/020 |
-| Utilization of the placed design | 53% | 53.87% placed (`make check-layout`), 58.93% with tree, spares, diodes and repair | runs/020 |
-| Die area (locked goal) | 4.07 to 4.16 mm2 | 1714.56 x 2400.30 um, 4.1155 mm2, aspect 1.39995 | runs/020 |
-| Setup at sign-off, slow corner, func and bist | >= 0 | +0.273 ns | runs/020 |
-| Setup, typical and fast corners, every mode | >= 0 | +2.621 ns and +3.098 ns | runs/020 |
-| Hold at sign-off, every mode and corner | >= 0 | +0.083 ns worst | runs/020 |
-| Shift setup (40 ns) | >= 0 | +13.495 ns | runs/020 |
-| Routing, antennas | no violation | router check clean, 0 antenna nets at sign-off; **strict antenna check of the GDS: 2 gates of one SRAM input at 251.2 (220 allowed), fails** | runs/020 |
-| DRC on the filled GDS | no violation | **sign-off: 60 markers of NBL.c, NBL.d and NW.b1 in the SRAM pair gaps ('tool:' rows)**; kit's whole deck with the SRAM layouts: only the 6,144 off-grid pin markers inside the macros | runs/020 |
-| LVS | clean | 10 of 10 items pass | runs/020 |
-| Electrical limits | none broken | 28 of 28 items pass | runs/020 |
-| Clock slew | 150 ps | 127.6 ps | runs/020 |
-| Power, full-load traffic | grid sized for 120 mW | 119.88 mW, the sign-off workload | runs/020 |
-| Power, all-macro BIST | below traffic | 105.52 mW (55.45 mW in the macros) | runs/020, scripts/power_workloads.py |
-| Static IR drop | 1.6% | 0.760% at traffic (9.12 mV) | runs/020 |
-| Supply-grid current | kit's DC limits | every layer within, smallest margin 1.58 (Metal5) at 209.97 mW | runs/020 (`make check-grid-current`) |
-| Scan chains | at most 300 flops, one lane or shared, one clock | 40 chains of 62 to 195 flops; all 40 shift in simulation | runs/020 (`make scan-shift`, `make check-layout`) |
-| BIST on the netlist | every macro | 12 of 12 pass, stuck bits are reported | runs/020 (`make bist-netlist`) |
-| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass; 100% lines, 99.5% branches; 28/30 and 17/20 caught | runs/020 |
+| Throughput | 11 cycles per sample per lane | 11.0 | bench `workload`, runs/022 |
+| Latency, port register to port register | at most 12, same everywhere | 4 on every lane, run and setting | bench, runs/022 |
+| Cells at synthesis (planned 62,000, 1.5x allowed) | 93,000 | 70,801 logic cells at LANES = 3 (94,646 at LANES = 4, RTL 2ae938c) | runs/022, runs/002 |
+| Macro area | at least 956,000 um2 | 956,639 um2 (12 macros) | runs/022 |
+| Utilization of the placed design | 53% | 53.87% placed (`make check-layout`), 58.94% with tree, spares, diodes and repair | runs/022 |
+| Die area (locked goal) | 4.07 to 4.16 mm2 | 1714.56 x 2400.30 um, 4.1155 mm2, aspect 1.39995 | runs/022 |
+| Setup at sign-off, slow corner, func and bist | >= 0 | +0.277 ns | runs/022 |
+| Setup, typical and fast corners, every mode | >= 0 | +2.617 ns and +3.090 ns | runs/022 |
+| Hold at sign-off, every mode and corner | >= 0 | +0.072 ns worst (fast corner); the hand-off views read -0.017 ns at fast on the eq_* outputs against their SDC's reference register (runs/022) | runs/022 |
+| Shift setup (40 ns) | >= 0 | +13.354 ns | runs/022 |
+| Routing, antennas | no violation | router check clean, 0 antenna nets at sign-off; strict antenna check of the GDS: 28 markers, worst 214.4, none over the 220 allowed | runs/022 |
+| DRC on the filled GDS | no violation | **sign-off 1.6d: 60 markers of NBL.c, NBL.d and NW.b1 in the SRAM pair gaps ('tool:' rows)**; kit's whole deck with the SRAM layouts (`make check-drc-kit`): only the 6,144 off-grid pin markers inside the macros | runs/022 |
+| LVS | clean | 10 of 10 items pass | runs/022 |
+| Electrical limits | none broken | 28 of 28 items pass | runs/022 |
+| Clock slew | 150 ps | 131.3 ps | runs/022 |
+| Power, full-load traffic | grid sized for 120 mW | 119.83 mW, the sign-off workload | runs/022 |
+| Power, all-macro BIST | below traffic | 105.49 mW (55.45 mW in the macros) | runs/022, scripts/power_workloads.py |
+| Static IR drop | 1.6% | 0.762% at traffic (9.14 mV) | runs/022 |
+| Supply-grid current | kit's DC limits | every layer within, smallest margin 1.58 (Metal5) at 209.90 mW | runs/022 (`make check-grid-current`) |
+| Scan chains | at most 300 flops, one lane or shared, one clock | 40 chains of 62 to 195 flops; all 40 shift in simulation | runs/022 (`make scan-shift`, `make check-layout`) |
+| BIST on the netlist | every macro | 12 of 12 pass, stuck bits are reported | runs/022 (`make bist-netlist`) |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass; 100% lines, 99.5% branches; 28/30 and 17/20 caught | runs/022 |
 
 ## What is closed and what is open
 
@@ -86,8 +84,8 @@ Closed:
 * the specification, the interface specification and the design review table
   (doc/), with the review cases DR-1 to DR-17 covered by a bench run or a flow
   check, and DR-18 to DR-34 on the power grid, the TopMetal2 landing columns,
-  the fill at the block's edge and the SRAM pair gap worked through (DR-35 is
-  open, below);
+  the fill at the block's edge and the SRAM pair gap worked through, and
+  DR-35 (the SRAM input diodes) closed on run 022;
 * the RTL at full size, three lanes, matching the bit-exact Python model on
   every case, frozen at `3cb4af2`;
 * the self-checking testbench, coverage of 100% of lines and 99.5% of
@@ -101,10 +99,11 @@ Closed:
   the global routes' parasitics with layer RC fitted to this design's
   extraction, the tree built around the macros, antenna repair after the
   ECO's route, fill to the kit's filler rules with TopMetal2 kept out of the
-  supply landing columns and TopMetal fill 3.0 um inside the edge, and 0.96 um
-  between the two SRAMs of a row;
+  supply landing columns and TopMetal fill 3.0 um inside the edge, 0.96 um
+  between the two SRAMs of a row, and each SRAM input diode on the row
+  nearest its pin;
 * timing at sign-off in every mode and corner, power, drop, LVS, routing,
-  clocks and electrical limits on run 020;
+  antennas, clocks and electrical limits on run 022;
 * the project's own checks (scan shift, four-state, BIST on the netlist,
   layout targets with utilization held on the placed design and every spare
   input traced to its tie, supply-grid current against the kit's limits, a
@@ -115,28 +114,29 @@ Closed:
   models written one corner a session without the SDC's port drivers, a LEF
   with TopMetal2 obstructions outside the landing columns and antenna data
   with partial areas, and their own checks (`make check-views` passes on the
-  run 020 views), the tapeout checklist, the BIST and scan records and the
+  run 022 views), the tapeout checklist, the BIST and scan records and the
   integration notes (doc/).
 
 Open:
 
-* DR-35: the strict antenna check of run 020's GDS fails on one net, lane 1's
-  ld2_even A_BIST_ADDR[3], whose diode was legalized 42 um from the pin and
-  joins it only above Metal4 (ratio 251.2 against 200). The router's and the
-  sign-off's antenna checks pass, since they count that diode. An ECO found
-  no nearer free site for it (runs/021). Placing the SRAM input diodes on the
-  rows nearest their pins before legalization (branch `dr35-diode-rows`,
-  tried to legalization only) is the fix for the next whole run;
 * the sign-off's DRC fails on NBL.c, NBL.d and NW.b1 in the pair gaps, listed
   in signoff/pending as 'tool:' rows: it reads the SRAMs as black boxes
-  without their well ties. `make check-drc-kit` stands in. A gap wide enough
-  for the black-box view too (NBL.c asks 3.2 um) would close it at the cost
-  of a new run from the floorplan;
+  without their well ties. Tried again with sign-off 1.6d on run 022, it
+  finds the same 60 markers. `make check-drc-kit` stands in. A gap wide
+  enough for the black-box view too (NBL.c asks 3.2 um) would close it, at
+  the cost of a new run from the floorplan; a trial with 3.36 um is in
+  runs/022;
+* `signoff run --release` fails on the three open DRC rows alone, so no
+  release has been made since 1.0;
 * the sign-off's DRC of runs 018 and 019 counted none of the M1.b markers of
   abutted SRAMs that its own report held, so the release 1.0 GDS is not fit
-  for tapeout (DR-34); no release has been made since;
-* `signoff run --release` fails on run 020's build on the three open DRC
-  rows alone (29 checks pass);
+  for tapeout (DR-34);
+* the hand-off views' own hold at the fast corner reads -0.017 ns on lane 1's
+  eq_* outputs, against the reference register that the view SDC names, where
+  the sign-off's port budget gives +0.072 ns (runs/022);
+* the sign-off step of `make signoff` comes after the kit's whole deck and
+  was run by hand beside it in run 022 and the make's own step was stopped
+  (runs/022);
 * the sign-off power check charges SRAM access energy with the enables taken
   as independent, which undercounts it; scripts/power_workloads.py adds the
   missing access energy per macro through the documented `macro_mw` setting
@@ -160,7 +160,7 @@ result. `build/` holds all outputs.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, then the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | every stage to the filled GDS and the views, the own checks and their demonstrations, power on both workloads and the whole sign-off run (run 020: 2 hours 27 minutes at NUM_CORES = 12 with its sign-off, without the kit's whole deck, which adds about an hour) |
+| `make signoff` | every stage to the filled GDS and the views, the own checks and their demonstrations, power on both workloads and the whole sign-off run (run 022 at NUM_CORES = 12: the flow to the GDS in 1 hour 56 minutes, power, views and the own checks up to the kit's whole deck another 1 hour 33 minutes; the deck then ran over 1 hour 30 minutes, most of it in its one-threaded extra rules, and the sign-off about an hour) |
 | `make synth LANES=3` | ORFS synthesis and cell counts |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow by stage, each saving its database |
 | `make views` | GDS, LEF, Liberty for the slow, typical and fast corners (each in a session of its own), netlist, SPEF, an SDC for each mode and corner, and the scan chain list |
