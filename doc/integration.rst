@@ -7,21 +7,23 @@ a Liberty timing model and an SDC for each mode. This page gives what the chip
 has to provide around the block and how to use the views. Port and register
 behaviour is in the interface specification.
 
-The figures on this page come from run 020, one whole ``make signoff`` of
-commit ``1a80c40`` from a clean clone (``build/acr/lanes3`` of that clone,
+The figures on this page come from run 022, one whole ``make signoff`` of
+commit ``32d27d0`` from a clean clone (``build/acr/lanes3`` of that clone,
 ``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), and each
 names the command that made it. The views and their checks under Views were
 made in the same run (``make views`` and ``make check-views`` within ``make
-signoff``). Its sign-off was run by hand on the same database and fails only
-drc, on markers that the sign-off's black-box view of the SRAMs makes in the
-gap between them, while the kit's whole deck with the SRAM layouts passes
-(see the tapeout checklist). A figure that run 020 did not measure names its
+signoff``). The sign-off run by hand on the same database has drc open and
+passes every other check that applies. Its open drc items are the markers
+that the sign-off's black-box view of the SRAMs makes in the gap between
+them, which the kit's whole deck with the SRAM layouts does not find on the
+same GDS (see the tapeout checklist). A figure that run 022 did not measure names its
 own run.
 
-Run 020's GDS is the first from a whole ``make signoff`` with the two layout
-changes made after run 019. Its TopMetal fill keeps 3.0 um from the block's
-edge under a no-fill marker (DR-28, see Power), and its SRAM pairs stand
-0.96 um apart (DR-34, see Outline and pins).
+Run 022's GDS has the two layout changes made after run 019, as run 020's
+had. Its TopMetal fill keeps 3.0 um from the block's edge under a no-fill
+marker (DR-28, see Power), and its SRAM pairs stand 0.96 um apart (DR-34,
+see Outline and pins). In run 022 global route also places each SRAM input's
+antenna diode on the free row sites nearest its pin (DR-35).
 
 Outline and pins
 ----------------
@@ -78,7 +80,7 @@ twelve SRAMs stand in one column at the east side of the core, two per row
 and two rows per lane, with the lane's channel between the rows. The two
 macros of a row stand 0.96 um apart, so the column is 834.24 um wide. The
 even macros run from x 850.08 to 1266.72 um and the odd ones from x 1267.68
-to 1684.32 um (macro placement log of run 020). Abutted, the macros' own
+to 1684.32 um (macro placement log of run 022). Abutted, the macros' own
 layouts break the kit's M1.b rule along the shared edge (DR-34). In runs 018
 and 019 the pairs abutted and the even macros started at x 851.04 um. The
 die, the core, the odd macros and the rows are the same in both, and every
@@ -115,13 +117,13 @@ layer even where only a higher layer joins it to the pin, so the values can
 only overstate the area. Two inputs (apb_paddr[0] and apb_paddr[1]) drive
 nothing, have no wire and carry no area.
 
-In the LEF of run 020, 368 pins carry partial areas (2,252 layer values),
-and the largest is 216.02 um2 of Metal4 on clk (``make check-views``). Take
-tck as an example. In run 020's LEF its net has 203.48 um2 of metal inside
-the block, 166.70 um2 of it on Metal4, on 1.4508 um2 of gate (172.03 um2 and
-156.04 um2 on the run 018 and 019 databases). That is a ratio of 140.3
-against the kit's cumulative limit of 200, so a chip wire on tck can add
-only about 87 um2 of metal, or 433 um of Metal4 at its minimum width of
+In the LEF of run 022, 368 pins carry partial areas (2,246 layer values),
+and the largest is 177.29 um2 of Metal4 on clk (``make check-views``). Take
+tck as an example. In run 022's LEF its net has 203.48 um2 of metal inside
+the block, 166.70 um2 of it on Metal4, on 1.4508 um2 of gate, as in run 020
+(172.03 um2 and 156.04 um2 on the run 018 and 019 databases). That is a ratio
+of 140.3 against the kit's cumulative limit of 200, so a chip wire on tck can
+add only about 87 um2 of metal, or 433 um of Metal4 at its minimum width of
 0.2 um.
 
 The OpenROAD build of the flow reads the partial areas but leaves them out of
@@ -166,7 +168,7 @@ pairs, one pair at 1/6, 1/2 and 5/6 of the width.
 The chip's TopMetal2 straps must land on all twelve pins. Each landing column
 is a strap pair widened by 3.0 um on either side and runs the full height of
 the block. The block fills TopMetal2 everywhere outside the columns grown by
-2.0 um and at least 3.0 um inside its edge. The GDS fill of run 020
+2.0 um and at least 3.0 um inside its edge. The GDS fill of run 022
 (``7_2_fill.log`` of ``make gds``) kept its TopMetal2 fill out of x 267.76 to
 303.76 um, 839.28 to 875.28 um and 1410.80 to 1446.80 um, around the columns
 of the table. That fill is part of the block as signed off, and the chip must
@@ -178,9 +180,9 @@ columns and reach 1.0 um into each column, so the openings in the table are
 (checked by ``make check-views``, below), so a chip wire anywhere in an
 opening, even one along the obstruction edge, is 3.0 um from the fill as
 TM2Fil.c requires. The GDS of run 014 was the first one filled with the
-columns kept open, and those of runs 018 to 020 are filled the same way
-(33,775 TopMetal2 fill shapes in the fill log of run 020). Earlier GDS files
-were filled before, and their TopMetal2 fill crosses the columns.
+columns kept open, and those of runs 018 to 020 and 022 are filled the same
+way (33,775 TopMetal2 fill shapes in the fill log of run 022). Earlier GDS
+files were filled before, and their TopMetal2 fill crosses the columns.
 
 Inside an opening a strap keeps 2.0 um from the obstruction, which leaves
 26 um from the outer edge of the VDD pin to the outer edge of the VSS pin
@@ -204,10 +206,10 @@ at the supply. A 10 um TopMetal2 strap over the block's 2400.30 um height is
 column would add tens of millivolts, several times the block's own drop.
 
 The markers and the 3.0 um edge described next are made by the flow from
-commit ``f3aabb9`` on, and run 020's GDS has them. The GDS of runs 018 and
-019 predates them. Its TopMetal1 and TopMetal2 fill lies 2.0 um inside the
-edge and it carries no marker, so with that GDS the chip's fill must keep
-1.0 um outside the block's edge and out of the landing columns.
+commit ``f3aabb9`` on, and the GDS of runs 020 and 022 has them. The GDS of
+runs 018 and 019 predates them. Its TopMetal1 and TopMetal2 fill lies 2.0 um
+inside the edge and it carries no marker, so with that GDS the chip's fill
+must keep 1.0 um outside the block's edge and out of the landing columns.
 
 The block's GDS is marked no-fill on TopMetal1 (126/23) and TopMetal2
 (134/23) over its whole outline, the landing columns included, and its own
@@ -217,7 +219,7 @@ right up to the block's edge, but must not enter the outline. The kit's
 TopMetal filler leaves the marked outline out, so it can be run over the
 whole chip, before or after the straps are drawn, and the columns stay free
 for them. A filler that does not read the markers must be kept out of the
-outline by other means. In the GDS fill of run 020 (``7_2_fill.log`` of
+outline by other means. In the GDS fill of run 022 (``7_2_fill.log`` of
 ``make gds``), the nearest TopMetal1 and TopMetal2 fill lies 3.00 um inside
 the edge, and ``make check-views`` finds both no-fill layers over the whole
 outline with 0.00 um2 of it left unmarked (see Views).
@@ -234,13 +236,13 @@ The LEF's TopMetal1 obstruction is cut back from each supply pin by the
 it.
 
 The block's static IR drop was measured with these twelve pins as the only
-sources. On the run 020 database it is 0.760% of the supply (9.12 mV on VDD)
-for full-load traffic at 119.88 mW, with VSS at 0.556% (6.67 mV), and 0.578%
-(6.93 mV on VDD, 0.467% on VSS) for the all-macro BIST workload at
-105.52 mW, both with the SRAM access energy counted (``python3
-scripts/power_workloads.py`` in run 020). The sign-off run on the same
-database (``signoff run signoff/acr.toml -j 6 --record --out
-build/signoff/acr``) gives the same traffic figures. Both workloads are at
+sources. On the run 022 database it is 0.762% of the supply (9.14 mV on VDD)
+for full-load traffic at 119.83 mW, with VSS at 0.556% (6.67 mV), and 0.581%
+(6.98 mV on VDD, 0.503% on VSS) for the all-macro BIST workload at
+105.49 mW, both with the SRAM access energy counted (``python3
+scripts/power_workloads.py`` in run 022). The sign-off run by hand on the
+same database (``signoff run signoff/acr.toml -j 6 --record --out
+build/signoff/acr_hand``) gives the same traffic figures. Both workloads are at
 the measured load, against the specification's 1.6% limit (section Power
 grid and IR drop). The chip's own drop down to the pins adds to them. The
 SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
@@ -267,7 +269,7 @@ Each clock has one tree from its north pin. The chip balances its own clocks
 against the block's port registers, so the table gives the insertion delay
 from each clock pin to the clock pins of the registers that capture from or
 launch to the block's ports. It was made by ``make port-clocks`` within
-``make signoff`` in run 020 (``scripts/port_clocks.tcl`` on its
+``make signoff`` in run 022 (``scripts/port_clocks.tcl`` on its
 ``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``, func
 constraints, without derates, logs ``views/logs/port_clocks_slow.log`` and
 ``port_clocks_fast.log``). The count starts at the first pin the clock pin
@@ -286,38 +288,38 @@ and SPEF).
    * - clk
      - fe_*
      - 99
-     - 2.161 to 2.464 (0.303)
-     - 0.919 to 1.050 (0.130)
+     - 2.119 to 2.424 (0.305)
+     - 0.905 to 1.035 (0.130)
    * - clk
      - eq_*
      - 99
-     - 2.157 to 2.818 (0.661)
-     - 0.920 to 1.232 (0.312)
+     - 2.093 to 2.787 (0.694)
+     - 0.899 to 1.224 (0.325)
    * - clk
      - both
      - 198
-     - 2.157 to 2.818 (0.661)
-     - 0.919 to 1.232 (0.313)
+     - 2.093 to 2.787 (0.694)
+     - 0.899 to 1.224 (0.325)
    * - pclk
      - apb_*
      - 79
-     - 0.405 to 0.421 (0.016)
+     - 0.404 to 0.420 (0.016)
      - 0.167 to 0.183 (0.016)
    * - tck
      - tap_*
      - 9
-     - 0.509 to 0.524 (0.015)
-     - 0.204 to 0.213 (0.009)
+     - 0.502 to 0.510 (0.008)
+     - 0.201 to 0.208 (0.007)
 
 The clk figures are large because the clk tree spans the die. A front-end
 register such as ``g_lane[0].u_lane/u_seq/sample_i[0]`` sits 18 buffer stages
 from the pin in run 014: a wire buffer at the pin, four delay buffers at the
 root and then 13 levels of the tree (traced in OpenROAD on its final
-database). The eq_* registers spread over 0.661 ns at slow in run 020, against
-0.539 ns in run 019, 0.489 ns in run 018, 0.634 ns in run 014 and 0.230 ns on
-the run 011 database. The timing models carry the whole tree as their clock arcs
-(min_clock_tree_path and max_clock_tree_path), so chip-level timing with the
-models needs propagated clocks. With ideal clocks OpenSTA subtracts the
+database). The eq_* registers spread over 0.694 ns at slow in run 022, against
+0.661 ns in run 020, 0.539 ns in run 019, 0.489 ns in run 018, 0.634 ns in run
+014 and 0.230 ns on the run 011 database. The timing models carry the whole
+tree as their clock arcs (min_clock_tree_path and max_clock_tree_path), so
+chip-level timing with the models needs propagated clocks. With ideal clocks OpenSTA subtracts the
 block's tree from the capture edge.
 
 Resets
@@ -463,7 +465,7 @@ load set after the SPEF is timed wrongly until the SPEF is read again.
 
 ``make check-views`` reads every SDC back alone in OpenSTA (``sta``) with the
 netlist and its corner's SPEF and requires the worst setup and hold of the
-flow's session to 1 ps. On the run 020 database all nine agree
+flow's session to 1 ps. On the run 022 database all nine agree
 (``views/logs/check_sdc_MODE_CORNER.log`` of ``make check-views`` within
 ``make signoff``):
 
@@ -475,31 +477,35 @@ flow's session to 1 ps. On the run 020 database all nine agree
      - Typical setup / hold, ns
      - Fast setup / hold, ns
    * - func
-     - 0.2725 / 0.2462
-     - 2.6790 / 0.1818
-     - 3.0346 / 0.0216
+     - 0.2771 / 0.2573
+     - 2.6601 / 0.1739
+     - 2.9761 / -0.0172
    * - bist
-     - 0.2725 / 0.2462
-     - 2.6790 / 0.1818
-     - 3.0346 / 0.0216
+     - 0.2771 / 0.2573
+     - 2.6601 / 0.1739
+     - 2.9761 / -0.0172
    * - shift
-     - 13.5905 / 0.2463
-     - 15.9315 / 0.1817
-     - 17.2515 / 0.0216
+     - 13.4280 / 0.2573
+     - 15.8344 / 0.1739
+     - 17.1586 / -0.0172
 
 These are the views' own figures with the final stage's parasitics. The
-sign-off run on that database (``signoff run signoff/acr.toml -j 6 --record
---out build/signoff/acr``) extracted its parasitics afresh and reported setup
-+0.273 ns and hold +0.083 ns.
+sign-off run by hand on that database (``signoff run signoff/acr.toml -j 6
+--record --out build/signoff/acr_hand``) extracted its parasitics afresh and
+reported setup +0.277 ns and hold +0.072 ns. Note that the fast hold of the
+views, -0.0172 ns in every mode, is a miss in the flow's own session, while
+the sign-off's fast hold is +0.072 ns. ``make check-views`` only requires the
+view SDCs to give the flow's figure, so it passes. The difference between
+the two at fast was not examined in run 022.
 
 The same target compares each timing model with OpenSTA on the netlist and
 SPEF of its corner, at every fe_*, eq_*, apb_* and tap_* port: setup and hold
 at the inputs and the late clock-to-output at the outputs, with the model in a
 wrapper at the SDC's 10 fF load and the netlist without derates, because the
 model writer sets derates aside. A model arc may differ by 2% of the figure or
-20 ps, whichever is larger. On the run 020 views all 426 arcs agree at every
-corner, the largest difference being 1.3 ps of clock-to-output (slow, with
-1.2 ps at typical and 0.7 ps at fast) and 0.1 ps of setup and hold at each
+20 ps, whichever is larger. On the run 022 views all 426 arcs agree at every
+corner, the largest difference being 0.9 ps of clock-to-output (slow, with
+0.7 ps at typical and 0.8 ps at fast) and 0.1 ps of setup and hold at each
 corner (``views/logs/check_model_CORNER.log``). On
 the run 011 database the APB read data and PSLVERR were up to 57 ps early in
 the model, because the core-ready synchronizer also drove scan_out[38]
@@ -537,13 +543,13 @@ defaults to ``$(STAGE_DIR)/final.gds``, the GDS that ``make views`` copies.
 No TopMetal2 fill or drawn TopMetal2 may lie inside an opening or within
 3.0 um of it (TM2Fil.c), because a chip wire may run right along the
 obstruction edge. The fill keeps 5.0 um from each pin pair, 3.0 um beyond the
-openings, and this part passes on the run 020 GDS, whose nearest fill lies
+openings, and this part passes on the run 022 GDS, whose nearest fill lies
 5.10 um from an opening. It failed on the GDS of run 011, which was filled
 before the columns existed, with 875 fill shapes at each opening. The check
 also requires TopMetal1 and TopMetal2 fill to keep 3.0 um from the die edge,
 TopMetal1 and TopMetal2 no-fill over the whole outline, and TopMetal2 no-fill
 over each opening and 3.0 um either side.
-These three parts came with commit ``f3aabb9``, and the run 020 GDS passes
+These three parts came with commit ``f3aabb9``, and the run 022 GDS passes
 them all (``views/logs/check_gds.log``). Its nearest TopMetal1 and TopMetal2
 fill lies 3.00 um inside the edge, and its no-fill leaves 0.00 um2 unmarked
 over the outline and over each opening. The GDS of runs 018 and 019
@@ -557,7 +563,7 @@ a LEF with one pin moved to Metal4, a LEF with one gate area changed, a LEF
 with one partial area changed and one with a pin's partial areas left out,
 copies of the GDS with one fill square in the first opening, 2.0 um west of
 it and 2.0 um inside the die edge, and copies without the TopMetal2 no-fill
-over a column and without the TopMetal1 no-fill. In run 020 every bad input
+over a column and without the TopMetal1 no-fill. In run 022 every bad input
 failed as expected.
 
 Memory BIST

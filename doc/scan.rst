@@ -30,13 +30,12 @@ The stitching writes the chain list ``scan_chains.txt`` beside the stage
 databases, one line a chain: port, group, clock, length, first flop and last
 flop. The list belongs with the netlist at hand-off, and ``make views`` copies
 it among the views as ``acr_top_scan_chains.txt`` (Integration notes, section
-Modes). The tables below are those of the run 020 database (commit
-``1a80c40``, from a clean clone), whose even macros stand 0.96 um west of
-their place in run 019 (design review DR-34). Its chains have the lengths and
-groups of run 019, but with the macros moved the flops were placed
-differently, so every chain starts or ends at another flop than in run 019.
-The tables are written from the list by ``scripts/scan_report.py`` and can
-be redone for a new run with
+Modes). The tables below are those of the run 022 database (commit
+``32d27d0``, from a clean clone). Its chain list is that of run 020 line for
+line. Run 022 changes only where global route puts the SRAM input diodes
+(design review DR-35), which comes after the chains are stitched. The tables
+are written from the list by ``scripts/scan_report.py`` and can be redone for
+a new run with
 ``python3 scripts/scan_report.py STAGE_DIR/scan_chains.txt --update doc/scan.rst``.
 
 .. begin of the tables written by scripts/scan_report.py
@@ -417,7 +416,7 @@ first and the last flop of each chain, not the order of the flops in between.
    * - Database
      - Command
      - Result
-   * - run 020 (commit ``1a80c40``, from a clean clone)
+   * - run 022 (commit ``32d27d0``, from a clean clone)
      - ``make netlist-checks``, the own checks of ``make signoff`` on its
        final database
      - 40 of 40 chains passed, 7364 of 7364 flops shifted, 440 shifts at
@@ -429,7 +428,7 @@ first and the last flop of each chain, not the order of the flops in between.
      - the same line
 
 The bad inputs of ``make scan-shift-demo`` were run on the same database by
-``make netlist-checks-demo`` in the own checks of run 020:
+``make netlist-checks-demo`` in the own checks of run 022:
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +511,8 @@ when they are made.
      - Nothing needed. BIST runs with the masks and A_DLY at these values.
 
 The two scan items that the sign-off of run 012 left open pass from run 015
-on, and again in the sign-off run of run 020 (``signoff run
-signoff/acr.toml -j 6 --record --out build/signoff/acr``, run by hand on its
-database, see the tapeout checklist). Every scan port has a buffer at its
+on, and again in the sign-off run of run 022 (``signoff run
+signoff/acr.toml -j 6 --record --out build/signoff/acr_hand``, run by hand on
+its database, see the tapeout checklist). Every scan port has a buffer at its
 pin (electrical, port_buffers), and no net breaks the antenna rule (antenna,
 0 nets), since the ECO repeats antenna repair after its route.
