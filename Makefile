@@ -193,13 +193,22 @@ include scripts/drc_kit.mk
 OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo check-views check-views-demo \
   check-grid-current check-grid-current-demo check-antenna-strict check-antenna-strict-demo port-clocks \
   check-drc-kit check-drc-kit-demo
+# The sign-off and the kit's whole deck (make check-drc-kit, about 1.5 hours) each take an hour or
+# more and read only the final database and GDS, so they run beside the other own checks; their
+# logs are printed when they end.
 signoff: gds views
+	mkdir -p build/signoff
 	status=0; \
+	$(SIGNOFF) --out build/signoff/acr > build/signoff/acr.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) check-drc-kit > build/signoff/check-drc-kit.log 2>&1 & kit_pid=$$!; \
 	python3 scripts/power_workloads.py || { echo "own check failed: power workloads"; status=1; }; \
-	for target in $(OWN_CHECKS); do \
+	for target in $(filter-out check-drc-kit,$(OWN_CHECKS)); do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
-	$(SIGNOFF) --out build/signoff/acr || status=1; \
+	wait $$kit_pid || { echo "own check failed: check-drc-kit"; status=1; }; \
+	tail -n 40 build/signoff/check-drc-kit.log; \
+	wait $$signoff_pid || status=1; \
+	cat build/signoff/acr.log; \
 	exit $$status
 
 # The release bars compare the run's figures with runs/signoff.csv, so they run after a make

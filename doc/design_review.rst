@@ -375,7 +375,8 @@ runs are named by their ``+test`` argument.
        1267.62 to 1267.74 um), and 6,144 metal1_pin_Offgrid markers inside the macros'
        layouts. The sign-off's DRC treats the macros as black boxes, so it reports neither.
      - high
-     - Fixed. The two macros of each row now stand 0.96 um (two sites, SRAM_PAIR_GAP) apart.
+     - Fixed. The two macros of each row now stand apart (SRAM_PAIR_GAP), 0.96 um (two sites)
+       in runs 020 to 022 and 3.36 um from run 023 on (see the end of this entry).
        The even macro moves west by the gap and the odd one stays, so the column starts at
        x 850.08 um and the die, core and east macros are unchanged. One site would clear
        M1.b but not NW.b, because the macro's NWell reaches its outline on both sides. Two
@@ -394,7 +395,13 @@ runs are named by their ``+test`` argument.
        the extra rules and density and found only the 6,144 off-grid pin markers inside the
        macros. The sign-off's own DRC report of runs 018 and 019 holds the 1,208 M1.b markers
        of the abutted pairs in its back-end report but counts none of them, so only the own
-       check sees this class of fault.
+       check sees this class of fault. The sign-off's own DRC keeps the macros' NWell and
+       nBuLay but not their ties, so it reads the wells of a pair as two nets and finds 24
+       NBL.c, 24 NBL.d and 12 NW.b1 markers in the 0.96 um gaps (runs 020 and 022, listed as
+       'tool:' rows). The gap is now 3.36 um (seven sites), which clears NBL.c's 3.2 um
+       between nBuLay regions; a trial from the floorplan with it reached +0.048 ns after the
+       global-route repair with no overflow (run 022's record), and run 023 is the whole run
+       with it.
      - floorplan check (SRAM_PAIR_GAP and the gap of every row) in make check-floorplan
        and check-layout, and check-layout-demo (abutted_pair); make check-drc-kit (the
        kit's whole deck on the filled GDS, run 020) and check-drc-kit-demo (abutted,

@@ -577,9 +577,12 @@ replaced by measured figures in runs/.
      - 1.75 x 2.45 mm
 
 The SRAMs form one column at the east side of the core, two macros wide
-with 0.96 um (two sites) between the two macros of a row (834.2 um), running
+with 3.36 um (seven sites) between the two macros of a row (836.6 um), running
 the core's full height. Abutted, the macros' layouts break the kit's Metal1
-and NWell spacing rules at their shared edge (DR-34). Lanes are stacked north to south,
+and NWell spacing rules at their shared edge (DR-34); 0.96 um clears those,
+and 3.36 um also clears the 3.2 um nBuLay spacing (NBL.c) that the
+sign-off's DRC checks between the macros' wells, which it reads without
+their ties. Lanes are stacked north to south,
 lane 0 first. In each lane the top macro row is R0 with its pins facing down,
 the bottom row MX with its pins facing up, and the lane's channel lies
 between them. Rows of neighbouring lanes meet back to back, 20 um apart. The

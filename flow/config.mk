@@ -46,9 +46,12 @@ export CORE_MARGIN_TARGET = 30
 export MACRO_HALO = 10
 export LANE_ROW_GAP = 20
 export MIN_CHANNEL = 150
-# The two SRAMs of a row stand two sites apart. Abutted, the kit's layouts leave 0.12 um between
-# their edge Metal1 (M1.b 0.18 um), and one site apart their edge NWell fails NW.b (0.62 um).
-export SRAM_PAIR_GAP = 0.96
+# The two SRAMs of a row stand seven sites apart. Abutted, the kit's layouts leave 0.12 um between
+# their edge Metal1 (M1.b 0.18 um), and one site apart their edge NWell fails NW.b (0.62 um). Two
+# sites clear the kit's deck with the macros' layouts, but the sign-off's DRC sees each macro's
+# NWell and nBuLay, which reach its outline, as a net of its own, and NBL.c asks 3.2 um of PWell
+# between nBuLay regions, so the gap is 3.36 um.
+export SRAM_PAIR_GAP = 3.36
 export SCAN_CELL_FAMILY = sg13g2_sdfrbp
 
 # Power grid, derived in runs/004-power-grid.rst

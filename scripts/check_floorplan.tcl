@@ -33,8 +33,9 @@ set chain_limit 300
 set sram_width 416.64
 set sram_height 191.34
 
-# Gap between the two SRAMs of a row, for the kit's M1.b and NW.b across their shared edge
-set pair_gap_target 0.96
+# Gap between the two SRAMs of a row, for the kit's M1.b and NW.b across their shared edge, and
+# NBL.c (3.2 um) between the macros' nBuLay as the sign-off's DRC sees them
+set pair_gap_target 3.36
 
 # Settings
 proc check_setting {name condition wanted} {
