@@ -97,6 +97,8 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Repair after the tree, with a hold margin for the difference between the flow's and sign-off's parasitics
 export HOLD_SLACK_MARGIN = 0.1
+# Extra hold margin of the output ports in the ECO, for the views' per-corner reference register
+export PORT_HOLD_MARGIN = 0.15
 
 # Timing ECO on the routed database
 export ECO_REPAIR ?= 1

@@ -29,14 +29,29 @@ proc free_test_controls {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
 }
+# The hand-off SDC of each corner counts the port budgets from the register nearest that
+# corner's mean clock arrival, while this session's SDC takes the one nearest the mean at both
+# corners. In run 022 the two stood 0.089 ns apart at the fast corner, and the views read hold
+# -0.017 ns on lane 1's eq_* outputs where the flow read +0.072 ns. The output ports' hold is
+# therefore repaired with PORT_HOLD_MARGIN more, which costs nothing against their setup budgets.
+proc port_hold_margin {} {
+  set margin [expr {-$::env(PORT_HOLD_MARGIN)}]
+  set_output_delay {*}[at_mean_arrival clk] -min $margin [get_ports {eq_valid* eq_i* eq_q*}]
+  set_output_delay {*}[at_mean_arrival pclk] -min $margin \
+    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+  set_output_delay {*}[at_mean_arrival tck] -min $margin [get_ports tap_tdo]
+}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 free_test_controls
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+port_hold_margin
+set port_hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 read_sdc $::env(FLOW_SDC)
-puts [format "eco: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+puts [format "eco: setup %.3f ns, hold %.3f ns, hold with the ports' %.2f ns margin %.3f ns" \
+  $setup_slack $hold_slack $::env(PORT_HOLD_MARGIN) $port_hold_slack]
 
 # ECO_REPAIR = 0 writes the routed database as it is, for a sign-off run that shows every miss
-if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < 0.0)} {
+if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $port_hold_slack < 0.0)} {
   # Fill and decap are taken out so that the hold buffers find room beside the SRAM pins;
   # decap goes back in before the router runs
   foreach inst [$block getInsts] {
@@ -67,6 +82,7 @@ if {$::env(ECO_REPAIR) && ($setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_sl
   read_sdc $::env(FLOW_SDC)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
   free_test_controls
+  port_hold_margin
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -skip_buffer_removal
   repair_design -slew_margin 10 -cap_margin 10
   read_sdc $::env(FLOW_SDC)
