@@ -130,9 +130,9 @@ into MBIST_STATUS at the third rising TCK edge, which also drops the request.
 
 The testbench confirms the count. Its bist_status run starts six BIST runs
 from idle lanes and offers every lane a sample at every edge until it takes
-one, and the sign-off run of run 022 (``signoff run signoff/acr.toml -j 6
---record --out build/signoff/acr_hand``, run by hand on the database of its
-``make signoff``) logged for all six:
+one, and the sign-off step of run 023 (``signoff run signoff/acr.toml -j 6
+--record --out build/signoff/acr`` within its ``make signoff``) logged for all
+six:
 
 .. code-block:: text
 
@@ -274,7 +274,7 @@ paths, and it passes only if no macro fails.
    * - Database
      - Command
      - Result
-   * - run 022 (commit ``32d27d0``, from a clean clone)
+   * - run 023 (commit ``8d86426``, from a clean clone)
      - ``make netlist-checks``, the own checks of ``make signoff`` on its
        final database
      - 12 of 12 macros passed, IDCODE 10ac5001, MBIST_STATUS 00001 after
@@ -292,7 +292,7 @@ the bist mode is left to the sign-off (see the tapeout checklist).
 
 The sign-off's gate-level simulation also runs the testbench's bist and
 bist_status runs on the final netlist, from three random starting states
-and from all ones. In run 022 both pass from all four (gatesim,
+and from all ones. In run 023 both pass from all four (gatesim,
 final/test=bist and final/test=bist_status).
 
 Planted faults
@@ -301,7 +301,7 @@ Planted faults
 The netlist check is shown failing by ``make bist-netlist-demo``. It replaces
 the macro model at run time with a copy whose output has one data bit stuck
 at 0 in chosen macros, and requires exactly those macros to be reported
-failing. Both cases were run on the run 022 database by ``make
+failing. Both cases were run on the run 023 database by ``make
 netlist-checks-demo`` in the own checks of that run:
 
 .. list-table::
@@ -347,13 +347,13 @@ The A_BIST_EN slew of run 012 (1.024 ns against 1 ns at the slow corner)
 passes from run 015 on. The fail bits' long nets to the shared BIST result
 logic, whose Q pins drove up to 351.7 fF against 300 fF at the slow corner in
 run 015, pass since global route puts repeaters on wires from 800 um. The
-sign-off run of run 022 finds no electrical miss (electrical, 28 of 28
-items). Its largest load at the slow corner is 281.6 fF against 300 fF on a
-comb flop, and its worst slew of any pin is 0.4197 ns against 0.5952 ns, at
-A_BIST_ADDR[2] of lane 1's line delay 1 even macro. In run 020 the own
+sign-off step of run 023 finds no electrical miss (electrical, 28 of 28
+items). Its largest load at the slow corner is 279.2 fF against 300 fF on a
+comb flop, and its worst slew of any pin is 0.5007 ns against 0.5952 ns, at
+A_BIST_ADDR[5] of lane 1's line delay 1 even macro. In run 020 the own
 strict antenna check failed at A_BIST_ADDR[3] of lane 1's line delay 2 even
 macro, whose diode was legalized 42 um from the pin, with two gates at a
-ratio of 251.2 on Metal4 against the check's 220. Run 022 places each SRAM
-input's diode on the free row sites nearest its pin (design review DR-35),
-and the check passes, its worst gate at 214.4 in lane 2's line delay 1 odd
-macro (tapeout checklist).
+ratio of 251.2 on Metal4 against the check's 220. From run 022 on, global
+route places each SRAM input's diode on the free row sites nearest its pin
+(design review DR-35), and the check passes. In run 023 its worst gate is at
+215.0 in lane 2's line delay 1 odd macro (tapeout checklist).

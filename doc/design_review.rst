@@ -8,7 +8,8 @@ DR-18 to DR-33 come from working the power grid's via clean-up and the
 TopMetal2 landing columns through on the run 012 databases and the floorplan
 of run 014, from the block's side and from the chip's, and DR-34 from
 running the kit's full DRC deck on a filled GDS with the macros' layouts in
-it. DR-35 comes from the strict antenna check of run 020. Each row gives the failing case, its severity, what was changed (or why
+it. DR-35 comes from the strict antenna check of run 020, and DR-36 from the
+hand-off views of run 022. Each row gives the failing case, its severity, what was changed (or why
 nothing was), and the testbench run or flow check that covers it. Testbench
 runs are named by their ``+test`` argument.
 
@@ -423,3 +424,23 @@ runs are named by their ``+test`` argument.
        28 markers, the worst at 214.4 on Metal4 and above, none over 220. An ECO that moved
        only the diode of run 020 found no nearer free site (run 021).
      - make check-antenna-strict on run 020 (fails) and on run 022 (passes), and check-antenna-strict-demo
+   * - DR-36
+     - Port hold in the hand-off views. The view SDC of each corner, written in a session
+       with that corner alone, counts the port budgets from the register nearest that
+       corner's mean clock arrival. At the fast corner of run 022 that is lane 2's cmac
+       register corner_re[0], whose clock arrives at 1.164 ns, while lane 1's eq_* output
+       registers are clocked at 0.997 ns and reach their ports 0.200 ns later. Read with the
+       view SDC, hold at those ports is -0.017 ns. The flow and the sign-off, which load both
+       corners and take the register nearest the mean at both, read +0.072 ns there, 0.089 ns
+       better. A chip team that times the block with the view SDC would see the miss.
+     - medium
+     - Fixed in the ECO. It now repairs the output ports' hold (eq_*, apb_prdata,
+       apb_pready, apb_pslverr, tap_tdo) with PORT_HOLD_MARGIN = 0.15 ns more than the
+       other endpoints, by a stricter minimum output delay held only while it repairs.
+       The outputs have budgets of several nanoseconds for setup, so the delay costs
+       nothing there. On run 022's routed database the ECO then inserted 226 hold buffers
+       (run 022: 135), kept setup at +0.277 ns, and the func view SDC read hold +0.086 ns at
+       the fast corner and +0.257 ns at the slow one (ECO trial in run 023's record).
+     - make views (the func SDC's worst hold at each corner, logs/timing_func_*.txt) on
+       run 023; the views' own check compares those figures with the read-back SDC but does
+       not fail on a negative slack

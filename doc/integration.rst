@@ -7,23 +7,21 @@ a Liberty timing model and an SDC for each mode. This page gives what the chip
 has to provide around the block and how to use the views. Port and register
 behaviour is in the interface specification.
 
-The figures on this page come from run 022, one whole ``make signoff`` of
-commit ``32d27d0`` from a clean clone (``build/acr/lanes3`` of that clone,
+The figures on this page come from run 023, one whole ``make signoff`` of
+commit ``8d86426`` from a clean clone (``build/acr/lanes3`` of that clone,
 ``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), and each
 names the command that made it. The views and their checks under Views were
 made in the same run (``make views`` and ``make check-views`` within ``make
-signoff``). The sign-off run by hand on the same database has drc open and
-passes every other check that applies. Its open drc items are the markers
-that the sign-off's black-box view of the SRAMs makes in the gap between
-them, which the kit's whole deck with the SRAM layouts does not find on the
-same GDS (see the tapeout checklist). A figure that run 022 did not measure names its
-own run.
+signoff``). The sign-off step of that ``make signoff`` passes every check
+that applies, drc included (see the tapeout checklist). A figure that run
+023 did not measure names its own run.
 
-Run 022's GDS has the two layout changes made after run 019, as run 020's
-had. Its TopMetal fill keeps 3.0 um from the block's edge under a no-fill
-marker (DR-28, see Power), and its SRAM pairs stand 0.96 um apart (DR-34,
-see Outline and pins). In run 022 global route also places each SRAM input's
-antenna diode on the free row sites nearest its pin (DR-35).
+Run 023's GDS has the layout changes made after run 019. Its TopMetal fill
+keeps 3.0 um from the block's edge under a no-fill marker (DR-28, see Power),
+its SRAM pairs stand 3.36 um apart (DR-34, see Outline and pins), and global
+route places each SRAM input's antenna diode on the free row sites nearest
+its pin (DR-35). From run 023 on, the ECO also repairs the output ports' hold
+with 0.15 ns more margin (DR-36, see Views).
 
 Outline and pins
 ----------------
@@ -78,13 +76,17 @@ supply pins, and TopMetal2 except in the landing columns (see Power).
 The core runs from x 30.24 to 1684.32 um and y 30.24 to 2370.06 um. Its
 twelve SRAMs stand in one column at the east side of the core, two per row
 and two rows per lane, with the lane's channel between the rows. The two
-macros of a row stand 0.96 um apart, so the column is 834.24 um wide. The
-even macros run from x 850.08 to 1266.72 um and the odd ones from x 1267.68
-to 1684.32 um (macro placement log of run 022). Abutted, the macros' own
-layouts break the kit's M1.b rule along the shared edge (DR-34). In runs 018
-and 019 the pairs abutted and the even macros started at x 851.04 um. The
-die, the core, the odd macros and the rows are the same in both, and every
-pin of the run 020 LEF lies where the run 019 LEF has it.
+macros of a row stand 3.36 um (seven sites) apart, so the column is 836.64 um
+wide. The even macros run from x 847.68 to 1264.32 um and the odd ones from
+x 1267.68 to 1684.32 um (macro placement log of run 023). Abutted, the
+macros' own layouts break the kit's M1.b rule along the shared edge (DR-34).
+The sign-off's DRC reads the macros' NWell and nBuLay without their ties, so
+at 0.96 um it found NBL.c, NBL.d and NW.b1 markers in the gaps, where NBL.c
+asks 3.2 um. In runs 018 and 019 the pairs abutted and the even macros
+started at x 851.04 um, and in runs 020 to 022 they stood 0.96 um apart with
+the even macros from x 850.08 um. The die, the core, the odd macros and the
+rows are the same in all of these runs, and every pin of the run 023 LEF lies
+where the run 022 LEF has it.
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +119,14 @@ layer even where only a higher layer joins it to the pin, so the values can
 only overstate the area. Two inputs (apb_paddr[0] and apb_paddr[1]) drive
 nothing, have no wire and carry no area.
 
-In the LEF of run 022, 368 pins carry partial areas (2,246 layer values),
-and the largest is 177.29 um2 of Metal4 on clk (``make check-views``). Take
-tck as an example. In run 022's LEF its net has 203.48 um2 of metal inside
-the block, 166.70 um2 of it on Metal4, on 1.4508 um2 of gate, as in run 020
-(172.03 um2 and 156.04 um2 on the run 018 and 019 databases). That is a ratio
-of 140.3 against the kit's cumulative limit of 200, so a chip wire on tck can
-add only about 87 um2 of metal, or 433 um of Metal4 at its minimum width of
-0.2 um.
+In the LEF of run 023, 368 pins carry partial areas (2,246 layer values),
+and the largest is 222.04 um2 of Metal4 on clk (``make check-views``). Take
+tck as an example. In run 023's LEF its net has 165.49 um2 of metal inside
+the block, 140.78 um2 of it on Metal4, on 1.4508 um2 of gate (203.48 um2 and
+166.70 um2 in runs 020 and 022, 172.03 um2 and 156.04 um2 on the run 018 and
+019 databases). That is a ratio of 114.1 against the kit's cumulative limit
+of 200, so a chip wire on tck can add only about 125 um2 of metal, or 623 um
+of Metal4 at its minimum width of 0.2 um.
 
 The OpenROAD build of the flow reads the partial areas but leaves them out of
 its ratios. With a LEF of the run 018 database placed as a macro in a dummy
@@ -168,7 +170,7 @@ pairs, one pair at 1/6, 1/2 and 5/6 of the width.
 The chip's TopMetal2 straps must land on all twelve pins. Each landing column
 is a strap pair widened by 3.0 um on either side and runs the full height of
 the block. The block fills TopMetal2 everywhere outside the columns grown by
-2.0 um and at least 3.0 um inside its edge. The GDS fill of run 022
+2.0 um and at least 3.0 um inside its edge. The GDS fill of run 023
 (``7_2_fill.log`` of ``make gds``) kept its TopMetal2 fill out of x 267.76 to
 303.76 um, 839.28 to 875.28 um and 1410.80 to 1446.80 um, around the columns
 of the table. That fill is part of the block as signed off, and the chip must
@@ -180,8 +182,8 @@ columns and reach 1.0 um into each column, so the openings in the table are
 (checked by ``make check-views``, below), so a chip wire anywhere in an
 opening, even one along the obstruction edge, is 3.0 um from the fill as
 TM2Fil.c requires. The GDS of run 014 was the first one filled with the
-columns kept open, and those of runs 018 to 020 and 022 are filled the same
-way (33,775 TopMetal2 fill shapes in the fill log of run 022). Earlier GDS
+columns kept open, and those of runs 018 to 020, 022 and 023 are filled the
+same way (33,775 TopMetal2 fill shapes in the fill log of run 023). Earlier GDS
 files were filled before, and their TopMetal2 fill crosses the columns.
 
 Inside an opening a strap keeps 2.0 um from the obstruction, which leaves
@@ -206,8 +208,8 @@ at the supply. A 10 um TopMetal2 strap over the block's 2400.30 um height is
 column would add tens of millivolts, several times the block's own drop.
 
 The markers and the 3.0 um edge described next are made by the flow from
-commit ``f3aabb9`` on, and the GDS of runs 020 and 022 has them. The GDS of
-runs 018 and 019 predates them. Its TopMetal1 and TopMetal2 fill lies 2.0 um
+commit ``f3aabb9`` on, and the GDS of runs 020, 022 and 023 has them. The GDS
+of runs 018 and 019 predates them. Its TopMetal1 and TopMetal2 fill lies 2.0 um
 inside the edge and it carries no marker, so with that GDS the chip's fill
 must keep 1.0 um outside the block's edge and out of the landing columns.
 
@@ -219,7 +221,7 @@ right up to the block's edge, but must not enter the outline. The kit's
 TopMetal filler leaves the marked outline out, so it can be run over the
 whole chip, before or after the straps are drawn, and the columns stay free
 for them. A filler that does not read the markers must be kept out of the
-outline by other means. In the GDS fill of run 022 (``7_2_fill.log`` of
+outline by other means. In the GDS fill of run 023 (``7_2_fill.log`` of
 ``make gds``), the nearest TopMetal1 and TopMetal2 fill lies 3.00 um inside
 the edge, and ``make check-views`` finds both no-fill layers over the whole
 outline with 0.00 um2 of it left unmarked (see Views).
@@ -236,13 +238,13 @@ The LEF's TopMetal1 obstruction is cut back from each supply pin by the
 it.
 
 The block's static IR drop was measured with these twelve pins as the only
-sources. On the run 022 database it is 0.762% of the supply (9.14 mV on VDD)
-for full-load traffic at 119.83 mW, with VSS at 0.556% (6.67 mV), and 0.581%
-(6.98 mV on VDD, 0.503% on VSS) for the all-macro BIST workload at
-105.49 mW, both with the SRAM access energy counted (``python3
-scripts/power_workloads.py`` in run 022). The sign-off run by hand on the
-same database (``signoff run signoff/acr.toml -j 6 --record --out
-build/signoff/acr_hand``) gives the same traffic figures. Both workloads are at
+sources. On the run 023 database it is 0.761% of the supply (9.13 mV on VDD)
+for full-load traffic at 118.99 mW, with VSS at 0.562% (6.74 mV), and 0.553%
+(6.63 mV on VDD, 0.473% on VSS) for the all-macro BIST workload at
+104.64 mW, both with the SRAM access energy counted (``python3
+scripts/power_workloads.py`` in run 023). The sign-off step of the same
+``make signoff`` (``signoff run signoff/acr.toml -j 6 --record --out
+build/signoff/acr``) gives the same traffic figures. Both workloads are at
 the measured load, against the specification's 1.6% limit (section Power
 grid and IR drop). The chip's own drop down to the pins adds to them. The
 SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
@@ -269,7 +271,7 @@ Each clock has one tree from its north pin. The chip balances its own clocks
 against the block's port registers, so the table gives the insertion delay
 from each clock pin to the clock pins of the registers that capture from or
 launch to the block's ports. It was made by ``make port-clocks`` within
-``make signoff`` in run 022 (``scripts/port_clocks.tcl`` on its
+``make signoff`` in run 023 (``scripts/port_clocks.tcl`` on its
 ``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``, func
 constraints, without derates, logs ``views/logs/port_clocks_slow.log`` and
 ``port_clocks_fast.log``). The count starts at the first pin the clock pin
@@ -288,36 +290,36 @@ and SPEF).
    * - clk
      - fe_*
      - 99
-     - 2.119 to 2.424 (0.305)
-     - 0.905 to 1.035 (0.130)
+     - 2.145 to 2.441 (0.296)
+     - 0.916 to 1.045 (0.129)
    * - clk
      - eq_*
      - 99
-     - 2.093 to 2.787 (0.694)
-     - 0.899 to 1.224 (0.325)
+     - 2.257 to 2.825 (0.568)
+     - 0.964 to 1.232 (0.269)
    * - clk
      - both
      - 198
-     - 2.093 to 2.787 (0.694)
-     - 0.899 to 1.224 (0.325)
+     - 2.145 to 2.825 (0.681)
+     - 0.916 to 1.232 (0.316)
    * - pclk
      - apb_*
      - 79
-     - 0.404 to 0.420 (0.016)
-     - 0.167 to 0.183 (0.016)
+     - 0.472 to 0.493 (0.021)
+     - 0.192 to 0.205 (0.013)
    * - tck
      - tap_*
      - 9
-     - 0.502 to 0.510 (0.008)
-     - 0.201 to 0.208 (0.007)
+     - 0.498 to 0.504 (0.005)
+     - 0.202 to 0.206 (0.005)
 
 The clk figures are large because the clk tree spans the die. A front-end
 register such as ``g_lane[0].u_lane/u_seq/sample_i[0]`` sits 18 buffer stages
 from the pin in run 014: a wire buffer at the pin, four delay buffers at the
 root and then 13 levels of the tree (traced in OpenROAD on its final
-database). The eq_* registers spread over 0.694 ns at slow in run 022, against
-0.661 ns in run 020, 0.539 ns in run 019, 0.489 ns in run 018, 0.634 ns in run
-014 and 0.230 ns on the run 011 database. The timing models carry the whole
+database). The eq_* registers spread over 0.568 ns at slow in run 023, against
+0.694 ns in run 022, 0.661 ns in run 020, 0.539 ns in run 019, 0.489 ns in
+run 018, 0.634 ns in run 014 and 0.230 ns on the run 011 database. The timing models carry the whole
 tree as their clock arcs (min_clock_tree_path and max_clock_tree_path), so
 chip-level timing with the models needs propagated clocks. With ideal clocks OpenSTA subtracts the
 block's tree from the capture edge.
@@ -465,7 +467,7 @@ load set after the SPEF is timed wrongly until the SPEF is read again.
 
 ``make check-views`` reads every SDC back alone in OpenSTA (``sta``) with the
 netlist and its corner's SPEF and requires the worst setup and hold of the
-flow's session to 1 ps. On the run 022 database all nine agree
+flow's session to 1 ps. On the run 023 database all nine agree
 (``views/logs/check_sdc_MODE_CORNER.log`` of ``make check-views`` within
 ``make signoff``):
 
@@ -477,35 +479,44 @@ flow's session to 1 ps. On the run 022 database all nine agree
      - Typical setup / hold, ns
      - Fast setup / hold, ns
    * - func
-     - 0.2771 / 0.2573
-     - 2.6601 / 0.1739
-     - 2.9761 / -0.0172
+     - 0.1675 / 0.2521
+     - 2.6251 / 0.1653
+     - 3.1083 / 0.0630
    * - bist
-     - 0.2771 / 0.2573
-     - 2.6601 / 0.1739
-     - 2.9761 / -0.0172
+     - 0.1675 / 0.2521
+     - 2.6251 / 0.1653
+     - 3.1083 / 0.0630
    * - shift
-     - 13.4280 / 0.2573
-     - 15.8344 / 0.1739
-     - 17.1586 / -0.0172
+     - 13.5824 / 0.2523
+     - 16.0036 / 0.1653
+     - 17.4745 / 0.0630
 
 These are the views' own figures with the final stage's parasitics. The
-sign-off run by hand on that database (``signoff run signoff/acr.toml -j 6
---record --out build/signoff/acr_hand``) extracted its parasitics afresh and
-reported setup +0.277 ns and hold +0.072 ns. Note that the fast hold of the
-views, -0.0172 ns in every mode, is a miss in the flow's own session, while
-the sign-off's fast hold is +0.072 ns. ``make check-views`` only requires the
-view SDCs to give the flow's figure, so it passes. The difference between
-the two at fast was not examined in run 022.
+sign-off step of the same ``make signoff`` (``signoff run signoff/acr.toml
+-j 6 --record --out build/signoff/acr``) extracted its parasitics afresh and
+reported setup +0.168 ns and hold +0.090 ns.
+
+In run 022 the views read hold -0.0172 ns at fast in every mode, on lane 1's
+eq_* outputs, while the flow and the sign-off read +0.072 ns there. The view
+SDC of a corner counts the port budgets from the register nearest that
+corner's own mean clock arrival, and at fast that register was clocked
+0.089 ns later than the one the flow and the sign-off take with both corners
+loaded. The ECO now repairs the hold of the output ports (eq_*, apb_prdata,
+apb_pready, apb_pslverr and tap_tdo) with PORT_HOLD_MARGIN, 0.15 ns more
+than the other endpoints (design review DR-36). The outputs have several
+nanoseconds of setup budget, so the margin costs nothing there. In run 023
+the views read +0.0630 ns at fast in every mode. Note that ``make
+check-views`` only requires the view SDCs to give the flow's figure, and it
+would pass a negative hold as well.
 
 The same target compares each timing model with OpenSTA on the netlist and
 SPEF of its corner, at every fe_*, eq_*, apb_* and tap_* port: setup and hold
 at the inputs and the late clock-to-output at the outputs, with the model in a
 wrapper at the SDC's 10 fF load and the netlist without derates, because the
 model writer sets derates aside. A model arc may differ by 2% of the figure or
-20 ps, whichever is larger. On the run 022 views all 426 arcs agree at every
-corner, the largest difference being 0.9 ps of clock-to-output (slow, with
-0.7 ps at typical and 0.8 ps at fast) and 0.1 ps of setup and hold at each
+20 ps, whichever is larger. On the run 023 views all 426 arcs agree at every
+corner, the largest difference being 0.8 ps of clock-to-output (slow and
+typical, with 0.7 ps at fast) and 0.1 ps of setup and hold at each
 corner (``views/logs/check_model_CORNER.log``). On
 the run 011 database the APB read data and PSLVERR were up to 57 ps early in
 the model, because the core-ready synchronizer also drove scan_out[38]
@@ -543,13 +554,13 @@ defaults to ``$(STAGE_DIR)/final.gds``, the GDS that ``make views`` copies.
 No TopMetal2 fill or drawn TopMetal2 may lie inside an opening or within
 3.0 um of it (TM2Fil.c), because a chip wire may run right along the
 obstruction edge. The fill keeps 5.0 um from each pin pair, 3.0 um beyond the
-openings, and this part passes on the run 022 GDS, whose nearest fill lies
+openings, and this part passes on the run 023 GDS, whose nearest fill lies
 5.10 um from an opening. It failed on the GDS of run 011, which was filled
 before the columns existed, with 875 fill shapes at each opening. The check
 also requires TopMetal1 and TopMetal2 fill to keep 3.0 um from the die edge,
 TopMetal1 and TopMetal2 no-fill over the whole outline, and TopMetal2 no-fill
 over each opening and 3.0 um either side.
-These three parts came with commit ``f3aabb9``, and the run 022 GDS passes
+These three parts came with commit ``f3aabb9``, and the run 023 GDS passes
 them all (``views/logs/check_gds.log``). Its nearest TopMetal1 and TopMetal2
 fill lies 3.00 um inside the edge, and its no-fill leaves 0.00 um2 unmarked
 over the outline and over each opening. The GDS of runs 018 and 019
@@ -563,7 +574,7 @@ a LEF with one pin moved to Metal4, a LEF with one gate area changed, a LEF
 with one partial area changed and one with a pin's partial areas left out,
 copies of the GDS with one fill square in the first opening, 2.0 um west of
 it and 2.0 um inside the die edge, and copies without the TopMetal2 no-fill
-over a column and without the TopMetal1 no-fill. In run 022 every bad input
+over a column and without the TopMetal1 no-fill. In run 023 every bad input
 failed as expected.
 
 Memory BIST

@@ -30,10 +30,11 @@ The stitching writes the chain list ``scan_chains.txt`` beside the stage
 databases, one line a chain: port, group, clock, length, first flop and last
 flop. The list belongs with the netlist at hand-off, and ``make views`` copies
 it among the views as ``acr_top_scan_chains.txt`` (Integration notes, section
-Modes). The tables below are those of the run 022 database (commit
-``32d27d0``, from a clean clone). Its chain list is that of run 020 line for
-line. Run 022 changes only where global route puts the SRAM input diodes
-(design review DR-35), which comes after the chains are stitched. The tables
+Modes). The tables below are those of the run 023 database (commit
+``8d86426``, from a clean clone). In run 023 the two SRAMs of a row stand
+3.36 um apart instead of 0.96 um, which changes the placement, so most chains
+start and end at other flops than in run 022. The groups, ports and chain
+lengths are the same. The tables
 are written from the list by ``scripts/scan_report.py`` and can be redone for
 a new run with
 ``python3 scripts/scan_report.py STAGE_DIR/scan_chains.txt --update doc/scan.rst``.
@@ -109,241 +110,241 @@ Written by ``python3 scripts/scan_report.py build/acr/lanes3/scan_chains.txt``.
      - lane0
      - clk
      - 195
-     - ``g_lane[0].u_lane/u_regs/reg_rdata[15]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_comb/previous_i[2]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_regs/reg_rdata[5]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_trk2/lock_counter[0]$_DFFE_PN0P_``
    * - 1
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_trk0/state_q[3]$_DFFE_PN0P_``
-     - ``g_lane[0].u_lane/u_comb/fill_2[3]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_comb/delay_active[6]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_comb/fill_2[4]$_DFFE_PN0P_``
    * - 2
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_trk0/state_i[6]$_DFFE_PN0P_``
-     - ``g_lane[0].u_lane/u_trk0/state_i[11]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_trk0/phase[15]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_ld2_odd/rdata[31]$_DFF_PN0_``
    * - 3
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_bist/expect_2$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_trk0/multiplied_i[7]$_DFFE_PN1P_``
+     - ``g_lane[0].u_lane/u_trk0/phase[20]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_cmac/full_re[12]$_DFF_PN0_``
    * - 4
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_cmac/sum_re[7]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_trk2/carrier_q[0]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_bist/_679_``
+     - ``g_lane[0].u_lane/u_trk0/integrator[16]$_DFFE_PN0P_``
    * - 5
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_seq/sample_valid$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_cmac/sum_re[25]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_comb/stage3_i[4]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_comb/eq_i[11]$_DFFE_PN0P_``
    * - 6
      - lane0
      - clk
      - 195
-     - ``g_lane[0].u_lane/u_seq/sample_q[14]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_cmac/negative_b_i[0]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_seq/sample_i[4]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_comb/eq_q[3]$_DFFE_PN0P_``
    * - 7
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_seq/sample_i[4]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_cmac/sum_im[4]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_seq/sample_i[0]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_cmac/sum_im[5]$_DFF_PN0_``
    * - 8
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_seq/sample_i[9]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_seq/sample_i[12]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_trk2/phase[19]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_trk1/phase[17]$_DFFE_PN0P_``
    * - 9
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_cmac/sum_im[9]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_comb/residual_i[15]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_cmac/single_b_q[5]$_DFF_PN0_``
+     - ``g_lane[0].u_lane/u_ld1_odd/rdata[31]$_DFF_PN0_``
    * - 10
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_seq/sample_q[0]$_DFF_PN0_``
-     - ``g_lane[0].u_lane/u_comb/comb_hold_i[17]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_trk0/u_sine/phasor_i[5]$_DFFE_PN1P_``
+     - ``g_lane[0].u_lane/u_trk0/state_q[1]$_DFFE_PN0P_``
    * - 11
      - lane0
      - clk
      - 194
-     - ``g_lane[0].u_lane/u_trk2/phase[15]$_DFFE_PN0P_``
-     - ``g_lane[0].u_lane/u_cmac/comb_sum_q[17]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_comb/comb_hold_q[9]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane/u_comb/comb_hold_q[17]$_DFFE_PN0P_``
    * - 12
      - lane1
      - clk
      - 195
-     - ``g_lane[1].u_lane/u_trk2/u_sine/phasor_q[9]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_trk1/pll_token[0]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_trk2/multiplied_i[5]$_DFFE_PN1P_``
+     - ``g_lane[1].u_lane/u_trk1/carrier_q[0]$_DFFE_PN0P_``
    * - 13
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_trk1/carrier_q[10]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_trk1/phase[15]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_trk1/phase[20]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_trk0/carrier_q[14]$_DFFE_PN0P_``
    * - 14
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_trk0/u_sine/phasor_i[7]$_DFFE_PN1P_``
-     - ``g_lane[1].u_lane/u_cmac/carry_im[10]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_trk1/phase[15]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_cmac/carry_im[8]$_DFF_PN0_``
    * - 15
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_trk1/phase[13]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_cmac/sum_im[6]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_trk1/phase[14]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_cmac/carry_im[6]$_DFF_PN0_``
    * - 16
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_trk1/phase[11]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_comb/comb_hold_q[2]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_trk2/lock_counter[7]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_trk2/phase[23]$_DFFE_PN0P_``
    * - 17
      - lane1
      - clk
      - 194
      - ``g_lane[1].u_lane/u_comb/eq_i[14]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_seq/sample_i[11]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_bist/bist_addr[8]$_DFFE_PN0P_``
    * - 18
      - lane1
      - clk
      - 195
-     - ``g_lane[1].u_lane/u_comb/stage3_i[6]$_DFF_PN0_``
-     - ``g_lane[1].u_lane/u_seq/sample_i[7]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_seq/sample_q[5]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_comb/eq_i[4]$_DFFE_PN0P_``
    * - 19
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_comb/fill_2[3]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_comb/eq_q[6]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_seq/sample_q[0]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_trk2/integrator[17]$_DFFE_PN0P_``
    * - 20
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_seq/sample_i[2]$_DFF_PN0_``
-     - ``g_lane[1].u_lane/u_comb/eq_q[4]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_comb/eq_q[2]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_trk2/integrator[19]$_DFFE_PN0P_``
    * - 21
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_regs/gain_i[20]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_ld1_even/rdata[0]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_comb/eq_i[7]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_regs/frequency[45]$_DFFE_PN0P_``
    * - 22
      - lane1
      - clk
      - 194
      - ``g_lane[1].u_lane/u_ld1_odd/rdata[31]$_DFF_PN0_``
-     - ``g_lane[1].u_lane/u_trk0/state_q[1]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_comb/error_i[6]$_DFFE_PN0P_``
    * - 23
      - lane1
      - clk
      - 194
-     - ``g_lane[1].u_lane/u_cmac/carrier_sum_i[15]$_DFFE_PN0P_``
-     - ``g_lane[1].u_lane/u_comb/state_2q[2]$_DFFE_PN0P_``
+     - ``g_lane[1].u_lane/u_seq/sample_i[3]$_DFF_PN0_``
+     - ``g_lane[1].u_lane/u_comb/state_2i[4]$_DFFE_PN0P_``
    * - 24
      - lane2
      - clk
      - 195
-     - ``g_lane[2].u_lane/u_cmac/carry_im[27]$_DFF_PN0_``
-     - ``g_lane[2].u_lane/u_cmac/sum_im[24]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_cmac/carry_im[25]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_comb/previous_q[17]$_DFFE_PN0P_``
    * - 25
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_trk2/u_sine/phasor_q[7]$_DFFE_PN0P_``
-     - ``g_lane[2].u_lane/u_trk2/phase[19]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_trk2/multiplied_q[1]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_cmac/double_b_q[7]$_DFF_PN0_``
    * - 26
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_ld2_odd/rdata[31]$_DFF_PN0_``
-     - ``g_lane[2].u_lane/u_trk0/u_sine/phasor_q[12]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_seq/token[12]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_comb/tap_i[17]$_DFFE_PN0P_``
    * - 27
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_comb/tap_i[26]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_trk0/multiplied_i[10]$_DFFE_PN1P_``
      - ``g_lane[2].u_lane/u_trk0/u_sine/phasor_i[7]$_DFFE_PN1P_``
    * - 28
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_cmac/negative_b_iq[7]$_DFF_PN0_``
-     - ``g_lane[2].u_lane/u_trk1/integrator[16]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_comb/previous_i[0]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_trk1/phase[0]$_DFFE_PN0P_``
    * - 29
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_comb/eq_q[13]$_DFFE_PN0P_``
-     - ``g_lane[2].u_lane/u_trk2/integrator[14]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_comb/eq_q[11]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_comb/stage3_q[6]$_DFF_PN0_``
    * - 30
      - lane2
      - clk
      - 195
-     - ``g_lane[2].u_lane/u_comb/stage3_q[3]$_DFF_PN0_``
-     - ``g_lane[2].u_lane/u_comb/eq_i[0]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_seq/sample_q[0]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_regs/gain_i[33]$_DFFE_PN0P_``
    * - 31
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_seq/sample_q[6]$_DFF_PN0_``
-     - ``g_lane[2].u_lane/u_comb/eq_q[12]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_comb/eq_i[0]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_trk0/phase[14]$_DFFE_PN0P_``
    * - 32
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_regs/tracker_enable[1]$_DFFE_PN0P_``
-     - ``g_lane[2].u_lane/u_seq/sample_q[11]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_comb/stage3_i[10]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_seq/sample_i[7]$_DFF_PN0_``
    * - 33
      - lane2
      - clk
      - 194
      - ``g_lane[2].u_lane/u_ld1_odd/rdata[31]$_DFF_PN0_``
-     - ``g_lane[2].u_lane/u_trk0/phase[6]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_comb/error_i[12]$_DFFE_PN0P_``
    * - 34
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_comb/comb_hold_q[13]$_DFFE_PN0P_``
-     - ``g_lane[2].u_lane/u_comb/state_1q[18]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_trk0/state_i[11]$_DFFE_PN0P_``
+     - ``g_lane[2].u_lane/u_trk0/step[3]$_DFF_PN0_``
    * - 35
      - lane2
      - clk
      - 194
-     - ``g_lane[2].u_lane/u_trk0/state_i[6]$_DFFE_PN0P_``
-     - ``g_lane[2].u_lane/u_regs/reg_rdata[17]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_comb/step[1]$_DFF_PN0_``
+     - ``g_lane[2].u_lane/u_regs/reg_rdata[19]$_DFF_PN0_``
    * - 36
      - shared
      - clk
      - 114
-     - ``u_bridge/bus_req[3]$_DFF_PN0_``
-     - ``u_bridge/ack_rdata[3]$_DFFE_PN0P_``
+     - ``u_regs/scratch[29]$_DFFE_PN0P_``
+     - ``u_bridge/armed$_DFFE_PN0P_``
    * - 37
      - shared
      - clk
      - 114
-     - ``u_bridge/ack_rdata[0]$_DFFE_PN0P_``
+     - ``u_regs/reg_rdata[3]$_DFF_PN0_``
      - ``u_rst_core/sync_stage2$_DFF_PN0_``
    * - 38
      - shared
      - pclk
      - 84
-     - ``u_apb/req_addr[5]$_DFFE_PN0P_``
+     - ``u_apb/req_addr[9]$_DFFE_PN0P_``
      - ``u_apb/u_ready_sync/q$_DFF_PN0_``
    * - 39
      - shared
      - tck
      - 62
-     - ``u_tap/dr_shift[12]$_DFFE_PN0P_``
+     - ``u_tap/dr_shift[24]$_DFFE_PN0P_``
      - ``u_tap/tdo$_DFF_PN0_``
 
 .. end of the tables written by scripts/scan_report.py
@@ -416,7 +417,7 @@ first and the last flop of each chain, not the order of the flops in between.
    * - Database
      - Command
      - Result
-   * - run 022 (commit ``32d27d0``, from a clean clone)
+   * - run 023 (commit ``8d86426``, from a clean clone)
      - ``make netlist-checks``, the own checks of ``make signoff`` on its
        final database
      - 40 of 40 chains passed, 7364 of 7364 flops shifted, 440 shifts at
@@ -428,7 +429,7 @@ first and the last flop of each chain, not the order of the flops in between.
      - the same line
 
 The bad inputs of ``make scan-shift-demo`` were run on the same database by
-``make netlist-checks-demo`` in the own checks of run 022:
+``make netlist-checks-demo`` in the own checks of run 023:
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +512,8 @@ when they are made.
      - Nothing needed. BIST runs with the masks and A_DLY at these values.
 
 The two scan items that the sign-off of run 012 left open pass from run 015
-on, and again in the sign-off run of run 022 (``signoff run
-signoff/acr.toml -j 6 --record --out build/signoff/acr_hand``, run by hand on
-its database, see the tapeout checklist). Every scan port has a buffer at its
+on, and again in the sign-off step of run 023 (``signoff run
+signoff/acr.toml -j 6 --record --out build/signoff/acr`` within its ``make
+signoff``, see the tapeout checklist). Every scan port has a buffer at its
 pin (electrical, port_buffers), and no net breaks the antenna rule (antenna,
 0 nets), since the ECO repeats antenna repair after its route.

@@ -8,31 +8,34 @@ filled GDS, layers, static drop, scan and timing) and each hand-off view
 against the figure that a run measured, the check that measured it and the
 run.
 
-Run 022, one whole ``make signoff`` of commit ``32d27d0`` from a clean clone,
+Run 023, one whole ``make signoff`` of commit ``8d86426`` from a clean clone,
 builds the block from synthesis to the filled GDS and the views. Every own
 check passes, ``make check-antenna-strict`` and ``make check-drc-kit`` among
-them, and every demonstration fails its bad input as expected. The sign-off
-step of that ``make signoff`` comes after the kit's whole deck and was
-stopped before its end. The same sign-off command was run by hand beside the
-own checks in the same clone on the run 022 database, with an output folder
-of its own, and ended::
+them, and every demonstration fails its bad input as expected. From this
+commit on, ``make signoff`` starts its sign-off step and the kit's whole deck
+in the background as soon as the views are written, and runs the other own
+checks beside them. The sign-off step ended::
 
-   SIGNOFF OPEN acr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS acr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The figures below come from run 022 unless a row names another run.
+The figures below come from run 023 unless a row names another run.
 
-Run 022's GDS has the two layout changes made on main after run 019, as run
-020's had. From commit ``f3aabb9`` on, the TopMetal1 and TopMetal2 fill starts
-3.0 um inside the die edge and the GDS carries TopMetal no-fill over the
-outline (design review DR-28). From commit ``457b5a7`` on, the two SRAMs of
-each row stand 0.96 um apart (DR-34). In runs 018 and 019 they abutted, and
-the kit's whole DRC deck with the macros' layouts found M1.b errors along the
-shared edges. The sign-off's DRC takes the SRAMs as black boxes and does not
-see such errors, so ``make check-drc-kit`` (from commit ``d3c300b`` on) runs
-the kit's whole deck on the filled GDS with the macros' own layouts, and
-``make signoff`` runs it among its own checks. In run 022 global route also
-places each SRAM input's antenna diode on the free row sites nearest its pin
-(DR-35, commit ``32d27d0``).
+Run 023's GDS has the layout changes made on main after run 019. From
+commit ``f3aabb9`` on, the TopMetal1 and TopMetal2 fill starts 3.0 um inside
+the die edge and the GDS carries TopMetal no-fill over the outline (design
+review DR-28). From commit ``457b5a7`` on, the two SRAMs of each row stand
+apart (DR-34), 0.96 um in runs 020 to 022 and 3.36 um (seven sites) from
+commit ``bbcc2e8`` on. In runs 018 and 019 they abutted, and the kit's whole
+DRC deck with the macros' layouts found M1.b errors along the shared edges.
+The sign-off's DRC takes the SRAMs as black boxes and does not see such
+errors, so ``make check-drc-kit`` (from commit ``d3c300b`` on) runs the
+kit's whole deck on the filled GDS with the macros' own layouts, and ``make
+signoff`` runs it among its own checks. The sign-off's DRC does read the
+macros' NWell and nBuLay, without their ties, and at 0.96 um it reported
+NBL.c, NBL.d and NW.b1 in the gaps. NBL.c asks 3.2 um, hence the wider gap.
+Global route places each SRAM input's antenna diode on the free row sites
+nearest its pin (DR-35, from commit ``32d27d0`` on), and the ECO repairs the
+output ports' hold with 0.15 ns more margin (DR-36, commit ``8d86426``).
 
 Every figure stands in one row only, so that the next layout run replaces it
 there.
@@ -44,25 +47,25 @@ there.
    * - Run
      - Record
      - Commands
-   * - 022
-     - Whole run of commit ``32d27d0`` from a clean clone, from synthesis to
+   * - 023
+     - Whole run of commit ``8d86426`` from a clean clone, from synthesis to
        the filled GDS and the views, with every own check
      - ``make signoff NUM_CORES=12 SIGNOFF="signoff run signoff/acr.toml -j
-       6 --record"``, which runs the flow, ``make views``, ``python3
-       scripts/power_workloads.py``, the own checks ``make check-layout``,
-       ``make netlist-checks``, ``make check-views``, ``make
-       check-grid-current``, ``make check-antenna-strict``, ``make
-       port-clocks`` and ``make check-drc-kit`` with their demonstrations,
-       and then the sign-off step (``--out build/signoff/acr``), which was
-       stopped before its end
-   * - 022, sign-off
-     - Sign-off run by hand (sign-off tool 1.6d) on the run 022 database and
-       its filled GDS, beside the sign-off step of the ``make signoff``. It
-       wrote its figures to the record and ended SIGNOFF OPEN (28 passed,
-       open: drc), with the three 'tool:' rows of the pending list as its
-       only open items.
+       6 --record"``, which runs the flow and ``make views``, then starts
+       the sign-off step (``--out build/signoff/acr``) and ``make
+       check-drc-kit`` in the background, and meanwhile runs ``python3
+       scripts/power_workloads.py`` and the own checks ``make
+       check-layout``, ``make netlist-checks``, ``make check-views``,
+       ``make check-grid-current``, ``make check-antenna-strict`` and
+       ``make port-clocks`` with their demonstrations, ``make
+       check-drc-kit-demo`` among them, one after another
+   * - 023, sign-off
+     - Sign-off step of that ``make signoff`` (sign-off tool 1.6d) on the
+       run 023 database and its filled GDS. It wrote its figures to the
+       record and ended SIGNOFF PASS (29 passed), with an empty pending
+       list.
      - ``signoff run signoff/acr.toml -j 6 --record --out
-       build/signoff/acr_hand``, in the clone of run 022
+       build/signoff/acr``, as ``make signoff`` starts it
    * - 018
      - Fourth route of commit ``f155857``, with the SRAM pairs abutted
      - ``make signoff SIGNOFF="signoff run signoff/acr.toml -j 4
@@ -74,8 +77,8 @@ there.
 
 ``make check-layout`` runs ``scripts/check_floorplan.tcl`` and then
 ``scripts/check_layout.tcl`` on the final database. The sign-off checks are
-named as ``signoff help checks`` names them, and a row marked "022, sign-off"
-was measured by the sign-off run by hand on the run 022 database.
+named as ``signoff help checks`` names them, and a row marked "023, sign-off"
+was measured by the sign-off step of run 023.
 
 Spares, decap and fill
 ----------------------
@@ -95,14 +98,14 @@ Spares, decap and fill
      - 2.88% in 156 groups of 12 cells (2,496 spare cells with their ties,
        37,079 um2)
      - ``make check-layout``
-     - 022
+     - 023
      - met
    * - Spare spacing
      - groups at most 150 um apart
-     - every group has another within 150 um (largest gap 138.7 um), and
+     - every group has another within 150 um (largest gap 138.5 um), and
        every row point lies within 97 um of a group
      - ``make check-layout``
-     - 022
+     - 023
      - met. ``make check-layout-demo`` fails a copy without spares (a row
        point 247 um from a group).
    * - Spare inputs
@@ -110,36 +113,36 @@ Spares, decap and fill
      - 4,056 of 4,056 spare inputs on 624 tie cells of their own groups, at
        most eight pins a tie
      - ``make check-layout``
-     - 022
+     - 023
      - met. ``make check-layout-demo`` fails a copy with one spare input
        untied.
    * - Decap
      - decap in every free gap wide enough for one
      - no run of fill cells or empty sites as wide as sg13g2_decap_4
-       (1.92 um), widest 1.44 um, with 114,409 decap cells placed
+       (1.92 um), widest 1.44 um, with 114,291 decap cells placed
      - ``make check-layout``
-     - 022
-     - met. ``make check-layout-demo`` fails a copy with a 2.40 um gap.
+     - 023
+     - met. ``make check-layout-demo`` fails a copy with a 3.36 um gap.
    * - Density of Activ, GatPoly, Metal1, Metal5, TopMetal1 and TopMetal2
      - every global and window density rule
-     - Activ 39.02%, GatPoly 24.43%, Metal1 43.60%, Metal5 48.82%,
+     - Activ 38.97%, GatPoly 24.41%, Metal1 43.65%, Metal5 48.96%,
        TopMetal1 50.18%, TopMetal2 41.03%, and no marker in the density
        table
      - drc (the deck's density table)
-     - 022, sign-off
+     - 023, sign-off
      - met
    * - Global density of Metal2 to Metal4
      - 35% to 60% (M2.j, M3.j, M4.j)
-     - Metal2 42.24%, Metal3 40.79%, Metal4 47.23%
+     - Metal2 42.19%, Metal3 40.72%, Metal4 47.03%
      - drc
-     - 022, sign-off
+     - 023, sign-off
      - met. The GDS fill fills Metal1 to Metal5 to the kit's filler rules in
        bars of 1 to 5 um between the routes.
    * - Window density of Metal2 to Metal4
      - at least 25% in every 800 um window (M2Fil.h, M3Fil.h, M4Fil.h)
      - no density marker in the deck's output
      - drc
-     - 022, sign-off
+     - 023, sign-off
      - met
    * - TopMetal fill at the die edge
      - chip fill may run up to the block's edge (TM1Fil.b and TM2Fil.b,
@@ -148,7 +151,7 @@ Spares, decap and fill
        TopMetal1 (126/23) and TopMetal2 (134/23) no-fill over the whole
        outline with 0.00 um2 of it left unmarked
      - ``make check-views`` (GDS part) and ``make check-views-demo``
-     - 022
+     - 023
      - met. ``make check-views-demo`` fails a copy with a TopMetal1 fill
        square 2.0 um inside the edge and copies without the TopMetal1 no-fill
        or the TopMetal2 no-fill over a column. The GDS of runs 018 and 019
@@ -171,21 +174,22 @@ Antenna, DRC and LVS
      - no violation
      - 0 nets break an antenna rule
      - antenna
-     - 022, sign-off
+     - 023, sign-off
      - met. The ECO repeats antenna repair after its route, which cleared
        the 40 scan-input nets of run 012.
    * - Antenna at the SRAM edges
      - no ratio over 1.1 times its limit without diode (220 on metal, 22
        on vias), with a diode counted only from the layer that joins it to
        the gate
-     - no gate over the margin in 28 markers from the 31 antenna rules,
-       worst Ant.b_Metal3 214.4 against 220 (limit 200) at (1470.90, 621.29)
-       um in lane 2's line delay 1 odd macro, in 25.9 min on 2 threads. The
+     - no gate over the margin in 20 markers from the 31 antenna rules, all
+       at four gates in lane 2's line delay 1 odd macro, worst Ant.b_Metal3
+       215.0 against 220 (limit 200) at (1470.90, 619.48) um, in 28.1 min on
+       2 threads. Run 022 had 28 markers, worst 214.4 in the same macro. The
        two gates of run 020 at the A_BIST_ADDR[3] pin of lane 1's line delay
        2 even macro (251.2 on Metal4) have no marker. Run 019 had 0 markers.
      - ``make check-antenna-strict`` (``scripts/antenna_strict.py`` on the
        filled GDS)
-     - 022
+     - 023
      - met. Global route places each SRAM input's diode on the free row
        sites nearest its pin and holds it there while the other cells are
        legalized (design review DR-35). In run 020 the diode of that pin was
@@ -198,18 +202,18 @@ Antenna, DRC and LVS
        through Metal3 (309.5 against 220), which the kit's deck passes.
    * - DRC of the filled GDS
      - no violation
-     - 60 markers from 862 KLayout rules and the density table, with the
-       SRAMs taken as black boxes (drc, 3 of 6 items passed): 24 NBL.c, 24
-       NBL.d and 12 NW.b1, all at x 1267.20 um in the 0.96 um gap between
-       the two SRAMs of a row
+     - 0 markers from 862 KLayout rules and the density table, with the
+       SRAMs taken as black boxes (drc, 3 of 3 items passed). With the two
+       SRAMs of a row 0.96 um apart, runs 020 and 022 gave 24 NBL.c, 24
+       NBL.d and 12 NW.b1 markers, all at x 1267.20 um in the gaps.
      - drc
-     - 022, sign-off
-     - not met in the sign-off, on these three rules only. They are rows of
-       the pending list as faults of the tool, so the sign-off reports drc
-       open. The sign-off's DRC keeps the macros' NWell and nBuLay but drops
-       their Activ, so it takes the wells of the two macros, both on VDD, for
-       different nets. On the run 022 GDS the kit's whole deck with the
-       macros' layouts finds none of these markers (next row).
+     - 023, sign-off
+     - met in the sign-off itself. Its DRC keeps the macros' NWell and
+       nBuLay but drops their Activ and ties, so it takes the wells of the
+       two macros of a row, both on VDD, for different nets. The macros now
+       stand 3.36 um apart, which clears the 3.2 um of NBL.c, and the
+       pending list no longer holds these three rules. The sign-off does not
+       look inside the macros, which ``make check-drc-kit`` does (next row).
        The power grid no longer overlaps via arrays over the followpins,
        which removed the 16,060 TopVia1 markers of run 012.
    * - DRC with the SRAM layouts
@@ -222,22 +226,23 @@ Antenna, DRC and LVS
        019, the pairs gave 1,206 M1.b markers along their shared edges (run
        018's stream, main rules).
      - ``make check-drc-kit`` (``scripts/drc_kit.py``)
-     - 022
-     - met. ``make check-drc-kit-demo`` fails an abutted pair of the kit's
+     - 023
+     - met. In run 023 the check ran beside the sign-off and the other own
+       checks and took about 1 h 40 min. ``make check-drc-kit-demo`` fails an abutted pair of the kit's
        layouts (201 M1.b) and a GDS cut short.
    * - GDS against the database
      - the GDS that DRC and LVS read is the final database's
      - 0 shapes of the database missing from the GDS, 0 cells differing
      - drc, lvs
-     - 022, sign-off
+     - 023, sign-off
      - met in both checks
    * - LVS of the filled GDS
      - clean
      - 10 of 10 items passed, every pin and port of the extracted GDS on
        the net that the database gives it, the SRAMs compared at their
-       edge. 250,127 instances, 88,412 nets and 372 ports compared.
+       edge. 250,262 instances, 88,453 nets and 372 ports compared.
      - lvs
-     - 022, sign-off
+     - 023, sign-off
      - met
 
 Layers
@@ -255,18 +260,18 @@ Layers
      - Status
    * - Signal layers
      - Metal1 to Metal5
-     - every one of the 85,653 routed signal nets on Metal2 to Metal5 (0 nets
-       elsewhere), with 1,080,971 um on Metal2, 1,774,493 um on Metal3,
-       1,391,932 um on Metal4 and 1,104,821 um on Metal5
+     - every one of the 85,720 routed signal nets on Metal2 to Metal5 (0 nets
+       elsewhere), with 1,085,468 um on Metal2, 1,776,995 um on Metal3,
+       1,421,207 um on Metal4 and 1,090,300 um on Metal5
      - ``make check-layout``, and routing (top_layer)
-     - 022, 022 sign-off
+     - 023, 023 sign-off
      - met
    * - Grid layers
      - Metal5 and TopMetal1, with Metal1 followpins
      - supply wires on Metal1, Metal5 and TopMetal1 only, no supply wire
        above TopMetal1
      - ``make check-layout``, and routing (top_supply_layer)
-     - 022, 022 sign-off
+     - 023, 023 sign-off
      - met
    * - TopMetal2
      - left to the chip
@@ -275,7 +280,7 @@ Layers
        of the three landing columns and 2.0 um beyond them.
      - ``make check-layout``, ``make check-views`` and the GDS fill log of
        ``make gds``
-     - 022
+     - 023
      - met. The chip's straps land in the columns, and the block's fill
        stays (Integration notes, section Power).
 
@@ -300,36 +305,36 @@ Static drop
        these six points
      - ``make check-layout``, and ir with the [power] sources, as
        ``scripts/power_workloads.py`` runs it
-     - 022
+     - 023
      - met
    * - Workload
      - the higher of full-load traffic and all-macro BIST
-     - traffic 119.83 mW (7.36 mW in the macros) and BIST 105.49 mW (55.45
+     - traffic 118.99 mW (7.36 mW in the macros) and BIST 104.64 mW (55.45
        mW in the macros), both with the SRAM access energy, so traffic is
        the sign-off workload
      - power, and ``scripts/power_workloads.py`` for both workloads
-     - 022, 022 sign-off
+     - 023, 023 sign-off
      - met
    * - Static drop
      - 2% at 1.25 times the power, so 1.6% at the measured power
-     - VDD 0.762% (9.14 mV) and VSS 0.556% (6.67 mV) on traffic, VDD
-       0.581% (6.98 mV) and VSS 0.503% (6.03 mV) on BIST. The ir check of
+     - VDD 0.761% (9.13 mV) and VSS 0.562% (6.74 mV) on traffic, VDD
+       0.553% (6.63 mV) and VSS 0.473% (5.67 mV) on BIST. The ir check of
        the sign-off run gives the same traffic figures.
      - ir, as ``scripts/power_workloads.py`` runs it
-     - 022, 022 sign-off
+     - 023, 023 sign-off
      - met
    * - Grid current
      - every grid layer and via within the kit's current density limit at
        1.25 times the workloads
-     - 11 layers and vias, 0 over the limit, at 209.90 mW, taken from the
-       power reports of the same database: 1.25 times the 112.47 mW of
+     - 11 layers and vias, 0 over the limit, at 208.85 mW, taken from the
+       power reports of the same database: 1.25 times the 111.63 mW of
        logic on traffic and 1.25 times the 55.45 mW of the macros on BIST.
-       Least margin 1.58 on Metal5 (1.2653 mA/um against 2.0), then 2.53
-       on Metal1. The drop at this load is 1.15% on VDD and 0.95% on VSS.
+       Least margin 1.99 on Metal5 (1.0063 mA/um against 2.0), then 2.55
+       on Metal1. The drop at this load is 1.09% on VDD and 0.94% on VSS.
      - ``make check-grid-current``
-     - 022
+     - 023
      - met. ``make check-grid-current-demo`` fails at ten times the load
-       (TopVia1 at 2.1180 mA a cut against 1.4) and on a BIST power report
+       (TopVia1 at 2.1745 mA a cut against 1.4) and on a BIST power report
        without the macro figure.
 
 Scan
@@ -352,7 +357,7 @@ Scan
        each in one lane or the shared logic and one clock, and every one of
        the 7,364 scan flops on a chain
      - ``make check-layout``
-     - 022
+     - 023
      - met. ``make check-layout-demo`` fails a copy whose pclk and tck
        chains cross over.
    * - Shift through every chain
@@ -360,7 +365,7 @@ Scan
      - 40 of 40 chains passed, 7,364 of 7,364 flops shifted, 440 shifts at
        25 MHz (zero-delay simulation)
      - ``make netlist-checks`` (its scan-shift part)
-     - 022
+     - 023
      - met
 
 The chain table and what scan does not reach are in the scan record.
@@ -384,27 +389,28 @@ times), with 5% OCV and the clock uncertainties of the specification.
      - Status
    * - func and bist (the same figures)
      - setup and hold at least 0 at both corners
-     - setup +0.277 ns at slow and +3.090 ns at fast, hold +0.264 ns at
-       slow and +0.072 ns at fast
+     - setup +0.168 ns at slow and +3.052 ns at fast, hold +0.252 ns at
+       slow and +0.090 ns at fast
      - slack
-     - 022, sign-off
+     - 023, sign-off
      - met. The sign-off reports ``PASS  slack  63 of 63 items passed``,
-       with setup in func at slow ``0.27711 ns (at least 0)`` from
-       ``g_lane[2].u_lane/u_comb/pair_1[0]`` to
-       ``g_lane[2].u_lane/u_comb/tap_i[14]``. Run 020 had +0.273 ns, run
-       019 +0.371 ns, and run 018 missed by 0.077 ns.
+       with setup in func at slow ``0.16753 ns (at least 0)`` from
+       ``g_lane[2].u_lane/u_seq/sample_i[1]`` to
+       ``g_lane[2].u_lane/u_comb/residual_i[14]``. Run 022 had +0.277 ns,
+       run 020 +0.273 ns, run 019 +0.371 ns, and run 018 missed by
+       0.077 ns.
    * - shift, 40 ns on every clock
      - setup and hold at least 0 at both corners
-     - setup +13.805 ns at slow and +17.448 ns at fast, hold +0.264 ns at
-       slow and +0.072 ns at fast
+     - setup +13.632 ns at slow and +17.399 ns at fast, hold +0.252 ns at
+       slow and +0.090 ns at fast
      - slack
-     - 022, sign-off
+     - 023, sign-off
      - met
    * - Recovery, removal and pulse width, every mode
      - at least 0 at every corner
-     - worst recovery +3.760 ns, removal +0.259 ns, pulse width +3.779 ns
+     - worst recovery +3.928 ns, removal +0.242 ns, pulse width +3.769 ns
      - slack
-     - 022, sign-off
+     - 023, sign-off
      - met
    * - Timing and drop after fill
      - timing and drop still hold on the database with spares, decap and
@@ -413,27 +419,27 @@ times), with 5% OCV and the clock uncertainties of the specification.
        spares, decap and filler cells. The metal fill that the GDS gets
        after streaming is not in the extracted parasitics.
      - parasitics, slack, ir
-     - 022, sign-off
+     - 023, sign-off
      - partly met. The fill's capacitance is not extracted.
 
 Electrical limits
 -----------------
 
-Every electrical limit passes in the sign-off run on the run 022 database
-(electrical, 28 of 28 items). The largest load at the slow corner is 281.6 fF
-against 300 fF, on ``g_lane[1].u_lane/u_comb/error_q[4]``, and the worst
-slew is 0.4197 ns against 0.5952 ns at the A_BIST_ADDR[2] pin of a macro.
+Every electrical limit passes in the sign-off step of run 023 (electrical,
+28 of 28 items). The largest load at the slow corner is 279.2 fF against
+300 fF, on ``g_lane[1].u_lane/u_comb/error_q[6]``, and the worst slew is
+0.5007 ns against 0.5952 ns at the A_BIST_ADDR[5] pin of a macro.
 The Q pins of the four BIST fail-bit flops of lane 2, which drove up to
 351.7 fF in run 015, pass since global route repeats wires from 800 um. Every
-scan port has a buffer at its pin. The clock slew is 131.3 ps against 150 ps
+scan port has a buffer at its pin. The clock slew is 89.7 ps against 150 ps
 at the typical corner, and clocks passes 33 of 33 items. The clk port
-register farthest from the mean arrival lies 0.457 ns from it at slow,
+register farthest from the mean arrival lies 0.470 ns from it at slow,
 against 0.5 ns.
 
 Hand-off views
 --------------
 
-The rows below describe the views that ``make views`` wrote from the run 022
+The rows below describe the views that ``make views`` wrote from the run 023
 database, in a session of its own for each corner, and what ``make
 check-views`` found on them in the same run. The two ``cmp`` comparisons
 were made on the run 014 views and were not repeated since.
@@ -451,10 +457,10 @@ were made on the run 014 views and were not repeated since.
    * - acr_top.gds
      - the filled GDS
      - identical to the GDS that DRC and LVS read in run 015 (``cmp``, run
-       014). In run 022, TopMetal2 fill 5.10 um or more from every LEF
+       014). In run 023, TopMetal2 fill 5.10 um or more from every LEF
        opening and 33,775 TopMetal2 fill shapes.
      - ``make views``, ``make check-views``
-     - 014, 022
+     - 014, 023
      - met
    * - acr_top.lef
      - abstract of the block
@@ -462,18 +468,18 @@ were made on the run 014 views and were not repeated since.
        sides and layers, supply pins, obstructions and antenna areas (370
        signal pins on their layer and side, gate and diffusion areas of all
        370 right, partial areas on 368 pins with 2,246 layer values, largest
-       177.29 um2 of Metal4 on clk)
+       222.04 um2 of Metal4 on clk)
      - ``make views``, ``make check-views``
-     - 022
+     - 023
      - met
    * - acr_top_slow.lib, acr_top_typ.lib, acr_top_fast.lib
      - Liberty for each corner
      - 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C, from the func
        constraints. All 426 port arcs agree with OpenSTA on the netlist and
-       SPEF within 0.9 ps at every corner. Each gives an area of
-       3,767,474.25 um2 against the outline's 4,115,458 um2.
+       SPEF within 0.8 ps at every corner. Each gives an area of
+       3,764,410.50 um2 against the outline's 4,115,458 um2.
      - ``make views``, ``make check-views``
-     - 022
+     - 023
      - met for timing. The area figure is the model writer's and was not
        checked.
    * - acr_top.v
@@ -481,14 +487,14 @@ were made on the run 014 views and were not repeated since.
      - the final netlist, which the own netlist checks simulate (identical
        to it by ``cmp`` in run 014)
      - ``make views``
-     - 022
+     - 023
      - written
    * - acr_top_slow.spef, acr_top_typ.spef, acr_top_fast.spef
      - parasitics for each corner
      - extracted at 1.12, 1.0 and 0.88 times the capacitance of the kit's
        rules
      - ``make views``
-     - 022
+     - 023
      - written
    * - acr_top_MODE_CORNER.sdc
      - constraints for each mode
@@ -496,14 +502,16 @@ were made on the run 014 views and were not repeated since.
        files. Each read back alone in OpenSTA gives the flow's worst setup
        and hold.
      - ``make views``, ``make check-views``
-     - 022
-     - met. The flow's own hold at fast is -0.0172 ns on the final stage's
-       parasitics, where the sign-off gives +0.072 ns (Integration notes,
-       section Views).
+     - 023
+     - met. The flow's own hold at fast is +0.0630 ns in every mode on the
+       final stage's parasitics, where the sign-off gives +0.090 ns. In run
+       022 the views read -0.0172 ns at fast on lane 1's eq_* outputs,
+       which the ECO now repairs with 0.15 ns more hold margin at the
+       output ports (Integration notes, section Views).
    * - Scan chain list
      - delivered with the netlist (Integration notes, section Modes)
      - scan_chains.txt is copied among the views as
        acr_top_scan_chains.txt
      - ``make views``
-     - 022
+     - 023
      - met

@@ -40,3 +40,6 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021-far-diode-trial,3,ECO (trial),0.273,0.000,0.065,0,0,,one net routed again on run 020's database; diode not moved (no nearer site); strict antenna still 251.2
 021-far-diode-trial,3,global route (branch dr35-diode-rows),-0.296,-0.298,-0.030,0,,,SRAM input diodes on their nearest rows; -0.672 before repair; run 020 -0.104 after repair
 022-diode-rows-signoff,3,sign-off (OPEN on the three tool rows),0.277,0.000,0.072,0,60,1324474,make signoff of 32d27d0 from a clean clone at NUM_CORES 12 with sign-off 1.6d; sign-off by hand on the same build with --record; SRAM input diodes on their nearest rows; strict antenna check passes (worst 214.4); NBL.c NBL.d NW.b1 in the pair gaps still reported; 119.83 mW; drop 0.762%
+023-wide-pair-gap-signoff,3,global route,0.048,0.000,0.018,0,,,after repair; -0.760 before (TNS -40.12); SRAM pairs 3.36 um apart
+023-wide-pair-gap-signoff,3,ECO,0.168,0.000,0.065,0,0,2279812,185 hold buffers; output ports repaired with 0.15 ns more hold margin
+023-wide-pair-gap-signoff,3,sign-off (PASS; release PASS),0.168,0.000,0.090,0,0,1323170,make signoff of 8d86426 from a clean clone at NUM_CORES 12 with sign-off 1.6d and --record; signoff/pending empty; make signoff-release passes; views' fast hold +0.063; 118.99 mW; drop 0.761%
