@@ -35,5 +35,11 @@ foreach check {setup hold} value [list $setup $hold] flow [list $flow_setup $flo
   set status [expr {abs($value - $flow) <= 0.0011 ? "ok  " : "FAIL"}]
   if {$status eq "FAIL"} { set failed 1 }
   puts [format "%s  %s %s %s %.4f ns, flow %.4f ns ([file tail $sdc])" $status $mode $corner $check $value $flow]
+
+  # A chip team times the block with this SDC, so a miss in it fails even where the flow agrees
+  if {$value < 0.0} {
+    set failed 1
+    puts [format "FAIL  %s %s %s %.4f ns is negative in the view SDC ([file tail $sdc])" $mode $corner $check $value]
+  }
 }
 exit $failed

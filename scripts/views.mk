@@ -29,7 +29,7 @@ views: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.odb flow/views.tcl
 	ls -l $(VIEWS_DIR)
 
 # Checks of the views. Each SDC read back alone in OpenSTA must give the worst setup and hold of
-# the flow's session for its mode and corner, each timing model must match OpenSTA on the
+# the flow's session for its mode and corner, neither of them negative, each timing model must match OpenSTA on the
 # netlist at the four interfaces' ports, the LEF must match the final database, and the filled
 # GDS (VIEW_GDS) must keep its TopMetal2 out of the LEF's openings. Every part runs, and
 # check-views fails at the end if any part failed.
@@ -91,6 +91,11 @@ check-views-demo:
 	! cmp -s $(VIEWS_DIR)/acr_top_func_slow.sdc $(VIEW_FAULTS)/clk_period.sdc
 	$(call view_expect_failure,VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(VIEW_FAULTS)/clk_period.sdc \
 	  $(VIEW_STA) scripts/view_sdc.tcl,clk_period,FAIL  func slow setup)
+	sed 's/^create_clock -name clk -period 8.4796/create_clock -name clk -period 7.4796/' \
+	  $(VIEWS_DIR)/acr_top_func_slow.sdc > $(VIEW_FAULTS)/negative_setup.sdc
+	! cmp -s $(VIEWS_DIR)/acr_top_func_slow.sdc $(VIEW_FAULTS)/negative_setup.sdc
+	$(call view_expect_failure,VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=$(VIEW_FAULTS)/negative_setup.sdc \
+	  $(VIEW_STA) scripts/view_sdc.tcl,negative_setup,FAIL  func slow setup .* is negative in the view SDC)
 	awk '/pin\("fe_i\[0\]"\)/ { found = 1 } found && /timing_type : setup_rising/ { setup = 1 } \
 	  setup && /values\(/ { sub(/values\("[^"]*"\)/, "values(\"2.00000\")"); setup = 0; found = 0 } { print }' \
 	  $(VIEWS_DIR)/acr_top_slow.lib > $(VIEW_FAULTS)/fe_setup.lib
