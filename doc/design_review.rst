@@ -441,6 +441,6 @@ runs are named by their ``+test`` argument.
        nothing there. On run 022's routed database the ECO then inserted 226 hold buffers
        (run 022: 135), kept setup at +0.277 ns, and the func view SDC read hold +0.086 ns at
        the fast corner and +0.257 ns at the slow one (ECO trial in run 023's record).
-     - make views (the func SDC's worst hold at each corner, logs/timing_func_*.txt) on
-       run 023; the views' own check compares those figures with the read-back SDC but does
-       not fail on a negative slack
+     - make check-views (each view SDC read back alone must match the flow and give no
+       negative slack) on run 023's views, passing at +0.063 ns, and on run 022's, failing at
+       -0.017 ns; check-views-demo (negative_setup)

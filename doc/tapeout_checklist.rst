@@ -500,14 +500,16 @@ were made on the run 014 views and were not repeated since.
      - constraints for each mode
      - func, bist and shift at the slow, typical and fast corners, nine
        files. Each read back alone in OpenSTA gives the flow's worst setup
-       and hold.
+       and hold, and neither is negative.
      - ``make views``, ``make check-views``
      - 023
      - met. The flow's own hold at fast is +0.0630 ns in every mode on the
        final stage's parasitics, where the sign-off gives +0.090 ns. In run
        022 the views read -0.0172 ns at fast on lane 1's eq_* outputs,
        which the ECO now repairs with 0.15 ns more hold margin at the
-       output ports (Integration notes, section Views).
+       output ports (Integration notes, section Views). The check for a
+       negative slack was added after run 023 and run by hand on its views,
+       where it passes, and on run 022's, where it fails (run 023's record).
    * - Scan chain list
      - delivered with the netlist (Integration notes, section Modes)
      - scan_chains.txt is copied among the views as

@@ -144,7 +144,22 @@ the same GDS (above). Release 1.1 is the design of ``8d86426`` as this run built
 Not checked
 -----------
 
-* The views' own check compares each SDC read back alone with the flow's figures and does not
-  fail on a negative slack. The views' hold figures above were read from
-  build/acr/lanes3/views/logs/timing_*.txt.
+* In this run the views' own check compared each SDC read back alone with the flow's figures but
+  did not fail on a negative slack, so the views' hold figures above were read from
+  build/acr/lanes3/views/logs/timing_*.txt. See below for the check added after the run.
 * The picture doc/layout_routed.png was drawn from this run's final GDS by flow/gds_image.py.
+
+After the run
+-------------
+
+The SDC part of ``make check-views`` now also fails when a view SDC gives a negative setup or hold,
+and ``make check-views-demo`` shows it on the slow func SDC with clk cut to 7.4796 ns. Both ran by
+hand from the next commit on this run's views (``make check-views-sdc check-views-demo
+STAGE_DIR=...``): all 18 mode and corner figures pass, and every demonstration fails as it must::
+
+    ok    func fast hold 0.0630 ns, flow 0.0630 ns (acr_top_func_fast.sdc)
+    negative_setup: failed as expected: FAIL  func slow setup -0.8325 ns is negative in the view SDC (negative_setup.sdc)
+
+On run 022's views the same check fails, as it should have then::
+
+    FAIL  func fast hold -0.0172 ns is negative in the view SDC (acr_top_func_fast.sdc)

@@ -115,7 +115,9 @@ Closed:
   models written one corner a session without the SDC's port drivers, a LEF
   with TopMetal2 obstructions outside the landing columns and antenna data
   with partial areas, and their own checks (`make check-views` passes on the
-  run 023 views), the tapeout checklist, the BIST and scan records and the
+  run 023 views; from commit `7a29056` on its SDC part also fails on a negative
+  slack in a view, run by hand on run 023's views, where it passes, and on
+  run 022's, where it fails on the -0.017 ns), the tapeout checklist, the BIST and scan records and the
   integration notes (doc/);
 * release 1.1 (tag `v1.1`), the design of commit `8d86426` as run 023 built
   it.
@@ -127,9 +129,6 @@ Open:
   019. `make check-drc-kit` runs the kit's whole deck with the macros' own
   layouts on every whole run to cover this, and release 1.0 (run 019) stays
   unfit for tapeout (DR-34);
-* the views' own check compares each SDC read back alone with the flow's
-  figures, but does not itself fail on a negative slack in the views;
-  run 023's figures were read from its logs;
 * port skew on clk is 0.470 ns at the slow corner against the 0.5 ns limit
   (lane 2's eq_i[9] register), the least margin of any sign-off figure;
 * the sign-off power check charges SRAM access energy with the enables taken
