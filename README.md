@@ -28,7 +28,10 @@ NUM_CORES = 12, with sign-off 1.6d. Its sign-off gave `SIGNOFF PASS acr:
 `SIGNOFF PASS acr: 30 passed`, the recorded figures included. Its DRC notes
 that the kit's extra rules were not run for a release of over 10,000
 cells; `make check-drc-kit` runs them. Release 1.1 is
-that commit's design, tagged `v1.1` on the commit that records it. Every own
+that commit's design, tagged `v1.1` on the commit that records it. Main
+has moved on since only by a stricter view check (a negative slack in a
+view SDC now fails, commit `7a29056`), which changes no stage of the flow
+and passes on run 023's views. Every own
 check and each of their demonstrations passed in the same run, and the kit's
 whole DRC deck on the filled GDS with the SRAMs' own layouts
 (`make check-drc-kit`) completed all 39 tables and found only the 6,144
