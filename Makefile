@@ -199,7 +199,7 @@ OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo c
 signoff: gds views
 	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) --out build/signoff/acr > build/signoff/acr.log 2>&1 & signoff_pid=$$!; \
+	$(SIGNOFF_WHOLE) --out build/signoff/acr > build/signoff/acr.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) check-drc-kit > build/signoff/check-drc-kit.log 2>&1 & kit_pid=$$!; \
 	python3 scripts/power_workloads.py || { echo "own check failed: power workloads"; status=1; }; \
 	for target in $(filter-out check-drc-kit,$(OWN_CHECKS)); do \
@@ -217,8 +217,11 @@ signoff-release:
 	signoff run signoff/acr.toml -j 6 --release --out build/signoff/acr_release
 
 # Test command of the README and CI: the function checks of the sign-off command run beside
-# the flow through placement, its checks and the early sign-off on the placed database
+# the flow through placement, its checks and the early sign-off on the placed database.
+# make signoff runs the sign-off at -j 6, as release 1.1 (run 023) was signed off; at -j 4 beside
+# the kit's deck the whole make took 6 h 47 min
 SIGNOFF = signoff run signoff/acr.toml -j 4
+SIGNOFF_WHOLE = signoff run signoff/acr.toml -j 6
 .PHONY: test test-function test-model test-flow
 test:
 	$(MAKE) -j2 test-function test-flow

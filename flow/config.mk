@@ -11,7 +11,9 @@ LANES ?= 3
 SCAN_CHAINS ?= 40
 export LANES SCAN_CHAINS
 export FLOW_VARIANT = lanes$(LANES)
-export NUM_CORES ?= 8
+# Thread count pinned to the one release 1.1 was built at (run 023): the placer, the tree builder
+# and the routers give the same database again only at the same count
+export NUM_CORES ?= 12
 
 # Kit views
 SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
