@@ -241,7 +241,8 @@ Lane slice (0x100 + 0x100 k)
      - RO, W1C
      - 0
      - 2:0 LOCK of tracker k (RO), 4 STOPPED (lane stopped for BIST, RO),
-       8 OVERRUN (sticky, write 1 to clear)
+       8 OVERRUN (sticky, write 1 to clear), 14:12 LOST_k of tracker k
+       (sticky, write 1 to clear; ECO 1, release 1.2, see STATUS.LOST_k)
    * - 0x08
      - DELAY
      - RW
@@ -309,6 +310,43 @@ Lane slice (0x100 + 0x100 k)
 k runs from 0 to 2 for the trackers. Unlisted offsets are not mapped. Fields
 not listed read as zero and ignore writes. Signed fields read back
 sign-extended to the field's width only, so FREQ_k bits 31:24 read zero.
+
+STATUS.LOST_k (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds these bits in metal only to the design of release 1.1; release 1.2
+carries them. Release 1.1 reads zero at STATUS bits 14:12 and ignores writes
+there. LOST_k (bit 12 + k, k = 0 to 2) tells software that tracker k lost lock
+at some time since LOST_k was last cleared, so that a poll of STATUS learns of
+a loss of lock between two reads. All times below are rising edges of clk in
+the lane's core register cycle, the cycle in which the lane's register slice
+takes the request (the APB access crosses to it and back as usual).
+
+* Set: LOST_k is set when LOCK_k falls from 1 to 0, whatever the cause: the
+  lock conditions lost in traffic, TRK_EN_k cleared (the lock detector then
+  loses lock at the next frame while AMP_MIN is above zero), a write of LOCK_CNT (at once, in the cycle
+  after the write's register cycle), of LOCK_THR or of LOCK_AMP (at the next
+  frame). A BIST run leaves the trackers' state and LOCK_k alone (Shared
+  resources), so a BIST run by itself neither sets nor clears LOST_k; a loss
+  of lock in the frames after the lane resumes sets it as any other.
+* Which read first sees it: a STATUS read shows LOCK_k and LOST_k of the
+  same core cycle, and from the first cycle in which LOCK_k is 0 after the
+  fall, LOST_k reads 1. A read that shows LOCK_k = 0 therefore shows
+  LOST_k = 1 whenever LOCK_k was 1 at any cycle since LOST_k was last cleared
+  (or since rst_n). Internally the flag is held from the next rising edge on;
+  the read path shows a fall of the current cycle at once.
+* Rise and fall again: LOST_k stays 1 through any number of rises and falls
+  of LOCK_k. It records that at least one fall happened, not how many, and a
+  later rise does not clear it. LOCK_k always shows the current state.
+* Clear: a write of STATUS with bit 12 + k at 1 clears LOST_k at the end of
+  the write's register cycle (write 1 to clear, as OVERRUN). A write with
+  the bit at 0 leaves it. A fall in the cycle of the clearing write keeps it
+  set: LOST_k reads 1 afterwards. Bits 12 + j of the other trackers and
+  OVERRUN are cleared only by their own bit.
+* Resets: rst_n clears LOST_k, with LOCK_k, which reset also clears (so a
+  reset never sets LOST_k). preset_n and trst_n leave it.
+* The other bits of STATUS, and every other register, are unchanged by
+  ECO 1.
 
 TAP
 ---
@@ -430,6 +468,8 @@ Shared resources
    * - Requests that meet
      - Outcome
    * - APB write of 1 to STATUS.OVERRUN in the cycle a refused sample sets it
+     - the flag stays set
+   * - APB write of 1 to STATUS.LOST_k in the cycle LOCK_k falls (ECO 1)
      - the flag stays set
    * - APB write to DELAY during traffic
      - applies from the next frame; that frame and the following ones read

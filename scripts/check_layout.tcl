@@ -93,12 +93,24 @@ check [expr {[dict size $groups] > 1 && [llength $lonely] == 0}] \
   [format "every spare group has a neighbour within %.0f um (largest gap %.1f um)" $group_pitch [um $widest]]
 list_some $lonely
 
-# Spare ties: every input of a spare cell on a tie cell of its own group, at most eight pins a tie
+# Spare ties: every input of a spare cell on a tie cell of its own group, at most eight pins a tie.
+# After an ECO, the spares that it joined (CHECK_JOINED, one name a line) are left out.
+set joined {}
+if {[info exists ::env(CHECK_JOINED)]} {
+  set handle [open $::env(CHECK_JOINED)]
+  foreach line [split [read $handle] \n] {
+    if {$line ne "" && ![string match "#*" $line]} { lappend joined $line }
+  }
+  close $handle
+  if {[llength $joined] == 0} { check 0 "CHECK_JOINED lists no spare" }
+  puts "info  [llength $joined] spares joined by the ECO are left out of the tie check"
+}
 set untied {}
 set tied 0
 set tie_cells 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
+  if {[lsearch -exact $joined [$inst getName]] >= 0} continue
   set master [$inst getMaster]
   if {[string match sg13g2_tie* [$master getName]]} {
     incr tie_cells
