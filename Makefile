@@ -189,7 +189,7 @@ include scripts/eco1.mk
 
 # Whole sign-off from a clean checkout: every stage to the filled GDS and the hand-off views, power
 # on both workloads, the project's own checks on the final database and netlist, then the sign-off
-# command. Power runs first because the grid-current check takes its load from the two power
+# command. ECO 1 (make eco1-signoff) starts from the same final database beside them. Power runs first because the grid-current check takes its load from the two power
 # reports. Every part runs, and the target fails at the end if any part failed.
 OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo check-views check-views-demo \
   check-grid-current check-grid-current-demo check-antenna-strict check-antenna-strict-demo port-clocks \
@@ -202,6 +202,7 @@ signoff: gds views
 	status=0; \
 	$(SIGNOFF_WHOLE) --out build/signoff/acr > build/signoff/acr.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) check-drc-kit > build/signoff/check-drc-kit.log 2>&1 & kit_pid=$$!; \
+	$(MAKE) eco1-signoff > build/signoff/eco1.log 2>&1 & eco_pid=$$!; \
 	python3 scripts/power_workloads.py || { echo "own check failed: power workloads"; status=1; }; \
 	for target in $(filter-out check-drc-kit,$(OWN_CHECKS)); do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
@@ -210,6 +211,9 @@ signoff: gds views
 	tail -n 40 build/signoff/check-drc-kit.log; \
 	wait $$signoff_pid || status=1; \
 	cat build/signoff/acr.log; \
+	wait $$eco_pid || { echo "ECO 1 failed: see build/signoff/eco1.log"; status=1; }; \
+	grep -E '^(own check failed|[a-z_0-9]+: failed as expected|ok  |FAIL  )' build/signoff/eco1.log; \
+	tail -n 60 build/signoff/eco1.log; \
 	exit $$status
 
 # The release bars compare the run's figures with runs/signoff.csv, so they run after a make
@@ -217,8 +221,9 @@ signoff: gds views
 signoff-release:
 	signoff run signoff/acr.toml -j 6 --release --out build/signoff/acr_release
 
-# Test command of the README and CI: the function checks of the sign-off command run beside
-# the flow through placement, its checks and the early sign-off on the placed database.
+# Test command of the README and CI: the function checks of the sign-off command, for the block
+# and for ECO 1, run beside the flow through placement, its checks and the early sign-off on the
+# placed database.
 # make signoff runs the sign-off at -j 6, as release 1.1 (run 023) was signed off; at -j 4 beside
 # the kit's deck the whole make took 6 h 47 min
 SIGNOFF = signoff run signoff/acr.toml -j 4

@@ -323,12 +323,21 @@ the lane's core register cycle, the cycle in which the lane's register slice
 takes the request (the APB access crosses to it and back as usual).
 
 * Set: LOST_k is set when LOCK_k falls from 1 to 0, whatever the cause: the
-  lock conditions lost in traffic, TRK_EN_k cleared (the lock detector then
-  loses lock at the next frame while AMP_MIN is above zero), a write of LOCK_CNT (at once, in the cycle
-  after the write's register cycle), of LOCK_THR or of LOCK_AMP (at the next
-  frame). A BIST run leaves the trackers' state and LOCK_k alone (Shared
-  resources), so a BIST run by itself neither sets nor clears LOST_k; a loss
-  of lock in the frames after the lane resumes sets it as any other.
+  lock conditions lost in traffic, TRK_EN_k cleared, or a write of LOCK_CNT,
+  LOCK_THR or LOCK_AMP that makes LOCK_k fall. A LOCK_CNT write acts at once,
+  in the cycle after the write's register cycle: LOCK_CNT = 0, or a value
+  above the tracker's count, makes a locked tracker fall, and a value at or
+  below the count does not. LOCK_THR, LOCK_AMP and TRK_EN_k act through the
+  lock detector, so LOCK_k falls at the frame that first uses the new value
+  (Shared resources). A write that leaves LOCK_k at 1 sets nothing. With
+  AMP_MIN = 0 even a disabled tracker can report lock (its filtered phase
+  error decays to zero), and a later write of a nonzero AMP_MIN then sets
+  LOST_k of every tracker that was locked.
+* BIST: a BIST run leaves the trackers' state and LOCK_k alone (Shared
+  resources), so a BIST run by itself neither sets nor clears LOST_k. The
+  trackers' phases do not advance over the samples dropped during the run,
+  though, so a tracker locked on a carrier usually loses lock a few frames
+  after the lane resumes, which sets LOST_k as any other fall.
 * Which read first sees it: a STATUS read shows LOCK_k and LOST_k of the
   same core cycle, and from the first cycle in which LOCK_k is 0 after the
   fall, LOST_k reads 1. A read that shows LOCK_k = 0 therefore shows
@@ -345,8 +354,16 @@ takes the request (the APB access crosses to it and back as usual).
   OVERRUN are cleared only by their own bit.
 * Resets: rst_n clears LOST_k, with LOCK_k, which reset also clears (so a
   reset never sets LOST_k). preset_n and trst_n leave it.
+* Seen at the ports: every time above is a core register cycle, which the
+  APB crossing hides. A clearing write that overlaps a fall may leave
+  LOST_k = 1 (the fall came in or after the write's register cycle) or
+  LOST_k = 0 with LOCK_k = 0 (the fall came before it); both are correct.
+  Software should clear only the LOST bits that it read as 1, and read LOCK
+  again after the clear.
 * The other bits of STATUS, and every other register, are unchanged by
-  ECO 1.
+  ECO 1. ID, CONFIG and the TAP's IDCODE are constants in the base layers
+  and stay as release 1.1 has them, so software cannot tell release 1.2 from
+  1.1 through the block; the chip's own version register tells it.
 
 TAP
 ---

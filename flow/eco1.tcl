@@ -102,6 +102,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: [dict size $groups] spare groups"
 set used_groups {}
+set group_leaf [dict create]
 
 proc group_location {group} {
   foreach entry [dict get $::groups $group] {
@@ -110,16 +111,40 @@ proc group_location {group} {
   }
 }
 
-proc nearest_groups {point count} {
+# Groups are taken one at a time from the thirty free groups nearest the slice, each with a free
+# load on a clock leaf reserved for its scan flop, scored by the distance to the slice plus three
+# times the clock wire, since free leaf loads near the slices are few
+proc pick_groups {point leaves count} {
   set ranked {}
   dict for {group cells} $::groups {
     if {$group in $::used_groups} continue
     lappend ranked [list [distance $point [group_location $group]] $group]
   }
+  set candidates [lrange [lsort -integer -index 0 $ranked] 0 29]
+  set room [dict create]
+  foreach net $leaves { dict set room [$net getName] [expr {$::max_loads - [loads $net]}] }
   set picked {}
-  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] {
-    lappend picked [lindex $entry 1]
-    lappend ::used_groups [lindex $entry 1]
+  while {[llength $picked] < $count} {
+    set best ""
+    foreach entry $candidates {
+      lassign $entry near group
+      if {$group in $picked} continue
+      foreach net $leaves {
+        if {[dict get $room [$net getName]] <= 0} continue
+        set score [expr {$near + 3 * [net_distance $net [group_location $group]]}]
+        if {$best eq "" || $score < $best_score} {
+          set best [list $group $net]
+          set best_score $score
+        }
+      }
+    }
+    if {$best eq ""} { error "eco1: no free clock leaf for a spare group" }
+    lassign $best group net
+    lappend picked $group
+    lappend ::used_groups $group
+    dict set ::group_leaf $group $net
+    dict incr room [$net getName] -1
+    puts $::log "  group $group: [expr {[distance $point [group_location $group]] / $::dbu}] um from the slice, clock from [$net getName] [expr {[net_distance $net [group_location $group]] / $::dbu}] um away"
   }
   return $picked
 }
@@ -183,24 +208,35 @@ proc tree_nets {lane pin leaves_only} {
   return [dict values $nets]
 }
 
-# The nearest of the nets with room for one more load
-proc nearest_with_room {nets point what} {
+# The net with room for one more load that adds the least wire, measured to its nearest pin
+proc net_distance {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set d [distance $point [location [$iterm getInst]]]
+    if {$best eq "" || $d < $best} { set best $d }
+  }
+  return $best
+}
+
+proc nearest_with_room {nets point what limit} {
   set best ""
   foreach net $nets {
-    set driver [driver_of $net]
-    if {$driver eq "" || [loads $net] >= $::max_loads} continue
-    set d [distance $point [location $driver]]
+    if {[driver_of $net] eq "" || [loads $net] >= $::max_loads} continue
+    set d [net_distance $net $point]
     if {$best eq "" || $d < $best_distance} {
       set best $net
       set best_distance $d
     }
   }
   if {$best eq ""} { error "eco1: no net with room for $what" }
-  puts $::log "  $what from [$best getName], [expr {$best_distance / $::dbu}] um to its driver"
+  set length [expr {$best_distance / $::dbu}]
+  if {$length > $limit} { error "eco1: the nearest net with room for $what is $length um away, over $limit um" }
+  puts $::log "  $what from [$best getName], [format %.0f $length] um to its nearest pin"
   return $best
 }
 
-# Scan hops of a lane's chains, register to register with nothing between
+# Scan hops of a lane's chains, register to register with nothing between, both ends on the
+# ungated clock as the new registers are, so that their hops see the skew of one tree
 proc scan_hops {lane} {
   set hops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -209,7 +245,8 @@ proc scan_hops {lane} {
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
     foreach driver [[$scan_in getNet] getITerms] {
       if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "Q"
-          && [string match "g_lane\\\\\\\[$lane\\\\\\\].u_lane/*" [[$driver getInst] getName]]} {
+          && [string match "g_lane\\\\\\\[$lane\\\\\\\].u_lane/*" [[$driver getInst] getName]]
+          && ![gated [pin_net $inst CLK]] && ![gated [pin_net [$driver getInst] CLK]]} {
         lappend hops [list [$driver getInst] $inst]
       }
     }
@@ -232,7 +269,8 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
   set write [flop $lane write]
   set word [flop $lane "word\\\[1\\\]"]
   set anchor [centroid [list $request $write $word]]
-  set lane_groups [nearest_groups $anchor 6]
+  set clock_leaves [lmap net [tree_nets $lane CLK 1] {expr {[gated $net] ? [continue] : $net}}]
+  set lane_groups [pick_groups $anchor $clock_leaves 6]
   puts $log "  groups $lane_groups"
 
   # Register cycle decode: a request to STATUS, as a write and as a read
@@ -327,18 +365,49 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
   # Clock from the nearest free leaf of the lane's ungated tree, scan enable from the nearest
   # net of its tree with room. The reset tree is full near the slices, so one spare buffer on
   # the nearest reset net with room drives the lane's new registers.
-  set clock_leaves [lmap net [tree_nets $lane CLK 1] {expr {[gated $net] ? [continue] : $net}}]
   set enable_nets [tree_nets $lane SCE 0]
+  # Each scan flop takes the leaf load reserved for its group
   foreach register $lane_flops {
-    set point [location $register]
-    join_pin $register CLK [nearest_with_room $clock_leaves $point "CLK of [$register getName]"]
-    join_pin $register SCE [nearest_with_room $enable_nets $point "SCE of [$register getName]"]
+    regexp {^spare_(\d+)_} [$register getName] -> group
+    set net [dict get $group_leaf $group]
+    set d [net_distance $net [location $register]]
+    if {$d > 300 * $dbu} { error "eco1: the clock leaf of [$register getName] is [expr {$d / $dbu}] um away, over 300 um" }
+    join_pin $register CLK $net
   }
+  foreach register $lane_flops {
+    join_pin $register SCE [nearest_with_room $enable_nets [location $register] "SCE of [$register getName]" 400]
+  }
+  # Where no reset net with room lies near, the buffer takes the place of one register on the
+  # nearest full leaf and drives it with the new registers
   set point [centroid $lane_flops]
   set buffer [take sg13g2_buf_8 $lane_groups $point]
-  join_pin $buffer A [nearest_with_room [tree_nets $lane RESET_B 0] [location $buffer] "the reset buffer"]
   set reset [new_net "eco1_lane${lane}_reset"]
+  set moved ""
+  if {[catch {nearest_with_room [tree_nets $lane RESET_B 0] [location $buffer] "the reset buffer" 600} source]} {
+    puts $log "  $source"
+    set source ""
+    foreach net [tree_nets $lane RESET_B 1] {
+      set d [net_distance $net [location $buffer]]
+      if {$source eq "" || $d < $source_distance} {
+        set source $net
+        set source_distance $d
+      }
+    }
+    foreach iterm [$source getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set d [distance [location $buffer] [location [$iterm getInst]]]
+      if {$moved eq "" || $d < $moved_distance} {
+        set moved $iterm
+        set moved_distance $d
+      }
+    }
+    $moved disconnect
+    touch $source
+    puts $log "  the reset buffer takes [[$moved getInst] getName] off [$source getName], [format %.0f [expr {$source_distance / $dbu}]] um away"
+  }
+  join_pin $buffer A $source
   join_pin $buffer X $reset
+  if {$moved ne ""} { $moved connect $reset }
   foreach register $lane_flops { join_pin $register RESET_B $reset }
 
   # Scan: the new registers go into the lane's chain at the hop nearest them, in the order of a
@@ -437,6 +506,10 @@ close $chains_in
 close $chains_out
 
 # Wires of the touched nets go, and the router joins the new pins
+set handle [open $::stage_dir/nets_touched.txt w]
+puts $handle "# generated by flow/eco1.tcl: the nets whose pins ECO 1 changes"
+foreach name [dict keys $touched] { puts $handle $name }
+close $handle
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -96,7 +96,7 @@ list_some $lonely
 # Spare ties: every input of a spare cell on a tie cell of its own group, at most eight pins a tie.
 # After an ECO, the spares that it joined (CHECK_JOINED, one name a line) are left out.
 set joined {}
-if {[info exists ::env(CHECK_JOINED)]} {
+if {[info exists ::env(CHECK_JOINED)] && $::env(CHECK_JOINED) ne ""} {
   set handle [open $::env(CHECK_JOINED)]
   foreach line [split [read $handle] \n] {
     if {$line ne "" && ![string match "#*" $line]} { lappend joined $line }

@@ -5,7 +5,7 @@ ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SIGNOFF = signoff run signoff/acr_eco1.toml -j 4
 
-.PHONY: eco1-src eco1-function eco1-synth eco1-start eco1-route eco1-gds eco1-masks
+.PHONY: eco1-src eco1-function eco1-synth eco1-start eco1-route eco1-gds eco1-masks eco1-views eco1-checks eco1-signoff eco1-demo
 
 eco1-src: $(ECO1_SRC)/applied
 
@@ -45,15 +45,20 @@ $(ECO1_DIR)/start.checked: $(STAGE_DIR)/final.def $(STAGE_DIR)/final.gds $(ECO1_
 	touch $@
 
 # The spares joined and routed in metal, then parasitics of the result
+# The ECO runs beside the release's sign-off, so it takes four threads, pinned as NUM_CORES is
 export ECO1_MAX_LAYER ?= Metal5
+ECO1_THREADS = 4
+ECO1_OPENROAD = openroad -no_init -threads $(ECO1_THREADS) -exit
 eco1-route: $(ECO1_DIR)/final.odb
 
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/start.checked flow/eco1.tcl
 	@mkdir -p $(ECO1_DIR)/logs
 	STAGE_DIR=$(ECO1_DIR) ECO1_START=$(STAGE_DIR)/final.odb ECO1_CHAINS_IN=$(STAGE_DIR)/scan_chains.txt \
-	  ECO1_ROUTE=1 $(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1.log
-	STAGE_DIR=$(ECO1_DIR) EXTRACT_ODB=$@ EXTRACT_SPEF=$(ECO1_DIR)/final $(OPENROAD) flow/extract.tcl \
+	  ECO1_ROUTE=1 $(ECO1_OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1.log
+	STAGE_DIR=$(ECO1_DIR) EXTRACT_ODB=$@ EXTRACT_SPEF=$(ECO1_DIR)/final $(ECO1_OPENROAD) flow/extract.tcl \
 	  2>&1 | tee $(ECO1_DIR)/logs/eco1_extract.log
+	python3 scripts/eco1_nets.py $(STAGE_DIR)/final.def $(ECO1_DIR)/final.def \
+	  --touched $(ECO1_DIR)/nets_touched.txt | tee $(ECO1_DIR)/reports/eco1_nets.txt
 
 # GDS: streamed as the release's, filled afresh, and the fill of the unchanged layers taken back
 # from the release
@@ -85,3 +90,66 @@ eco1-masks: $(ECO1_DIR)/final.gds scripts/eco1_masks.py
 
 # The release's DEF and netlist come with its final database
 $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/final.odb ;
+
+# Hand-off views of ECO 1, as the release's
+eco1-views: $(ECO1_DIR)/final.gds
+	$(MAKE) --no-print-directory STAGE_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds views
+
+# The own checks on the ECO's database, each in folders of its own, with the placed database
+# of the release for utilization (the ECO places nothing) and the spares it joined left out of
+# the tie check
+ECO1_CHECK_VARS = STAGE_DIR=$(ECO1_DIR) PLACED_ODB=$(STAGE_DIR)/3_place.odb CHECKS_DIR=$(ECO1_DIR)/checks \
+  GRID_DIR=$(ECO1_DIR)/grid_current GRID_POWER=build/signoff/eco1_power_ ANTENNA_DIR=$(ECO1_DIR)/antenna_strict \
+  DRC_KIT_DIR=$(ECO1_DIR)/drc_kit CHECK_JOINED=$(ECO1_DIR)/spares_joined.txt
+ECO1_CHECKS = check-layout netlist-checks check-views port-clocks check-grid-current check-antenna-strict
+
+eco1-checks:
+	status=0; \
+	python3 scripts/power_workloads.py --config signoff/acr_eco1.toml --work $(ECO1_DIR)/power_workloads \
+	  --out-prefix build/signoff/eco1_power_ || { echo "own check failed: eco1 power workloads"; status=1; }; \
+	for target in $(ECO1_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $$target || { echo "own check failed: eco1 $$target"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco1-masks || { echo "own check failed: eco1-masks"; status=1; }; \
+	exit $$status
+
+# ECO 1 whole: the start checked against the release, the change, its views, then the sign-off of
+# level acr_eco1 and the kit's whole deck in the background beside the own checks
+ECO1_SIGNOFF_WHOLE = signoff run signoff/acr_eco1.toml -j 6
+eco1-signoff: eco1-views eco1-synth eco1-src
+	mkdir -p build/signoff
+	status=0; \
+	$(ECO1_SIGNOFF_WHOLE) --out build/signoff/acr_eco1 > build/signoff/acr_eco1.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) DRC_KIT_GDS=$(ECO1_DIR)/final.gds check-drc-kit \
+	  > build/signoff/eco1-check-drc-kit.log 2>&1 & kit_pid=$$!; \
+	$(MAKE) --no-print-directory eco1-checks eco1-demo || status=1; \
+	wait $$kit_pid || { echo "own check failed: eco1 check-drc-kit"; status=1; }; \
+	tail -n 40 build/signoff/eco1-check-drc-kit.log; \
+	wait $$signoff_pid || status=1; \
+	cat build/signoff/acr_eco1.log; \
+	exit $$status
+
+# The ECO's own checks seen failing: a start database one coordinate off the release, a GDS pair
+# fingerprinted and then moved, and an ECO GDS with a shape added on TopMetal1
+ECO1_DEMO = $(ECO1_DIR)/demo
+define eco1_expect_failure
+	@if $(1) > $(ECO1_DEMO)/$(2).log 2>&1; then echo "$(2): check passed a bad input"; exit 1; fi
+	@grep -q '$(3)' $(ECO1_DEMO)/$(2).log || { echo "$(2): failed, but not with '$(3)'"; exit 1; }
+	@echo "$(2): failed as expected: $$(grep -m1 '$(3)' $(ECO1_DEMO)/$(2).log)"
+endef
+
+eco1-demo:
+	mkdir -p $(ECO1_DEMO)
+	awk '/^COMPONENTS/ { inside = 1 } inside && / PLACED \( / && !done { sub(/PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(STAGE_DIR)/final.def > $(ECO1_DEMO)/moved.def
+	! cmp -s $(STAGE_DIR)/final.def $(ECO1_DEMO)/moved.def
+	$(call eco1_expect_failure,python3 scripts/fingerprint.py --def $(ECO1_DEMO)/moved.def --expect $(ECO1_FINGERPRINT),moved_def,FAIL  fingerprint: def_sha256 differs)
+	python3 scripts/drc_kit.py --draw-pair $(ECO1_DEMO)/pair.gds --gap 3.36
+	python3 scripts/fingerprint.py --gds $(ECO1_DEMO)/pair.gds --write $(ECO1_DEMO)/pair.fingerprint
+	python3 scripts/drc_kit.py --draw-pair $(ECO1_DEMO)/pair_moved.gds --gap 3.40
+	$(call eco1_expect_failure,python3 scripts/fingerprint.py --gds $(ECO1_DEMO)/pair_moved.gds --expect $(ECO1_DEMO)/pair.fingerprint,moved_gds,FAIL  fingerprint: gds_sha256 differs)
+	python3 -c 'import klayout.db as k, sys; l = k.Layout(); l.read(sys.argv[1]); \
+	  l.top_cell().shapes(l.layer(126, 0)).insert(k.DBox(100, 100, 110, 110)); l.write(sys.argv[2])' \
+	  $(ECO1_DIR)/final.gds $(ECO1_DEMO)/top_metal1.gds
+	$(call eco1_expect_failure,python3 scripts/eco1_masks.py $(STAGE_DIR)/final.gds $(ECO1_DEMO)/top_metal1.gds --allowed "$(ECO1_ALLOWED_LAYERS)",top_metal1,FAIL  eco1_masks: layers changed outside the allowed list: TopMetal1)
+	rm -f $(ECO1_DEMO)/top_metal1.gds

@@ -2,6 +2,7 @@
 """Scan shift through every chain of the netlist, checked against the chain list"""
 
 import argparse
+import os
 import re
 from pathlib import Path
 
@@ -36,9 +37,14 @@ def read_chains(path, count):
 
 
 def scan_flops(netlist):
-    """Flip-flops of the netlist by instance name, spares left out"""
+    """Flip-flops of the netlist by instance name, spares left out but those an ECO joined"""
+    joined = set()
+    if os.environ.get("CHECK_JOINED"):
+        joined = {line.strip() for line in sim.need(Path(os.environ["CHECK_JOINED"])).read_text().splitlines()
+                  if line.strip() and not line.startswith("#")}
     names = re.findall(r"^\s*sg13g2_s?df\w+\s+(\\\S+|\w+)", Path(netlist).read_text(), flags=re.M)
-    return [name.lstrip("\\") for name in names if not name.startswith("spare_")]
+    names = [name.lstrip("\\") for name in names]
+    return [name for name in names if not name.startswith("spare_") or name in joined]
 
 
 def build_stimulus(chains):
@@ -169,7 +175,7 @@ def main():
     # Every scan flop of the netlist on a listed chain
     listed = sum(chain.length for chain in chains)
     if listed != len(flops):
-        print(f"FAIL  the chains list {listed} flops, the netlist has {len(flops)} besides the spares")
+        print(f"FAIL  the chains list {listed} flops, the netlist has {len(flops)} besides the unjoined spares")
 
     print(f"scan shift: {passed} of {len(chains)} chains passed, {shifted} of {len(flops)} flops shifted, "
           f"{len(steps)} shifts at 25 MHz")
