@@ -230,7 +230,7 @@ SIGNOFF = signoff run signoff/acr.toml -j 4
 SIGNOFF_WHOLE = signoff run signoff/acr.toml -j 6
 .PHONY: test test-function test-model test-flow
 test:
-	$(MAKE) -j2 test-function test-flow
+	$(MAKE) -j3 test-function test-flow eco1-function
 
 # Coverage joins from RTL freeze on
 test-function: test-model

@@ -9,7 +9,10 @@ TopMetal2 landing columns through on the run 012 databases and the floorplan
 of run 014, from the block's side and from the chip's, and DR-34 from
 running the kit's full DRC deck on a filled GDS with the macros' layouts in
 it. DR-35 comes from the strict antenna check of run 020, and DR-36 from the
-hand-off views of run 022. Each row gives the failing case, its severity, what was changed (or why
+hand-off views of run 022. DR-37 to DR-49 come from a reading of ECO 1 (the
+interface specification's section STATUS.LOST_k and the plan of the change,
+doc/eco1.rst) by a reader with no part in it, who also simulated the
+patched RTL and compared the plan's gate equations with it exhaustively. Each row gives the failing case, its severity, what was changed (or why
 nothing was), and the testbench run or flow check that covers it. Testbench
 runs are named by their ``+test`` argument.
 
@@ -444,3 +447,105 @@ runs are named by their ``+test`` argument.
      - make check-views (each view SDC read back alone must match the flow and give no
        negative slack) on run 023's views, passing at +0.063 ns, and on run 022's, failing at
        -0.017 ns; check-views-demo (negative_setup)
+   * - DR-37
+     - ECO 1 has no model or testbench change. On the patched RTL the released bench
+       fails workload and dchange on the final STATUS (lane 0 reads 0x7007 where the
+       model expects 0x0007), since every tracker locks, loses lock and locks again during
+       acquisition, and nothing tests the new bits.
+     - high
+     - Patches of the model and the testbench in eco/eco1, the bench written from the
+       interface specification by someone other than the author of the RTL patch; the
+       new tests go into existing runs, since the bench has its twelve.
+     - acr_eco1 bench, coverage and mutants (make eco1-function, in make test)
+   * - DR-38
+     - The ECO's start check needs a fingerprint file that did not exist yet, so the
+       flow could not start.
+     - high
+     - The fingerprint of release 1.1's final database (DEF from DIEAREA on, GDS geometry
+       without dates) is committed from run 024's rebuild; streaming and filling that DEF
+       again in another folder gives the same GDS fingerprint.
+     - make eco1-start, and eco1-demo (moved_def, moved_gds)
+   * - DR-39
+     - The scan shift check counts every spare flop out of the netlist, so the 18 joined
+       flops would make the chain list 18 longer than the netlist.
+     - medium
+     - scan_shift.py and the layout check count the spares listed as joined by the ECO
+       (CHECK_JOINED).
+     - make scan-shift on the ECO's netlist (eco1-checks)
+   * - DR-40
+     - Hold on the new hops. A new register joined to an early ungated leaf may feed a
+       late gated register's scan input over a wire with no gate, and spare groups on a
+       140 um grid make hops of hundreds of um.
+     - medium
+     - The new registers enter their chain only at a hop between two ungated registers, and
+       each spare group is taken with a free load on an ungated clock leaf reserved for it
+       (at most 300 um of clock wire). Hold and setup of every mode and corner are judged
+       on the ECO's own extraction; a miss would be mended with unused spare buffers or
+       inverter pairs, not new cells.
+     - acr_eco1 timing (setup and hold, every mode and corner)
+   * - DR-41
+     - The reset buffer was hung on the reset net with room nearest by its driver, which
+       could add a wire of a die's width to a trunk net.
+     - medium
+     - It now takes the net with room that adds the least wire, measured to the net's
+       nearest pin, up to 600 um; where none is that near, it takes the place of one
+       register on the nearest full leaf and drives it with the new registers. At reset
+       release every LOCK_k is 0, so the new registers have D = 0 whatever their release
+       order.
+     - acr_eco1 timing (recovery and removal), antenna and electrical checks
+   * - DR-42
+     - Rerouting may move nets that the ECO never touched, which would change their
+       parasitics unseen.
+     - medium
+     - scripts/eco1_nets.py compares the routing of every net of the two DEF files and
+       lists the nets the router moved besides the touched ones.
+     - make eco1-route (reports/eco1_nets.txt); acr_eco1 timing
+   * - DR-43
+     - The new registers keep their spare names, while the patched RTL's synthesis names
+       them lost[k] and locked_previous[k]; the equivalence check might not pair them.
+     - medium
+     - Left to the check, which matches renamed registers; renaming the instances is the
+       fallback.
+     - acr_eco1 equiv and rtl
+   * - DR-44
+     - The specification gives every LOST time in core cycles, which software and a
+       testbench cannot see across the APB crossing.
+     - medium
+     - The specification now states both outcomes of a clearing write that overlaps a
+       fall at the ports, and that software clears only the bits it read set and reads
+       LOCK again.
+     - interface specification, STATUS.LOST_k; bench regs
+   * - DR-45
+     - "At the next frame" is wrong for LOCK_THR, LOCK_AMP and TRK_EN: a write early in a
+       frame drops LOCK in that same frame.
+     - low
+     - The specification refers to the Shared resources rule instead.
+     - interface specification, STATUS.LOST_k
+   * - DR-46
+     - With AMP_MIN = 0 a disabled tracker can lock, and restoring AMP_MIN then sets LOST
+       of trackers that were never enabled.
+     - low
+     - Stated in the specification, with LOCK_CNT = 0 reading LOCK 0 and a LOCK_CNT write
+       setting LOST only when it makes LOCK fall.
+     - interface specification, STATUS.LOST_k; bench regs
+   * - DR-47
+     - A BIST run during traffic leaves LOCK alone, but the trackers' phases do not advance
+       over the dropped samples, so a locked tracker loses lock a few frames after the
+       lane resumes and LOST is set.
+     - low
+     - Stated in the specification.
+     - bench bist
+   * - DR-48
+     - Software cannot tell release 1.2 from 1.1 through the block: ID, CONFIG and IDCODE
+       are unchanged, and release 1.1 reads LOST as 0.
+     - low
+     - Not changed: the constants lie in the base layers. The specification says that the
+       chip's own version register tells the release.
+     - interface specification, STATUS.LOST_k
+   * - DR-49
+     - The plan said that only one existing pin per tracker changes net (the scan input of
+       the register after the new ones also moves), called the hops tens of um, and
+       claimed the model and testbench patches before they existed.
+     - low
+     - doc/eco1.rst corrected.
+     - doc/eco1.rst

@@ -7,8 +7,10 @@ without a new cell. Every cell of release 1.1 keeps its place and
 orientation, fill and decap cells included, and the logic is built from the
 spare groups that the flow placed for this purpose. Release 1.2 carries the
 change. The RTL, model and testbench changes are patches in eco/eco1 that
-make applies to a copy of the release's sources in build/eco1/src, and
-flow/eco1.tcl makes the change on release 1.1's final database.
+make applies to a copy of the release's sources in build/eco1/src (make
+eco1-src), and flow/eco1.tcl makes the change on release 1.1's final
+database once its fingerprint matches the one recorded for the release
+(make eco1-start).
 
 Logic
 -----
@@ -40,6 +42,7 @@ equivalence check proves the two forms equal.
 
 Per lane this takes 6 scan flops, 12 NAND2, 7 inverters, 3 AND2, 3 A21OI
 and one BUF8 for the reset (below), 32 cells, and 96 over the three lanes.
+The unused NOR2 and MUX2 of every group remain for later changes.
 
 Spares
 ------
@@ -47,60 +50,83 @@ Spares
 The flow placed 156 spare groups on a 140 um grid clear of the macros. Each
 group holds two each of NAND2, NOR2, AND2 and INV4, one BUF8, MUX2, A21OI and
 one scan flop with reset (sg13g2_sdfrbpq_1), and ties every input low.
-For each lane the script takes the six free groups nearest the slice's
-request, write and word[1] registers, and gives each cell of a tracker the
-nearest free spare of its kind among them. Inputs that the change does not
-use stay on their ties.
+Free clock-leaf loads are few near the register slices, so for each lane
+the script takes six groups one at a time from the thirty free groups
+nearest the slice's request, write and word[1] registers. Each is scored by
+its distance to the slice plus three times the clock wire to the nearest
+ungated leaf that still has room, and that leaf load is reserved for the
+group's scan flop. The two registers of each tracker come from these six
+groups. Every gate is the free spare of its kind nearest the cells it joins,
+in any group: the lock inverter and fall NAND2 near the tracker's lock
+comparator and the new LOCK register, the clear NAND2 near the data
+register, the read A21OI and inverter at the read data register. Inputs
+that the change does not use stay on their ties.
 
 Nets cut and joined
 -------------------
 
-Only one existing pin per tracker changes net: the D pin of
+Two existing pins per tracker change net and one per lane. The D pin of
 ``reg_rdata[12 + k]`` leaves the read mux's net and joins the new read
-value. The read mux's net keeps its driver and feeds the A21OI instead.
-Every other existing net only gains loads: ``locked[k]`` (two), the Q nets
-of request, word[1] (one each), write (two) and ``data[12 + k]`` (one), a
-clock leaf, a scan enable net and a reset net per new register or lane, and
-the scan hop that the new registers join. A net that would exceed the kit's
-fanout limit of 8 loads stops the script.
+value, while the read mux's net keeps its driver and feeds the A21OI. In
+each lane, the scan input of the register that follows the new ones in its
+chain leaves the previous register's Q and joins the last new register's Q.
+Where a lane's reset buffer takes the place of a register on a full reset
+leaf (below), that register's reset pin moves to the buffer's output. Every
+other existing net only gains loads: ``locked[k]`` (two), the Q nets of
+request, word[1] (one each), write (two) and ``data[12 + k]`` (one), a clock
+leaf and a scan enable net per new register, a reset net per lane, and the
+Q net of the register before the new ones in the chain. A net that would
+exceed the kit's fanout limit of 8 loads stops the script, and
+reports/eco1_changes.txt lists every pin joined.
 
 Clock, reset and scan enable
 ----------------------------
 
-* Clock: each new register joins the nearest leaf net of its lane's
-  ungated clock tree that has fewer than 8 loads. A leaf behind the lane's
-  clock gate is never taken, since the tracker and comb clock stops between
-  frames.
-* Reset: every reset net near the register slices carries 8 loads, so one
-  spare BUF8 per lane is joined to the nearest net of the core reset tree
-  with room and drives the lane's six new registers. The reset is the same
-  core reset as the rest of the lane: asserted asynchronously, released
-  through the core reset synchronizer, and in scan mode taken from rst_n.
-* Scan enable: the nearest net of the scan enable tree with room.
+* Clock: each new register takes the leaf load reserved for its group, on
+  its lane's ungated clock tree, with at most 300 um of wire to the leaf's
+  nearest pin. A leaf behind the lane's clock gate is never taken, since the
+  tracker and comb clock stops between frames.
+* Reset: one spare BUF8 per lane drives the lane's six new registers. It
+  hangs on the net of the core reset tree with room that adds the least
+  wire, up to 600 um. Where none is that near, it takes the place of the
+  nearest register on the nearest full reset leaf and drives that register
+  too. The reset is the same core reset as the rest of the lane: asserted
+  asynchronously, released through the core reset synchronizer, and in scan
+  mode taken from rst_n. At release every LOCK_k is 0, so both new registers
+  have D = 0 whatever their release order.
+* Scan enable: the nearest net of the scan enable tree with room, up to
+  400 um.
 
 Scan
 ----
 
-The six new registers of a lane go into one chain of that lane, at the
-register-to-register hop nearest them, in the order of a nearest-neighbour
-walk from the hop's first register. One chain per lane grows by six, to at
-most 201 registers (limit 300), on the clk domain and within its lane.
-flow/eco1.tcl traces every chain again and writes the list that the scan
-shift simulation reads.
+The six new registers of a lane go into one chain of that lane, at the hop
+nearest them between two registers on the ungated clock with nothing
+between, in the order of a nearest-neighbour walk from the hop's first
+register. Hops between spare groups run over one to a few hundred um. One
+chain per lane grows by six, to at most 201 registers (limit 300), on the
+clk domain and within its lane. flow/eco1.tcl traces every chain again and
+writes the list that the scan shift simulation reads.
 
 Timing and routing
 ------------------
 
-No new cell means no new buffer. The new paths start at a register and pass
-at least one gate, or a scan hop of tens of um, before the next register.
-Hold and setup are checked in every mode at the slow and fast corners with
-the ECO's extracted parasitics, and by the sign-off level acr_eco1.
+No new cell means no new buffer. Every new path starts at a register and
+passes at least one gate or a scan hop of tens to hundreds of um before the
+next register. Hold and setup are judged in every mode at the slow and fast
+corners with the ECO's own extracted parasitics, by the sign-off level
+acr_eco1. A hold miss would be mended with unused spare buffers or inverter
+pairs on the failing path.
 
 The wires of every touched net are removed and the router joins the pins
 again (incremental global route, then detailed route) on Metal2 to Metal5,
-with the Metal1 pin access that the cells need. A metal-only change can
-add no antenna diode, so an antenna fault stops the stage. The masks that
-may change are Metal1 to Metal5 and Via1 to Via4. The GDS is streamed as
-the release's, Metal1 to Metal5 are filled again by the flow's own fill
-rules, and every other layer keeps the release's fill shapes exactly.
-make eco1-masks compares the two GDS files layer by layer.
+with the Metal1 pin access that the cells need. A metal-only change can add
+no antenna diode, so long new nets are mended with layer jumpers only
+(repair_antennas -jumper_only) before each of up to four rounds of the
+router, and a fault left after them stops the stage. scripts/eco1_nets.py
+lists every net whose routing differs from the release, split into the
+touched nets and those the router moved. The masks that may change are
+Metal1 to Metal5 and Via1 to Via4. The GDS is streamed as the release's,
+Metal1 to Metal5 are filled again by the flow's own fill rules, and every
+other layer keeps the release's fill shapes exactly. make eco1-masks
+compares the two GDS files layer by layer.
