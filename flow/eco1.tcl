@@ -102,6 +102,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: [dict size $groups] spare groups"
 set used_groups {}
+set all_groups [dict keys $groups]
 set group_leaf [dict create]
 
 proc group_location {group} {
@@ -278,18 +279,18 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
   set status_write [new_net "eco1_lane${lane}_status_write"]
   set write_n [new_net "eco1_lane${lane}_write_n"]
   set status_read [new_net "eco1_lane${lane}_status_read"]
-  set gate [take sg13g2_and2_2 $lane_groups $anchor]
+  set gate [take sg13g2_and2_2 $all_groups $anchor]
   join_pin $gate A [pin_net $request Q]
   join_pin $gate B [pin_net $word Q]
   join_pin $gate X $request_word
-  set gate [take sg13g2_and2_2 $lane_groups $anchor]
+  set gate [take sg13g2_and2_2 $all_groups $anchor]
   join_pin $gate A $request_word
   join_pin $gate B [pin_net $write Q]
   join_pin $gate X $status_write
-  set gate [take sg13g2_inv_4 $lane_groups $anchor]
+  set gate [take sg13g2_inv_4 $all_groups $anchor]
   join_pin $gate A [pin_net $write Q]
   join_pin $gate Y $write_n
-  set gate [take sg13g2_and2_2 $lane_groups $anchor]
+  set gate [take sg13g2_and2_2 $all_groups $anchor]
   join_pin $gate A $request_word
   join_pin $gate B $write_n
   join_pin $gate X $status_read
@@ -314,44 +315,48 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     set read_n [new_net "eco1_lane${lane}_read_n_$k"]
     set read_value [new_net "eco1_lane${lane}_read_$k"]
 
-    # LOCK of the previous cycle and the sticky flag
+    # LOCK of the previous cycle and the sticky flag, from the groups with a clock leaf reserved
     set register [take sg13g2_sdfrbpq_1 $lane_groups $point]
     join_pin $register D $locked
     join_pin $register Q $previous
     lappend lane_flops $register
+    set previous_flop $register
     set register [take sg13g2_sdfrbpq_1 $lane_groups $point]
     join_pin $register D $lost_next
     join_pin $register Q $lost
     lappend lane_flops $register
+    set lost_flop $register
 
-    # lost_next = fall | lost & ~(status write & data bit)
-    set gate [take sg13g2_inv_4 $lane_groups $point]
+    # lost_next = fall | lost & ~(status write & data bit), each gate from the free spare nearest
+    # the cells it joins, in any group
+    set near_lock [centroid [list [driver_of $locked] $previous_flop]]
+    set gate [take sg13g2_inv_4 $all_groups $near_lock]
     join_pin $gate A $locked
     join_pin $gate Y $locked_n
-    set gate [take sg13g2_nand2_2 $lane_groups $point]
+    set gate [take sg13g2_nand2_2 $all_groups $near_lock]
     join_pin $gate A $previous
     join_pin $gate B $locked_n
     join_pin $gate Y $fall_n
-    set gate [take sg13g2_nand2_2 $lane_groups $point]
+    set gate [take sg13g2_nand2_2 $all_groups [centroid [list $data $lost_flop]]]
     join_pin $gate A $status_write
     join_pin $gate B [pin_net $data Q]
     join_pin $gate Y $clear_n
-    set gate [take sg13g2_nand2_2 $lane_groups $point]
+    set gate [take sg13g2_nand2_2 $all_groups [location $lost_flop]]
     join_pin $gate A $lost
     join_pin $gate B $clear_n
     join_pin $gate Y $hold_n
-    set gate [take sg13g2_nand2_2 $lane_groups $point]
+    set gate [take sg13g2_nand2_2 $all_groups [centroid [list $lost_flop $read_flop]]]
     join_pin $gate A $fall_n
     join_pin $gate B $hold_n
     join_pin $gate Y $lost_next
 
     # Read data bit: with no write in a read cycle lost_next is lost | fall
-    set gate [take sg13g2_a21oi_2 $lane_groups $point]
+    set gate [take sg13g2_a21oi_2 $all_groups [location $read_flop]]
     join_pin $gate A1 $status_read
     join_pin $gate A2 $lost_next
     join_pin $gate B1 $read_next
     join_pin $gate Y $read_n
-    set gate [take sg13g2_inv_4 $lane_groups $point]
+    set gate [take sg13g2_inv_4 $all_groups [location $read_flop]]
     join_pin $gate A $read_n
     join_pin $gate Y $read_value
     set iterm [$read_flop findITerm D]
@@ -530,15 +535,48 @@ if {!$::env(ECO1_ROUTE)} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO1_MAX_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(ECO1_MAX_LAYER)
 global_route -end_incremental -allow_congestion
+
+# A metal-only change can add no diode. Each net that still breaks its antenna rule after the
+# router loses its wires, is routed globally again with layer jumpers only, and the router joins
+# it again, for up to three rounds; a fault left then stops the stage. Jumpers put in before the
+# first round, over every touched net, left a clock buffer's pin without an access point
+# (DRT-1231).
+proc antenna_nets {report} {
+  set nets {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} { set current $name }
+    if {[string match *VIOLATED* $line] && [lsearch -exact $nets $current] < 0} { lappend nets $current }
+  }
+  close $handle
+  return $nets
+}
+
 detailed_route \
   -output_drc $reports/eco1_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-
-# A metal-only change can add no diode, so an antenna fault stops the stage
+set round 0
+while {[set antennas [check_antennas -report_file $reports/eco1_antennas_$round.rpt]] > 0 && $round < 3} {
+  set nets [antenna_nets $reports/eco1_antennas_$round.rpt]
+  puts "eco1: $antennas antenna faults after round $round of the router: $nets"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  repair_antennas -jumper_only -ratio_margin 20
+  detailed_route \
+    -output_drc $reports/eco1_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  incr round
+}
 set antennas [check_antennas -report_file $reports/eco1_antennas.rpt]
 if {$antennas > 0} {
-  error "eco1: $antennas nets break the antenna rules"
+  write_db $::stage_dir/antenna_faults.odb
+  error "eco1: $antennas nets break the antenna rules (database in antenna_faults.odb)"
 }
 global_connect
 

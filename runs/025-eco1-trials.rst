@@ -1,0 +1,61 @@
+ECO 1 trials on release 1.1's database
+======================================
+
+Run 025 is a set of trials of flow/eco1.tcl on run 024's databases, each run by hand in a scratch
+folder outside the repository, before ``make eco1-route`` was run as a whole. None of them gave a
+database that the stage accepts, so ECO 1 has no routed database, GDS, views or sign-off yet.
+
+The script joins 96 spares over the three lanes (per lane 6 scan flops, 12 NAND2, 7 inverters,
+3 AND2, 3 A21OI and a BUF8 for the reset), cuts the D pin of each ``reg_rdata[12 + k]`` and the scan
+input of one register per lane, and removes the wires of 237 to 244 nets for the router. Every
+trial from the tree database on chose a free clock-leaf load within 300 um for each new register,
+and lengthened chains 1, 21 and 35 from 194 to 200 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Start
+     - Change from the one before
+     - Result
+   * - 1
+     - 4_2_cts.odb and 4_cts.odb
+     - edits only, no routing
+     - the reset leaves near the slices all carry 8 loads, and lane 2's nearest free clock leaf
+       lay 375 um from a new register; the group choice, clock reservation and reset rules of
+       doc/eco1.rst came from these runs
+   * - 3
+     - final.odb
+     - whole script, all gates from the lane's six groups, 4 threads
+     - routed clean in 20 min, then 4 nets over the antenna rule (cumulative ratios 237 to 469
+       against 200): lane 1 lost_next_1 and lost_2, lane 2 locked_previous_0 (a scan hop) and
+       read_0 (466 um to the read data register)
+   * - 4
+     - final.odb
+     - each gate from the free spare nearest the cells it joins, in any group; layer jumpers
+       (repair_antennas -jumper_only) before the router
+     - stopped by the router: ``[ERROR DRT-1231] Pin clkbuf_7_79__f_clk_regs/X does not have
+       access point``, the driver of a touched clock leaf
+   * - 5
+     - final.odb
+     - jumpers only after the router, over every touched net, 8 threads
+     - 2 nets over the rule after each round; the jumper pass found them but the router kept
+       their wires
+   * - 6
+     - final.odb
+     - each round removes the wires of the nets over the rule, routes them globally again,
+       puts in jumpers and runs the router
+     - ``eco1_lane0_lost_2`` and ``eco1_lane1_reset`` over the rule after rounds 0 and 1; the
+       global router still found one fault after its jumpers
+   
+The two nets left are long ones: lane 1's reset net runs from its BUF8 to six registers spread
+over six spare groups, and lane 0's lost_2 joins a flag register to a NAND2 and to the next
+register of its scan chain. No diode can be added, since ECO 1 adds no cell. Neither the placement
+of the gates (trial 5 against trial 3) nor jumpers on the faulty nets (trials 5 and 6) cleared
+them. The next steps are to split such a net with an unused spare BUF8 near its far loads, to
+order the scan hops so that no hop crosses the lane's groups twice, and to keep these nets below
+Metal4 so that no lower segment hangs on a gate alone until an upper layer joins it.
+
+Not checked: no trial reached extraction, timing, the GDS, the mask comparison or any check of
+the acr_eco1 level but its function checks. Trial 2 was a routed run from 5_3_fill.odb, stopped
+once the final database existed.

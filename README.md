@@ -20,38 +20,58 @@ doc/layout_placed.png shows the placement by lane (run 008).
 
 ## Status
 
-The design is **signed off**. Run 023 (runs/023) is one `make signoff` of
-commit `8d86426` from a fresh clone with an empty build folder at
-NUM_CORES = 12, with sign-off 1.6d. Its sign-off gave `SIGNOFF PASS acr:
-29 passed`, with signoff/pending empty, and `make signoff-release`
-(`signoff run --release`) on the same build gave
+Release 1.1 is **signed off**, and ECO 1 is **open** (not signed off).
+
+| Release | Design commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | `554885b` (recorded at `9d7e83b`) | runs/019 | SIGNOFF PASS, but not fit for tapeout (DR-34) | first signed-off design |
+| 1.1 | `8d86426` (recorded at `339b4c1`) | runs/023 | SIGNOFF PASS, 29 passed; `--release` 30 passed | the two SRAMs of a row 3.36 um apart; output port hold repaired with 0.15 ns margin |
+| 1.2 | not made | - | ECO 1 open | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
+
+Releases are named by commit; the repository carries no tags.
+
+Run 023 (runs/023) is one `make signoff` of commit `8d86426` from a fresh
+clone with an empty build folder at NUM_CORES = 12, with sign-off 1.6d. Its
+sign-off gave `SIGNOFF PASS acr: 29 passed`, with signoff/pending empty,
+and `make signoff-release` (`signoff run --release`) on the same build gave
 `SIGNOFF PASS acr: 30 passed`, the recorded figures included. Its DRC notes
 that the kit's extra rules were not run for a release of over 10,000
-cells; `make check-drc-kit` runs them. Release 1.1 is
-that commit's design, tagged `v1.1` on the commit that records it. Main
-has moved on since only by a stricter view check (a negative slack in a
-view SDC now fails, commit `7a29056`), which changes no stage of the flow
-and passes on run 023's views. Every own
-check and each of their demonstrations passed in the same run, and the kit's
-whole DRC deck on the filled GDS with the SRAMs' own layouts
-(`make check-drc-kit`) completed all 39 tables and found only the 6,144
-off-grid pin markers inside the macros, which the check allows.
+cells; `make check-drc-kit` runs them. Every own check and each of their
+demonstrations passed in the same run, and the kit's whole DRC deck on the
+filled GDS with the SRAMs' own layouts completed all 39 tables and found
+only the 6,144 off-grid pin markers inside the macros, which the check
+allows. flow/config.mk now pins NUM_CORES at 12, the count of run 023,
+since the placer and routers repeat a database exactly only at a fixed
+thread count.
 
-Run 023 is the third whole run since the two SRAMs of a row were set apart
-(DR-34). It stands them 3.36 um apart (seven sites, SRAM_PAIR_GAP), where
-runs 020 and 022 had 0.96 um. At 0.96 um the sign-off's DRC, which reads
-the macros' wells without the ties inside them, found 60 markers of NBL.c,
-NBL.d and NW.b1 in the gaps and they stood as 'tool:' rows. At 3.36 um it
-finds none. The ECO also repairs the output ports' hold with 0.15 ns more
-margin (DR-36), so the hand-off views now read +0.063 ns of hold at the fast
-corner, where run 022's read -0.017 ns.
+Run 024 (runs/024-release-rebuild) rebuilt release 1.1 from a fresh clone
+of commit `4d0bd8b` on a new machine, with those settings. Every figure
+along the flow and at sign-off equals run 023's (global route -0.760 then
++0.048 ns, 185 hold buffers, setup +0.16753 ns, hold +0.0898 ns,
+118.99 mW, 75,971 cells, 40 chains of 7,364 flops). Its sign-off failed only
+the lock check, since the lock has held ECO 1's limits file since after that
+commit; the other 29 checks passed, the record check included. The
+fingerprint of its final DEF and GDS is release 1.1's
+(eco/eco1/release-1.1.fingerprint).
 
-Release 1.0 (tag `v1.0`, run 019 of commit `554885b`) is not fit for
-tapeout: its two SRAMs of each row abut, and the kit's whole deck with the
-macros' layouts finds M1.b markers at the shared edges that the sign-off's
-DRC does not count (DR-34). Release 1.1 replaces it. The RTL is frozen at
-`3cb4af2`. The figures below come from run 023 unless a row names another
-run.
+ECO 1 adds sticky loss-of-lock bits LOST_k to each lane's STATUS register
+(interface specification, section STATUS.LOST_k) in metal only, on the
+spare cells of release 1.1 (doc/eco1.rst). Its RTL, model and testbench
+changes are patches in eco/eco1 that make applies to a copy of the
+release's sources (`make eco1-src`), and it has its own sign-off level,
+`acr_eco1` (signoff/acr_eco1.toml, with the locked limits). Its function
+checks pass and run in `make test`. The metal-only change does not yet
+route within the antenna rules: on run 024's database the router leaves two
+long new nets over the rule (runs/025-eco1-trials), and a change can add no
+diode, so ECO 1 has no routed database, GDS, views or sign-off, release 1.2
+is not made, and release 1.1 stays the signed-off design. `make signoff`
+therefore fails in its ECO 1 part until that is mended.
+
+Release 1.0 is not fit for tapeout: its two SRAMs of each row abut, and
+the kit's whole deck with the macros' layouts finds M1.b markers at the
+shared edges that the sign-off's DRC does not count (DR-34). Release 1.1
+replaces it. The RTL is frozen at `3cb4af2` (and in the lock). The figures
+below come from run 023 unless a row names another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,8 +142,15 @@ Closed:
   slack in a view, run by hand on run 023's views, where it passes, and on
   run 022's, where it fails on the -0.017 ns), the tapeout checklist, the BIST and scan records and the
   integration notes (doc/);
-* release 1.1 (tag `v1.1`), the design of commit `8d86426` as run 023 built
-  it.
+* release 1.1, the design of commit `8d86426` as run 023 built it, and its
+  fingerprint (eco/eco1/release-1.1.fingerprint), which the ECO's start must
+  match;
+* ECO 1's specification, RTL, model and testbench patches, its function
+  checks (bench, coverage 100% of lines and 99.5% of branches, mutants 29 of
+  30 and 17 of 20, in `make test`), and the design review of its plan
+  (DR-37 to DR-49);
+* `make check-drc-kit` runs a table whose klayout crashed once more on its
+  own, and passes only when every table completes (runs/024-drc-kit-crash).
 
 Open:
 
@@ -142,7 +169,22 @@ Open:
   shorts the followpin across each cell. The grid-current check replaces each
   pin with one small square in memory; the sign-off drop is taken as the
   sign-off run gives it;
-* the strict antenna check allows 1.1 times each limit (220 on metal).
+* the strict antenna check allows 1.1 times each limit (220 on metal);
+* ECO 1 is not signed off: flow/eco1.tcl leaves two long new nets over the
+  antenna rule after three rounds of the router with layer jumpers
+  (runs/025-eco1-trials), so nothing after its routing has run (timing,
+  extraction, GDS and fill, masks, views, the acr_eco1 sign-off and its own
+  checks, the kit's deck on its GDS), and its integration notes, checklist,
+  scan and BIST records are not written;
+* the bench's same-cycle sweep for LOST_k assumes that a read and a write
+  reach the lane the same number of clk edges after an aligned setup edge,
+  which the interface specification does not state; natural loss of lock
+  in traffic is exercised on lane 0, tracker 0 only, the other trackers
+  falling by register writes; no gate-level run of the ECO exists;
+* the kit's deck crash seen on another machine was not reproduced
+  (runs/024-drc-kit-crash); the check now retries a crashed table once;
+* the repository records release 1.1's fingerprint from run 024's rebuild,
+  since run 023's own files were not kept.
 
 The design is flat, one level, so there is no flat-timing-across-levels script.
 
@@ -157,7 +199,7 @@ result. `build/` holds all outputs.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, then the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | every stage to the filled GDS and the views, then the sign-off and the kit's whole DRC deck in the background beside power on both workloads and the other own checks (run 023 at NUM_CORES = 12: the flow to the GDS in 1 hour 54 minutes, the views 6 minutes, the sign-off 58 minutes, the kit's deck 1 hour 42 minutes, and the whole make 3 hours 44 minutes) |
+| `make signoff` | every stage to the filled GDS and the views, then the sign-off and the kit's whole DRC deck in the background beside power on both workloads and the other own checks, and ECO 1 whole (`make eco1-signoff`) beside them (run 023, before ECO 1 was part of it, at NUM_CORES = 12: the flow to the GDS in 1 hour 54 minutes, the views 6 minutes, the sign-off 58 minutes, the kit's deck 1 hour 42 minutes, and the whole make 3 hours 44 minutes) |
 | `make synth LANES=3` | ORFS synthesis and cell counts |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow by stage, each saving its database |
 | `make views` | GDS, LEF, Liberty for the slow, typical and fast corners (each in a session of its own), netlist, SPEF, an SDC for each mode and corner, and the scan chain list |
@@ -166,6 +208,9 @@ result. `build/` holds all outputs.
 | `make check-floorplan`, `make check-layout` | floorplan and layout targets on the placed or final database |
 | `make check-grid-current`, `make check-antenna-strict` | supply-grid current against the kit's DC limits, and the kit's antenna deck made strict for nets that cross an SRAM edge, on the final database and GDS |
 | `make check-drc-kit` | the kit's whole DRC deck on the filled GDS with the SRAMs' own layouts (about an hour on eight threads) |
+| `make eco1-src`, `make eco1-function`, `make eco1-synth` | ECO 1: the release's sources with the patches of eco/eco1 in build/eco1/src, the function checks of level acr_eco1, and the patched RTL synthesized for its equivalence check |
+| `make eco1-start`, `make eco1-route`, `make eco1-gds`, `make eco1-masks` | ECO 1 on the release's final database: its fingerprint checked, the spares joined and routed in metal (flow/eco1.tcl), the GDS with the changed metals filled again, and the masks compared with the release's |
+| `make eco1-views`, `make eco1-checks`, `make eco1-signoff`, `make eco1-demo` | ECO 1's hand-off views, its own checks, its whole sign-off beside the kit's deck, and its checks shown failing on bad inputs |
 | `make signoff-release` | `signoff run --release` on the build of a `make signoff` whose sign-off wrote runs/signoff.csv with `--record` |
 | `make scan-shift`, `make four-state`, `make bist-netlist` | the netlist simulations on the final database |
 | `python3 scripts/power_workloads.py` | power and drop on both workloads |
