@@ -504,8 +504,8 @@ runs are named by their ``+test`` argument.
      - The new registers keep their spare names, while the patched RTL's synthesis names
        them lost[k] and locked_previous[k]; the equivalence check might not pair them.
      - medium
-     - Left to the check, which matches renamed registers; renaming the instances is the
-       fallback.
+     - Left to the check, which matches renamed registers. On the database of ECO trial 6
+       (runs/025) the equivalence check passed 6 of 6 items with the spare names.
      - acr_eco1 equiv and rtl
    * - DR-44
      - The specification gives every LOST time in core cycles, which software and a

@@ -56,6 +56,29 @@ them. The next steps are to split such a net with an unused spare BUF8 near its 
 order the scan hops so that no hop crosses the lane's groups twice, and to keep these nets below
 Metal4 so that no lower segment hangs on a gate alone until an upper layer joins it.
 
+Checks of level acr_eco1 on trial 6's database
+----------------------------------------------
+
+Trial 6 wrote its database as it stood with the two antenna faults, and three logic checks of
+level acr_eco1 ran on it (``signoff run signoff/acr_eco1.toml --only frozen,equiv,structure``):
+
+::
+
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  equiv        6 of 6 items passed, 39 s
+            note: compared only with scan_en = 0, scan_mode = 0
+    FAIL  frozen       5 of 14 items passed, 76 s
+            fail layer/Metal1: 208 changes: bus_rdata[99] (Via1_XY new at 464.64 913.5), ...
+
+The equivalence check paired the spare-named registers with the patched RTL's lost[k] and
+locked_previous[k] by itself (DR-43). The frozen table then listed Metal1 to Metal5 and Via1 to
+Via4 under ``layers``, which names the layers that must keep their wires, so it failed on exactly
+the layers the ECO changes. With ``layers`` set to TopVia1, TopMetal1, TopVia2 and TopMetal2 and the
+changed layers named in its reason, the check passed 9 of 9 items: base_layers, pins, pin_order,
+outline, ports and the four top layers. Its figures were cells_added, cells_removed,
+cells_resized and cells_moved 0, and nets_rerouted 293 (244 touched by the ECO, the rest moved by
+the router).
+
 Not checked: no trial reached extraction, timing, the GDS, the mask comparison or any check of
-the acr_eco1 level but its function checks. Trial 2 was a routed run from 5_3_fill.odb, stopped
+the acr_eco1 level but its function checks and the three logic checks above. Trial 2 was a routed run from 5_3_fill.odb, stopped
 once the final database existed.

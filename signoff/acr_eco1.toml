@@ -8,11 +8,14 @@ synth = "build/eco1/orfs/results/ihp-sg13g2/acr/lanes3/1_2_yosys.v"
 odb = "build/eco1/final.odb"
 gds = "build/eco1/final.gds"
 
-# Release 1.1's final database is the start. Only wires, vias and fill of the listed layers change.
+# Release 1.1's final database is the start. The change joins spares in metal: Metal1 to Metal5
+# and Via1 to Via4 change, the layers listed here keep every wire, via and fill shape, and the
+# base layers keep every cell, the joined spares among them, in its place.
 [frozen]
 start = "build/acr/lanes3/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 1 is a metal-only change on release 1.1's spares; the masks of Metal1 to Metal5 and Via1 to Via4 change"
 
 # No cell added, removed, moved or resized: the change is in metal only
 [[goal]]
