@@ -121,9 +121,12 @@ pairs on the failing path.
 The wires of every touched net are removed and the router joins the pins
 again (incremental global route, then detailed route) on Metal2 to Metal5,
 with the Metal1 pin access that the cells need. A metal-only change can add
-no antenna diode, so long new nets are mended with layer jumpers only
-(repair_antennas -jumper_only) before each of up to four rounds of the
-router, and a fault left after them stops the stage. scripts/eco1_nets.py
+no antenna diode. A net that breaks its antenna rule after the router loses
+its wires, is routed globally again with layer jumpers only
+(repair_antennas -jumper_only) and is joined again by the router, for up to
+three rounds, and a fault left after them stops the stage. In the trials of
+runs/025 two long new nets were still over the rule after three rounds, so
+the stage does not yet complete. scripts/eco1_nets.py
 lists every net whose routing differs from the release, split into the
 touched nets and those the router moved. The masks that may change are
 Metal1 to Metal5 and Via1 to Via4. The GDS is streamed as the release's,
