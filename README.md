@@ -184,7 +184,9 @@ Open:
 * the kit's deck crash seen on another machine was not reproduced
   (runs/024-drc-kit-crash); the check now retries a crashed table once;
 * the repository records release 1.1's fingerprint from run 024's rebuild,
-  since run 023's own files were not kept.
+  since run 023's own files were not kept;
+* `make test` takes about 51 minutes, against an aim of 30, because ECO 1's
+  testbench compiles for about 29 minutes in Verilator.
 
 The design is flat, one level, so there is no flat-timing-across-levels script.
 
@@ -216,7 +218,11 @@ result. `build/` holds all outputs.
 | `python3 scripts/power_workloads.py` | power and drop on both workloads |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
-CI (`.ci/run`) installs what it uses and calls `make test`.
+CI (`.ci/run`) installs what it uses and calls `make test`. On a clean clone
+of `2cc57f6` with an empty HOME it passed in 51 minutes, most of it in the
+compilation of ECO 1's testbench (about 29 minutes), which is listed to be
+made shorter; later commits change only the acr_eco1 frozen table and
+documents.
 
 ## Layout of the repository
 
