@@ -50,16 +50,31 @@
        expected_q[k].delete();
        last_accept[k] = -1000;
        held_known[k] = 1'b0;
-@@ -548,11 +560,41 @@
+@@ -548,11 +560,56 @@
        apb_done_time = $realtime;
        if (error && !write && rdata != 0) fail($sformatf("APB read of %03h with PSLVERR returned %s", addr, hex32(rdata)));
      end
-+    lost_monitor(write, addr, wdata, rdata, error, done);
++    // The monitor runs once for every transfer from one process, so that the checks are not
++    // compiled into each call of this task
++    monitor_write = write;
++    monitor_addr = addr;
++    monitor_wdata = wdata;
++    monitor_rdata = rdata;
++    monitor_error = error;
++    monitor_done = done;
++    -> monitor_transfer;
      @(negedge pclk);
      apb_psel = 1'b0;
      apb_penable = 1'b0;
    endtask
  
++  bit monitor_write, monitor_error, monitor_done;
++  logic [11:0] monitor_addr;
++  logic [31:0] monitor_wdata, monitor_rdata;
++  event monitor_transfer;
++  always @(monitor_transfer)
++    lost_monitor(monitor_write, monitor_addr, monitor_wdata, monitor_rdata, monitor_error, monitor_done);
++
 +  // Once a read has shown LOCK_k = 1, a read of LOCK_k = 0 must show LOST_k = 1, and a LOST_k read as 1 stays 1
 +  // until a write of 1 to it or rst_n. A write that preset_n dropped may have cleared it. A read that began
 +  // before the last rst_n holds values from before the reset and is skipped.
@@ -92,7 +107,7 @@
    task automatic apb_write(logic [11:0] addr, logic [31:0] data);
      logic [31:0] rdata;
      bit error, done;
-@@ -863,7 +905,7 @@
+@@ -863,7 +920,7 @@
    // test cases
  
    task automatic load_case(string name);
@@ -101,7 +116,7 @@
      case_name = name;
      foreach (meta_mem[i]) meta_mem[i] = '1;
      foreach (in_mem[i]) in_mem[i] = '1;
-@@ -952,6 +994,214 @@
+@@ -952,6 +1009,214 @@
      if (latency_seen >= 0) $display("FIGURE latency_cycles %0d", latency_seen);
    endtask
  
@@ -316,7 +331,7 @@
    // runs
  
    task automatic test_workload();
-@@ -968,14 +1218,22 @@
+@@ -968,14 +1233,22 @@
      $display("FIGURE cycles_per_sample %0.3f", mean / LANES);
      check_final();
  
@@ -341,7 +356,7 @@
    endtask
  
    task automatic test_spacing();
-@@ -985,15 +1243,17 @@
+@@ -985,15 +1258,17 @@
  
      // LOCK_AMP above every amplitude drops LOCK in the next frame, and the outputs do not change
      for (int k = 0; k < LANES; k++) begin
@@ -361,7 +376,7 @@
    endtask
  
    // Traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words.
-@@ -1035,7 +1295,17 @@
+@@ -1035,7 +1310,17 @@
        apb_expect(lane_addr(k, OFF_DELAY), '1, clamp_delay(d), $sformatf("lane %0d new DELAY", k));
        note($sformatf("lane %0d DELAY %0d before sample %0d", k, d, case_event_at));
      end
@@ -380,7 +395,7 @@
      check_final();
    endtask
  
-@@ -1084,6 +1354,17 @@
+@@ -1084,6 +1369,17 @@
          end
        join_none
      end
@@ -398,7 +413,7 @@
      // sample K-1 is driven half a cycle before the edge where this loop ends
      for (int k = 0; k < LANES; k++)
        while (lane_progress[k] != case_event_at - 1) @(posedge clk);
-@@ -1092,25 +1373,37 @@
+@@ -1092,25 +1388,37 @@
      repeat (200) @(negedge clk);
      apb_expect(REG_BIST, BIST_BUSY, BIST_BUSY, "BIST.BUSY during the run");
      expect_lanes_stopped(1'b1, "during BIST");
@@ -437,7 +452,7 @@
      repeat (BIST_CYCLES) @(negedge clk);
      mbist_read(status);
      if (status[0] || status[1]) fail($sformatf("MBIST_STATUS %05h after trst_n stopped the run", status));
-@@ -1203,6 +1496,38 @@
+@@ -1203,6 +1511,38 @@
                     short_pulse ? "10 ns rst_n pulse" : "rst_n", access_name(write), delay, outcome));
    endtask
  
@@ -476,7 +491,7 @@
    task automatic test_reset_core();
      logic [31:0] rdata;
      bit error, done;
-@@ -1227,6 +1552,8 @@
+@@ -1227,6 +1567,8 @@
      apb_write(lane_addr(1, OFF_DELAY), 32'd1234);
      core_reset_trial(1'b0, 2, 1'b1, lane_addr(1, OFF_DELAY), '0, 32'd1234);
      core_reset_trial(1'b1, 3, 1'b1, lane_addr(0, OFF_GAIN0), 32'h7654_3210, '0);
@@ -485,7 +500,7 @@
      traffic_stop = 1'b1;
      drain_outputs();
  
-@@ -1280,6 +1607,31 @@
+@@ -1280,6 +1622,31 @@
                     access_name(write), delay));
    endtask
  
@@ -517,7 +532,7 @@
    task automatic test_reset_apb();
      load_case("nominal");
      program_case();
-@@ -1291,6 +1643,22 @@
+@@ -1291,6 +1658,22 @@
      end
      check_programmed("after preset_n");
      note("core registers kept through preset_n");
@@ -540,7 +555,7 @@
      drain_outputs();
      note("case nominal samples 0..1199 match the model through preset_n");
    endtask
-@@ -1337,6 +1705,39 @@
+@@ -1337,6 +1720,39 @@
      drain_outputs();
      check_programmed("after trst_n");
      note("case nominal samples 0..899 match the model with TAP activity and trst_n");
@@ -580,7 +595,7 @@
    endtask
  
    // Lane 1 overruns in two windows and the other lanes in one window between them, so that every
-@@ -1365,6 +1766,7 @@
+@@ -1365,6 +1781,7 @@
  
    task automatic test_overrun();
      int lane = 1 % LANES;
@@ -588,7 +603,7 @@
      load_case("nominal");
      program_case();
      for (int k = 0; k < LANES; k++) lane_progress[k] = -1;
-@@ -1417,6 +1819,41 @@
+@@ -1417,6 +1834,41 @@
      for (int k = 0; k < LANES; k++)
        apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN after clearing", k));
      note("case nominal samples 0..599 match with extra samples on every lane, none output");
@@ -630,7 +645,7 @@
    endtask
  
    function automatic logic [31:0] rw_pattern(int k, int i, int round);
-@@ -1509,6 +1946,67 @@
+@@ -1509,6 +1961,67 @@
      program_case();
      run_case(0, case_samples - 1, GAP_FIXED, 3);
      check_final();
@@ -698,7 +713,7 @@
    endtask
  
    // From shortly after the start until each lane has taken one, every lane is offered a sample at every
-@@ -1634,6 +2132,9 @@
+@@ -1634,6 +2147,9 @@
        last_accept[k] = -1000;
        outputs_seen[k] = 0;
        held_known[k] = 1'b0;
