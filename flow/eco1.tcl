@@ -537,10 +537,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO1_MAX_LAYER) \
 global_route -end_incremental -allow_congestion
 
 # A metal-only change can add no diode. Each net that still breaks its antenna rule after the
-# router loses its wires, is routed globally again with layer jumpers only, and the router joins
-# it again, for up to three rounds; a fault left then stops the stage. Jumpers put in before the
-# first round, over every touched net, left a clock buffer's pin without an access point
-# (DRT-1231).
+# router loses its wires and is routed again below Metal4 (ECO1_ANTENNA_MAX_LAYER), for up to
+# three rounds; a fault left then stops the stage. A net's pieces on its top layer all reach its
+# driver, so on Metal2 and Metal3 only its short Metal2 pieces count against a gate. The global
+# router, run whole, routes only the nets without wires, so it gives new guides to these nets
+# alone and keeps every other net's. Run 025's trials showed why nothing less serves: layer
+# jumpers put in before the first round, over every touched net, left a clock buffer's pin
+# without an access point (DRT-1231), and rounds with the incremental global router (with layer
+# jumpers, and with a lower top layer) left both faulty nets with the same wires on Metal4.
 proc antenna_nets {report} {
   set nets {}
   set handle [open $report]
@@ -552,21 +556,42 @@ proc antenna_nets {report} {
   return $nets
 }
 
+proc net_layers {net} {
+  set layers {}
+  foreach guide [$net getGuides] { dict incr layers [[$guide getLayer] getName] }
+  return [dict keys $layers]
+}
+
 detailed_route \
   -output_drc $reports/eco1_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+set top_level [[[ord::get_db_tech] findLayer $::env(ECO1_ANTENNA_MAX_LAYER)] getRoutingLevel]
 set round 0
 while {[set antennas [check_antennas -report_file $reports/eco1_antennas_$round.rpt]] > 0 && $round < 3} {
   set nets [antenna_nets $reports/eco1_antennas_$round.rpt]
   puts "eco1: $antennas antenna faults after round $round of the router: $nets"
-  global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$net eq "NULL"} { error "eco1: no net $name" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -allow_congestion
-  repair_antennas -jumper_only -ratio_margin 20
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO1_ANTENNA_MAX_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(ECO1_ANTENNA_MAX_LAYER)
+  global_route -allow_congestion
+  set handle [open $reports/eco1_changes.txt a]
+  foreach name $nets {
+    set layers [net_layers [$block findNet $name]]
+    puts $handle "antenna round $round: $name routed again, guides on $layers"
+    foreach layer $layers {
+      if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} {
+        error "eco1: $name has a guide on $layer, above $::env(ECO1_ANTENNA_MAX_LAYER)"
+      }
+    }
+  }
+  close $handle
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO1_MAX_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(ECO1_MAX_LAYER)
   detailed_route \
     -output_drc $reports/eco1_drc.rpt \
     -droute_end_iter 64 \

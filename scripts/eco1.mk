@@ -47,6 +47,7 @@ $(ECO1_DIR)/start.checked: $(STAGE_DIR)/final.def $(STAGE_DIR)/final.gds $(ECO1_
 # The spares joined and routed in metal, then parasitics of the result
 # The ECO runs beside the release's sign-off, so it takes eight threads, pinned as NUM_CORES is
 export ECO1_MAX_LAYER ?= Metal5
+export ECO1_ANTENNA_MAX_LAYER ?= Metal3
 ECO1_THREADS = 8
 ECO1_OPENROAD = openroad -no_init -threads $(ECO1_THREADS) -exit
 eco1-route: $(ECO1_DIR)/final.odb
