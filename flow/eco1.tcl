@@ -150,6 +150,11 @@ proc pick_groups {point leaves count} {
   return $picked
 }
 
+# Groups that no lane has taken for its registers
+proc free_groups {} {
+  return [lmap group $::all_groups {expr {$group in $::used_groups ? [continue] : $group}}]
+}
+
 # Takes a free spare of a master from the listed groups, nearest to a point first
 proc take {masters group_list point} {
   set best ""
@@ -314,10 +319,22 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     set lost_next [new_net "eco1_lane${lane}_lost_next_$k"]
     set read_n [new_net "eco1_lane${lane}_read_n_$k"]
     set read_value [new_net "eco1_lane${lane}_read_$k"]
+    set locked_far [new_net "eco1_lane${lane}_locked_far_$k"]
+    set read_far [new_net "eco1_lane${lane}_read_next_far_$k"]
+
+    # The tracker's LOCK and the register's read data come from small cells that drove short
+    # wires; a spare BUF8 beside each driver takes the new, long branch, so that the driver's
+    # slew stays within the kit's limit (run 026: up to 3.06 ns against 2.51 without them)
+    set buffer [take sg13g2_buf_8 [free_groups] [location [driver_of $locked]]]
+    join_pin $buffer A $locked
+    join_pin $buffer X $locked_far
+    set buffer [take sg13g2_buf_8 [free_groups] [location [driver_of $read_next]]]
+    join_pin $buffer A $read_next
+    join_pin $buffer X $read_far
 
     # LOCK of the previous cycle and the sticky flag, from the groups with a clock leaf reserved
     set register [take sg13g2_sdfrbpq_1 $lane_groups $point]
-    join_pin $register D $locked
+    join_pin $register D $locked_far
     join_pin $register Q $previous
     lappend lane_flops $register
     set previous_flop $register
@@ -331,7 +348,7 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     # the cells it joins, in any group
     set near_lock [centroid [list [driver_of $locked] $previous_flop]]
     set gate [take sg13g2_inv_4 $all_groups $near_lock]
-    join_pin $gate A $locked
+    join_pin $gate A $locked_far
     join_pin $gate Y $locked_n
     set gate [take sg13g2_nand2_2 $all_groups $near_lock]
     join_pin $gate A $previous
@@ -351,12 +368,13 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     join_pin $gate Y $lost_next
 
     # Read data bit: with no write in a read cycle lost_next is lost | fall
+    # The inverter beside the A21OI drives the wire to the read data register
     set gate [take sg13g2_a21oi_2 $all_groups [location $read_flop]]
     join_pin $gate A1 $status_read
     join_pin $gate A2 $lost_next
-    join_pin $gate B1 $read_next
+    join_pin $gate B1 $read_far
     join_pin $gate Y $read_n
-    set gate [take sg13g2_inv_4 $all_groups [location $read_flop]]
+    set gate [take sg13g2_inv_4 $all_groups [location $gate]]
     join_pin $gate A $read_n
     join_pin $gate Y $read_value
     set iterm [$read_flop findITerm D]

@@ -93,13 +93,17 @@ eco1-masks: $(ECO1_DIR)/final.gds scripts/eco1_masks.py
 $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v: $(STAGE_DIR)/final.odb ;
 
 # Hand-off views of ECO 1, as the release's
+# VIEWS_DIR is exported, so each sub-make names it: run 026's sub-make took the release's
+# folder from the environment and wrote ECO 1's views over release 1.1's
+ECO1_VIEWS_DIR = $(ECO1_DIR)/views
 eco1-views: $(ECO1_DIR)/final.gds
-	$(MAKE) --no-print-directory STAGE_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds views
+	$(MAKE) --no-print-directory STAGE_DIR=$(ECO1_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) \
+	  -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds views
 
 # The own checks on the ECO's database, each in folders of its own, with the placed database
 # of the release for utilization (the ECO places nothing) and the spares it joined left out of
 # the tie check
-ECO1_CHECK_VARS = STAGE_DIR=$(ECO1_DIR) PLACED_ODB=$(STAGE_DIR)/3_place.odb CHECKS_DIR=$(ECO1_DIR)/checks \
+ECO1_CHECK_VARS = STAGE_DIR=$(ECO1_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) PLACED_ODB=$(STAGE_DIR)/3_place.odb CHECKS_DIR=$(ECO1_DIR)/checks \
   GRID_DIR=$(ECO1_DIR)/grid_current GRID_POWER=build/signoff/eco1_power_ ANTENNA_DIR=$(ECO1_DIR)/antenna_strict \
   DRC_KIT_DIR=$(ECO1_DIR)/drc_kit CHECK_JOINED=$(ECO1_DIR)/spares_joined.txt
 ECO1_CHECKS = check-layout netlist-checks check-views port-clocks check-grid-current check-antenna-strict
