@@ -122,11 +122,15 @@ The wires of every touched net are removed and the router joins the pins
 again (incremental global route, then detailed route) on Metal2 to Metal5,
 with the Metal1 pin access that the cells need. A metal-only change can add
 no antenna diode. A net that breaks its antenna rule after the router loses
-its wires, is routed globally again with layer jumpers only
-(repair_antennas -jumper_only) and is joined again by the router, for up to
-three rounds, and a fault left after them stops the stage. In the trials of
-runs/025 two long new nets were still over the rule after three rounds, so
-the stage does not yet complete. scripts/eco1_nets.py
+its wires and is routed again on Metal2 and Metal3 only
+(ECO1_ANTENNA_MAX_LAYER): a whole global route, which takes only the nets
+without wires and so gives new guides to these nets alone, then the router.
+All of a net's pieces on its top layer reach its driver, so below Metal4
+only its short Metal2 pieces count against a gate. Up to three rounds run,
+and a fault left after them stops the stage. In the trials of runs/025,
+layer jumpers and the incremental global router left two long new nets
+over the rule; routed again on Metal2 and Metal3 both passed.
+scripts/eco1_nets.py
 lists every net whose routing differs from the release, split into the
 touched nets and those the router moved. The masks that may change are
 Metal1 to Metal5 and Via1 to Via4. The GDS is streamed as the release's,

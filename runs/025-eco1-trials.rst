@@ -2,8 +2,9 @@ ECO 1 trials on release 1.1's database
 ======================================
 
 Run 025 is a set of trials of flow/eco1.tcl on run 024's databases, each run by hand in a scratch
-folder outside the repository, before ``make eco1-route`` was run as a whole. None of them gave a
-database that the stage accepts, so ECO 1 has no routed database, GDS, views or sign-off yet.
+folder outside the repository. Trials 1 to 7 gave no database that the stage accepts; trial 8
+found the antenna round that the stage now runs, and run 026 ran the whole of ECO 1 by make on
+that script. Trial 9 tried the fix of run 026's slew misses.
 
 The script joins 96 spares over the three lanes (per lane 6 scan flops, 12 NAND2, 7 inverters,
 3 AND2, 3 A21OI and a BUF8 for the reset), cuts the D pin of each ``reg_rdata[12 + k]`` and the scan
@@ -47,14 +48,38 @@ and lengthened chains 1, 21 and 35 from 194 to 200 registers.
        puts in jumpers and runs the router
      - ``eco1_lane0_lost_2`` and ``eco1_lane1_reset`` over the rule after rounds 0 and 1; the
        global router still found one fault after its jumpers
+   * - 7
+     - final.odb
+     - each round joins a pin of each faulty net again, so that the incremental global router
+       takes it, and lowers the top layer to Metal3 for that route; no jumpers
+     - the same two nets over the rule after round 1, still with their Metal4 wires (cumulative
+       ratios 226.9 and 241.5 on Metal4); stopped by hand. The same steps in a session of its own
+       on trial 6's database printed that the incremental global router rerouted 0 nets
+   * - 8
+     - trial 6's database with its two faults
+     - the two nets' wires removed, then a whole global route on Metal2 to Metal3, which takes
+       only nets without wires (2 nets, 1,814 um, guides on Metal1 to Metal3 only, every other
+       net's guides kept), then the router, 8 threads
+     - router clean (0 violations after its iterations), 0 antenna faults; flow/eco1.tcl's rounds
+       now do this
+   * - 9
+     - final.odb
+     - commit 4c1e89c: a spare BUF8 beside the driver of each tracker's LOCK and of each read
+       data bit, the read path's inverter beside its A21OI (114 spares, 277 nets), after run 026
+       found slews over the limit on those nets
+     - routed clean; one net (``g_lane[1].u_lane/u_regs/_0526_``) over the antenna rule after
+       the first pass, clean after one round on Metal2 and Metal3. flow/extract.tcl: setup
+       +0.165 ns, hold +0.070 ns, no slew or capacitance miss, only the release's two clk_near
+       fanout lines. Not run further: no GDS, views or sign-off of this database
    
-The two nets left are long ones: lane 1's reset net runs from its BUF8 to six registers spread
-over six spare groups, and lane 0's lost_2 joins a flag register to a NAND2 and to the next
-register of its scan chain. No diode can be added, since ECO 1 adds no cell. Neither the placement
-of the gates (trial 5 against trial 3) nor jumpers on the faulty nets (trials 5 and 6) cleared
-them. The next steps are to split such a net with an unused spare BUF8 near its far loads, to
-order the scan hops so that no hop crosses the lane's groups twice, and to keep these nets below
-Metal4 so that no lower segment hangs on a gate alone until an upper layer joins it.
+The two nets left after trials 3 to 7 are long ones: lane 1's reset net runs from its BUF8 to six
+registers spread over six spare groups, and lane 0's lost_2 joins a flag register to a NAND2 and to
+the next register of its scan chain, 420 um away. Their faults lay on Metal4, whose long vertical
+runs hung on a gate until Metal5 joined the driver. No diode can be added, since ECO 1 adds no
+cell. Neither the placement of the gates (trial 5 against trial 3) nor jumpers on the faulty nets
+(trials 5 and 6) cleared them. Trial 8 kept them below Metal4, where each net's top-layer pieces
+reach its driver, and both passed; the splitting of long nets with unused spare BUF8s, which was
+the other plan, was not needed and not tried.
 
 Checks of level acr_eco1 on trial 6's database
 ----------------------------------------------

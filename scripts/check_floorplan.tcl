@@ -392,6 +392,18 @@ proc clock_root {inst} {
 
 set chain_count [llength [lsearch -all [lmap b [$block getBTerms] {$b getName}] {scan_in\[*}]]
 set chained 0
+# After an ECO, the spare flops that it joined (CHECK_JOINED, one name a line) are scan flops.
+# Their names carry no lane, so a chain's lane is taken from its other flops, and each chain
+# that holds some is listed.
+set joined {}
+if {[info exists ::env(CHECK_JOINED)] && $::env(CHECK_JOINED) ne ""} {
+  set handle [open $::env(CHECK_JOINED)]
+  foreach line [split [read $handle] \n] {
+    if {$line ne "" && ![string match "#*" $line]} { lappend joined $line }
+  }
+  close $handle
+  if {[llength $joined] == 0} { check 0 "CHECK_JOINED lists no spare" }
+}
 set listed {}
 if {[file exists $::env(CHECK_CHAINS)]} {
   set handle [open $::env(CHECK_CHAINS)]
@@ -436,10 +448,16 @@ for {set port 0} {$port < $chain_count} {incr port} {
   }
   set groups {}
   set clocks {}
+  set spares 0
   foreach inst $flops {
-    lappend groups [expr {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] ? "lane$lane" : "shared"}]
     lappend clocks [clock_root $inst]
+    if {[lsearch -exact $joined [$inst getName]] >= 0} {
+      incr spares
+      continue
+    }
+    lappend groups [expr {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] ? "lane$lane" : "shared"}]
   }
+  if {$spares > 0} { puts "info  chain $port holds $spares spare flops joined by the ECO" }
   set groups [lsort -unique $groups]
   set clocks [lsort -unique $clocks]
   if {[llength $groups] != 1 || [llength $clocks] != 1 || $clocks eq "none"} {
@@ -467,7 +485,8 @@ for {set port 0} {$port < $chain_count} {incr port} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]
+      && (![string match spare_* [$inst getName]] || [lsearch -exact $joined [$inst getName]] >= 0)} {
     incr scan_flops
   }
 }
