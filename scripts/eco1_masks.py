@@ -28,8 +28,30 @@ def read(path):
     return layout
 
 
-def instances(cell):
-    return sorted((inst.cell.name, str(inst.trans), str(inst.cplx_trans)) for inst in cell.each_inst())
+def via_cells(layout, top, allowed):
+    """Cells below the top with no cells of their own and shapes on the allowed layers only: the
+    router's vias, which the stream puts in as cells of their own"""
+    vias = set()
+    for cell in layout.each_cell():
+        if cell.cell_index() == top.cell_index() or cell.child_cells() > 0:
+            continue
+        layers = [layout.get_info(index).layer for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
+        if layers and all(number in allowed for number in layers):
+            vias.add(cell.cell_index())
+    return vias
+
+
+def instances(cell, vias):
+    return sorted((inst.cell.name, str(inst.trans), str(inst.cplx_trans)) for inst in cell.each_inst()
+                  if inst.cell_index not in vias)
+
+
+def region(layout, top, index, vias):
+    """A layer's shapes in the top and in the via cells placed there"""
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells([top.cell_index()] + sorted(vias))
+    return kdb.Region(shapes)
 
 
 def main():
@@ -47,13 +69,19 @@ def main():
     if start_top.name != changed_top.name:
         fail(f"top cells differ: {start_top.name} and {changed_top.name}")
 
-    # Cells below the top are the kit's and the macros' own layouts; their placements must match
-    if instances(start_top) != instances(changed_top):
+    # Cells below the top are the kit's and the macros' own layouts, and the vias; the placements
+    # of all but the vias must match, and the vias are compared as shapes with the wires
+    start_vias = via_cells(start, start_top, allowed)
+    changed_vias = via_cells(changed, changed_top, allowed)
+    if instances(start_top, start_vias) != instances(changed_top, changed_vias):
         fail("the cell placements differ")
-    below = sorted(cell.name for cell in start.each_cell() if cell.cell_index() != start_top.cell_index())
-    if below != sorted(cell.name for cell in changed.each_cell() if cell.cell_index() != changed_top.cell_index()):
+    below = sorted(cell.name for cell in start.each_cell()
+                   if cell.cell_index() != start_top.cell_index() and cell.cell_index() not in start_vias)
+    if below != sorted(cell.name for cell in changed.each_cell()
+                       if cell.cell_index() != changed_top.cell_index() and cell.cell_index() not in changed_vias):
         fail("the cell lists differ")
-    print(f"same {len(instances(start_top))} placements of {len(below)} cells")
+    print(f"same {len(instances(start_top, start_vias))} placements of {len(below)} cells; "
+          f"via cells {len(start_vias)} and {len(changed_vias)}, compared as shapes")
 
     pairs = set()
     for layout in (start, changed):
@@ -67,7 +95,8 @@ def main():
         regions = []
         for layout, top in ((start, start_top), (changed, changed_top)):
             index = layout.find_layer(number, datatype)
-            regions.append(kdb.Region(top.shapes(index)) if index is not None else kdb.Region())
+            vias = start_vias if layout is start else changed_vias
+            regions.append(region(layout, top, index, vias) if index is not None else kdb.Region())
         difference = regions[0] ^ regions[1]
         name = NAMES.get(number, str(number))
         if difference.is_empty():
