@@ -12,7 +12,11 @@ it. DR-35 comes from the strict antenna check of run 020, and DR-36 from the
 hand-off views of run 022. DR-37 to DR-49 come from a reading of ECO 1 (the
 interface specification's section STATUS.LOST_k and the plan of the change,
 doc/eco1.rst) by a reader with no part in it, who also simulated the
-patched RTL and compared the plan's gate equations with it exhaustively. Each row gives the failing case, its severity, what was changed (or why
+patched RTL and compared the plan's gate equations with it exhaustively. After that
+reading, runs 025 and 026 changed two parts of the plan: nets over the antenna rule are routed
+again on Metal2 and Metal3, and a spare BUF8 beside the driver of each LOCK net and each read
+mux output takes the new branch (doc/eco1.rst). No reader has gone over these two changes;
+the sign-off of level acr_eco1 and its own checks are what judge them. Each row gives the failing case, its severity, what was changed (or why
 nothing was), and the testbench run or flow check that covers it. Testbench
 runs are named by their ``+test`` argument.
 

@@ -25,14 +25,16 @@ cycle and the flag. The equations, as the cells build them:
    status_write   = status_request & write                 and2
    status_read    = status_request & ~write                inv, and2
 
-   locked_previous_k <= locked[k]                          sdfrbpq
-   fall_n_k       = ~(locked_previous_k & ~locked[k])      inv, nand2
+   locked_far_k   = locked[k]                              buf8
+   locked_previous_k <= locked_far_k                       sdfrbpq
+   fall_n_k       = ~(locked_previous_k & ~locked_far_k)   inv, nand2
    clear_n_k      = ~(status_write & data[12 + k])         nand2
    hold_n_k       = ~(lost_k & clear_n_k)                  nand2
    lost_next_k    = ~(fall_n_k & hold_n_k)                 nand2
    lost_k         <= lost_next_k                           sdfrbpq
 
-   reg_rdata[12 + k].D = read_mux[12 + k] | status_read & lost_next_k
+   read_far_k     = read_mux[12 + k]                       buf8
+   reg_rdata[12 + k].D = read_far_k | status_read & lost_next_k
                                                            a21oi, inv
 
 ``read_mux[12 + k]`` is the net that drove the read data register's D pin
@@ -40,8 +42,15 @@ in release 1.1. In a read cycle there is no write, so clear_n is 1 and
 lost_next equals lost | fall, which is what the RTL shows in a read. The
 equivalence check proves the two forms equal.
 
-Per lane this takes 6 scan flops, 12 NAND2, 7 inverters, 3 AND2, 3 A21OI
-and one BUF8 for the reset (below), 32 cells, and 96 over the three lanes.
+The tracker's LOCK and the read mux's output come from small cells that
+drove short wires in release 1.1. Each gets a BUF8 from the free spare
+group nearest its driver, which takes the new, long branch. Without these
+buffers run 026 read slews of up to 3.06 ns against the kit's 2.51 ns on
+those nets, and setup +0.004 ns on lane 2's read path.
+
+Per lane this takes 6 scan flops, 12 NAND2, 7 inverters, 3 AND2, 3 A21OI,
+6 BUF8 for LOCK and the read data and one BUF8 for the reset (below), 38
+cells, and 114 over the three lanes.
 The unused NOR2 and MUX2 of every group remain for later changes.
 
 Spares
@@ -59,7 +68,9 @@ group's scan flop. The two registers of each tracker come from these six
 groups. Every gate is the free spare of its kind nearest the cells it joins,
 in any group: the lock inverter and fall NAND2 near the tracker's lock
 comparator and the new LOCK register, the clear NAND2 near the data
-register, the read A21OI and inverter at the read data register. Inputs
+register, the read A21OI at the read data register and its inverter beside
+it, and the two BUF8 of a tracker beside the drivers of LOCK and of the read
+mux, from groups that no lane took for its registers. Inputs
 that the change does not use stay on their ties.
 
 Nets cut and joined
@@ -67,12 +78,13 @@ Nets cut and joined
 
 Two existing pins per tracker change net and one per lane. The D pin of
 ``reg_rdata[12 + k]`` leaves the read mux's net and joins the new read
-value, while the read mux's net keeps its driver and feeds the A21OI. In
+value, while the read mux's net keeps its driver and feeds a BUF8 that
+drives the A21OI. In
 each lane, the scan input of the register that follows the new ones in its
 chain leaves the previous register's Q and joins the last new register's Q.
 Where a lane's reset buffer takes the place of a register on a full reset
 leaf (below), that register's reset pin moves to the buffer's output. Every
-other existing net only gains loads: ``locked[k]`` (two), the Q nets of
+other existing net only gains loads: ``locked[k]`` (one BUF8), the Q nets of
 request, word[1] (one each), write (two) and ``data[12 + k]`` (one), a clock
 leaf and a scan enable net per new register, a reset net per lane, and the
 Q net of the register before the new ones in the chain. A net that would
