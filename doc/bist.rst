@@ -283,6 +283,14 @@ paths, and it passes only if no macro fails.
      - ``python3 scripts/netlist_bist.py --odb build/acr/lanes3/final.odb
        --work build/checks/bist_netlist --lanes 3``
      - the same line
+   * - ECO 1, run 026 (commit ``ff050c2``)
+     - ``make eco1-checks``: ``make netlist-checks`` with the ECO's
+       database
+     - 12 of 12 macros passed, IDCODE 10ac5001, MBIST_STATUS 00001 after
+       5330 clk cycles, BIST register 00000002
+   * - ECO 1, run 027 (commit ``79e6753``)
+     - the same target
+     - RUN027-BIST
 
 The 5,330 cycles are counted from the last TCK step of the START scan to the
 poll that saw VALID. A poll takes 25 TCK periods (147 clk cycles), so this

@@ -619,3 +619,39 @@ TAP). TDO is updated at each rising tck edge and is 0 outside Shift-IR and
 Shift-DR, so a host that samples it just before each rising edge reads every
 register LSB first. Test-Logic-Reset through TMS leaves the BIST request and
 status alone, and only trst_n clears them.
+
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 adds the sticky loss-of-lock bits LOST_k to each lane's STATUS
+register, at bits 14:12 (interface specification, section STATUS.LOST_k),
+in metal only on release 1.1's spare cells (doc/eco1.rst). Until its
+sign-off passes, release 1.1 stays the signed-off design and release 1.2 is
+not made; the README says which. The figures below come from run 027
+(runs/027-eco1-buffers), ``make eco1-signoff`` of commit ``79e6753`` on run
+024's rebuild of release 1.1, unless a line names another run.
+
+What changes for the chip:
+
+* Masks. Metal1 to Metal5 and Via1 to Via4 change; every base layer,
+  TopVia1, TopMetal1, TopVia2 and TopMetal2 are as release 1.1's, shape for
+  shape (``make eco1-masks``). Every cell keeps its place and orientation.
+* Registers. STATUS of each lane reads LOST_0 to LOST_2 at bits 12 to 14,
+  written 1 to clear; release 1.1 reads them as 0. ID, CONFIG and IDCODE are
+  unchanged, so the chip's own version register must tell the releases
+  apart (DR-48).
+* Views that change: the GDS, the netlist, the SPEF of each corner, the
+  Liberty model of each corner (every arc value within 0.12 ns of release
+  1.1's, the largest scan_out[20]'s clock-to-output at the slow corner), the SDC of each
+  mode at the slow corner, whose reference register (the one nearest the
+  mean clock arrival) is another register than release 1.1's, and the scan chain list, where
+  chains 1, 21 and 35 grow from 194 to 200 flops.
+* Views that do not change, byte for byte: the LEF (outline, pins, their
+  antenna areas and the obstructions) and the SDCs of the typical and fast
+  corners.
+* Ports, supply pins, landing columns and power figures: as release 1.1's.
+  Power on the sign-off workload is 119.13 mW in run 026 (release 118.99),
+  within the grid's 120 mW.
+
+The ECO's views are in ``build/eco1/views``, written by ``make eco1-views``
+in the same way as the release's.

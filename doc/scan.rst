@@ -427,6 +427,18 @@ first and the last flop of each chain, not the order of the flops in between.
        --chains build/acr/lanes3/scan_chains.txt --chain-count 40 --work
        build/checks/scan_shift --lanes 3``
      - the same line
+   * - ECO 1, run 026 (commit ``ff050c2``, 96 spares joined)
+     - ``make eco1-checks``: ``make netlist-checks`` with the ECO's
+       database, chain list and joined spares (CHECK_JOINED)
+     - 40 of 40 chains passed, 7382 of 7382 flops shifted (the 7,364 of
+       release 1.1 and 18 joined spare flops), 450 shifts at 25 MHz
+   * - ECO 1, run 027 (commit ``79e6753``, 114 spares joined)
+     - the same target
+     - RUN027-SCAN
+
+In ECO 1 the new registers of each lane are stitched into chain 1, 21 or 35
+of that lane, which grow from 194 to 200 flops, within the limit of 300 and
+on the clk domain (doc/eco1.rst). No flop is left unscanned.
 
 The bad inputs of ``make scan-shift-demo`` were run on the same database by
 ``make netlist-checks-demo`` in the own checks of run 023:

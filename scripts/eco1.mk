@@ -103,7 +103,7 @@ eco1-views: $(ECO1_DIR)/final.gds
 # The own checks on the ECO's database, each in folders of its own, with the placed database
 # of the release for utilization (the ECO places nothing) and the spares it joined left out of
 # the tie check
-ECO1_CHECK_VARS = STAGE_DIR=$(ECO1_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) PLACED_ODB=$(STAGE_DIR)/3_place.odb CHECKS_DIR=$(ECO1_DIR)/checks \
+ECO1_CHECK_VARS = STAGE_DIR=$(ECO1_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) PLACED_ODB=$(STAGE_DIR)/3_place.odb PLACED_CHAINS=$(STAGE_DIR)/scan_chains.txt CHECKS_DIR=$(ECO1_DIR)/checks \
   GRID_DIR=$(ECO1_DIR)/grid_current GRID_POWER=build/signoff/eco1_power_ ANTENNA_DIR=$(ECO1_DIR)/antenna_strict \
   DRC_KIT_DIR=$(ECO1_DIR)/drc_kit CHECK_JOINED=$(ECO1_DIR)/spares_joined.txt
 ECO1_CHECKS = check-layout netlist-checks check-views port-clocks check-grid-current check-antenna-strict

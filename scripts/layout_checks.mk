@@ -6,15 +6,18 @@
 LAYOUT_ODB ?= $(STAGE_DIR)/final.odb
 PLACED_ODB ?= $(STAGE_DIR)/3_place.odb
 LAYOUT_CHAINS ?= $(STAGE_DIR)/scan_chains.txt
+# The placed database's own chain list; after an ECO it is the release's
+PLACED_CHAINS ?= $(LAYOUT_CHAINS)
 LAYOUT_FAULT_DIR ?= build/layout_faults
 LAYOUT_FILTER = grep -E '^(ok|FAIL|info|check_floorplan|check_layout| )'
 FLOORPLAN_RUN = CHECK_CHAINS=$(LAYOUT_CHAINS) openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 FINAL_FLOORPLAN_RUN = CHECK_STAGE=final $(FLOORPLAN_RUN)
+PLACED_FLOORPLAN_RUN = CHECK_CHAINS=$(PLACED_CHAINS) openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 LAYOUT_RUN = openroad -no_init -threads 1 -exit scripts/check_layout.tcl
 
 check-layout:
 	status=0; \
-	CHECK_ODB=$(PLACED_ODB) $(FLOORPLAN_RUN) 2>&1 | grep -E 'utilization' || status=1; \
+	CHECK_ODB=$(PLACED_ODB) $(PLACED_FLOORPLAN_RUN) 2>&1 | grep -E 'utilization' || status=1; \
 	CHECK_ODB=$(LAYOUT_ODB) $(FINAL_FLOORPLAN_RUN) 2>&1 | $(LAYOUT_FILTER) || status=1; \
 	CHECK_ODB=$(LAYOUT_ODB) $(LAYOUT_RUN) 2>&1 | $(LAYOUT_FILTER) || status=1; \
 	exit $$status
