@@ -290,7 +290,8 @@ paths, and it passes only if no macro fails.
        5330 clk cycles, BIST register 00000002
    * - ECO 1, run 027 (commit ``79e6753``)
      - the same target
-     - RUN027-BIST
+     - 12 of 12 macros passed, IDCODE 10ac5001, MBIST_STATUS 00001 after
+       5330 clk cycles, BIST register 00000002
 
 The 5,330 cycles are counted from the last TCK step of the START scan to the
 poll that saw VALID. A poll takes 25 TCK periods (147 clk cycles), so this

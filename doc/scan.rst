@@ -434,7 +434,8 @@ first and the last flop of each chain, not the order of the flops in between.
        release 1.1 and 18 joined spare flops), 450 shifts at 25 MHz
    * - ECO 1, run 027 (commit ``79e6753``, 114 spares joined)
      - the same target
-     - RUN027-SCAN
+     - 40 of 40 chains passed, 7382 of 7382 flops shifted, 450 shifts at
+       25 MHz
 
 In ECO 1 the new registers of each lane are stitched into chain 1, 21 or 35
 of that lane, which grow from 194 to 200 flops, within the limit of 300 and

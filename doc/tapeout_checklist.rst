@@ -517,3 +517,80 @@ were made on the run 014 views and were not repeated since.
      - ``make views``
      - 023
      - met
+
+ECO 1 beside release 1.1
+------------------------
+
+ECO 1 (doc/eco1.rst) changes release 1.1 in metal only. Run 027 is ``make
+eco1-signoff`` of commit ``79e6753`` on run 024's rebuild of release 1.1 (its
+fingerprint checked), not a whole ``make signoff`` from a clean clone, and
+its sign-off ran without ``--record``; runs/027-eco1-buffers gives every
+figure and what did not run. ECO 1 is not signed off: the sign-off's record
+check fails until a whole run writes acr_eco1's row, and release 1.2 is not
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 24 28
+
+   * - Target
+     - Release 1.1 (run 023)
+     - ECO 1 (run 027)
+     - Check
+   * - Cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0; 114 spares joined, 329 nets rerouted
+     - sign-off frozen and goals
+   * - Masks that change
+     - -
+     - Metal1 to Metal5, Via1 to Via4; every other layer as release 1.1's
+     - ``make eco1-masks``
+   * - Setup, slow corner, func and bist
+     - +0.168 ns
+     - +0.165 ns
+     - sign-off slack
+   * - Hold, every mode and corner
+     - +0.090 ns
+     - +0.090 ns
+     - sign-off slack
+   * - Electrical limits
+     - 28 of 28
+     - 28 of 28 (run 026, before the BUF8s: 25, slews up to 3.06 ns)
+     - sign-off electrical
+   * - DRC, LVS, antenna, routing
+     - pass
+     - drc 3 of 3, lvs 10 of 10, antenna 1 of 1, routing 6 of 6
+     - sign-off
+   * - Strict antenna check of the GDS
+     - 20 markers, worst 215.0
+     - 20 markers, worst 215.0, none over the 220 allowed (run 026: 36)
+     - ``make check-antenna-strict``
+   * - Kit's whole DRC deck with the SRAM layouts
+     - only the 6,144 off-grid pin markers in the macros
+     - 39 tables completed, only the 6,144 off-grid pin markers inside the macros
+     - ``make check-drc-kit``
+   * - Power, full-load traffic; static drop
+     - 118.99 mW; 0.761%
+     - 119.14 mW; 0.761%
+     - sign-off power and ir
+   * - Supply-grid current
+     - smallest margin 1.99 (Metal5)
+     - smallest margin 1.99 (Metal5)
+     - ``make check-grid-current``
+   * - Scan chains
+     - 40 chains, 7,364 flops, all shift
+     - 40 chains, 7,382 flops (chains 1, 21, 35 at 200), all shift
+     - ``make netlist-checks``, ``make check-layout``
+   * - BIST on the netlist
+     - 12 of 12
+     - 12 of 12
+     - ``make netlist-checks``
+   * - Equivalence with the RTL
+     - pass
+     - 6 of 6 against the patched RTL resynthesized
+     - sign-off equiv
+   * - Hand-off views
+     - written, checks pass
+     - written in build/eco1/views, ``make check-views`` passes; the LEF and the
+       typical and fast SDCs equal release 1.1's
+     - ``make eco1-views``, ``make check-views``

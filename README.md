@@ -26,7 +26,7 @@ Release 1.1 is **signed off**, and ECO 1 is **open** (not signed off).
 |---|---|---|---|---|
 | 1.0 | `554885b` (recorded at `9d7e83b`) | runs/019 | SIGNOFF PASS, but not fit for tapeout (DR-34) | first signed-off design |
 | 1.1 | `8d86426` (recorded at `339b4c1`) | runs/023 | SIGNOFF PASS, 29 passed; `--release` 30 passed | the two SRAMs of a row 3.36 um apart; output port hold repaired with 0.15 ns margin |
-| 1.2 | not made | - | ECO 1 open | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
+| 1.2 | not made | runs/027 (`79e6753`, not a whole run) | ECO 1 open: SIGNOFF FAIL acr_eco1, only the record check, which needs a whole run | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
 
 Releases are named by commit; the repository carries no tags.
 
@@ -60,12 +60,23 @@ spare cells of release 1.1 (doc/eco1.rst). Its RTL, model and testbench
 changes are patches in eco/eco1 that make applies to a copy of the
 release's sources (`make eco1-src`), and it has its own sign-off level,
 `acr_eco1` (signoff/acr_eco1.toml, with the locked limits). Its function
-checks pass and run in `make test`. The metal-only change does not yet
-route within the antenna rules: on run 024's database the router leaves two
-long new nets over the rule (runs/025-eco1-trials), and a change can add no
-diode, so ECO 1 has no routed database, GDS, views or sign-off, release 1.2
-is not made, and release 1.1 stays the signed-off design. `make signoff`
-therefore fails in its ECO 1 part until that is mended.
+checks pass and run in `make test`.
+
+Run 027 (runs/027-eco1-buffers) is `make eco1-signoff` of commit `79e6753`
+on run 024's rebuild of release 1.1, whose fingerprint it checked. It is not
+a whole `make signoff` from a clean clone. flow/eco1.tcl joined 114 spares
+and rerouted their nets within the antenna rules (a net over the rule is
+routed again on Metal2 and Metal3), and only Metal1 to Metal5 and Via1 to
+Via4 change. Its sign-off gave `SIGNOFF FAIL acr_eco1: 30 passed; failed:
+record`: every check passed (setup +0.165 ns, hold +0.090 ns, electrical 28
+of 28, frozen with no cell added, removed, moved or resized, equivalence
+with the patched RTL, DRC, LVS) but the record check, since
+runs/signoff.csv gets acr_eco1's row only from a whole `make signoff` with
+`--record`, which has not run with ECO 1. Run 026, on the commit before,
+failed the electrical check on slews of up to 3.06 ns, which spare BUF8s
+beside the drivers mended. So ECO 1 is not signed off, release 1.2 is not
+made, and release 1.1 stays the signed-off design. The next step is one
+whole `make signoff` of the current commit from a clean clone.
 
 Release 1.0 is not fit for tapeout: its two SRAMs of each row abut, and
 the kit's whole deck with the macros' layouts finds M1.b markers at the
@@ -149,6 +160,13 @@ Closed:
   checks (bench, coverage 100% of lines and 99.5% of branches, mutants 29 of
   30 and 17 of 20, in `make test`), and the design review of its plan
   (DR-37 to DR-49);
+* ECO 1 in metal on the spares by `make eco1-signoff` (run 027): routed
+  within the antenna rules, only Metal1 to Metal5 and Via1 to Via4 changed,
+  its sign-off passing every check but record, its views and their checks,
+  scan shift through all 40 chains (7,382 flops), the four-state and BIST
+  netlist simulations, the layout targets with the joined spares, power and
+  drop on both workloads, the grid current, and its demonstrations
+  (`make eco1-demo`) failing their bad inputs;
 * `make check-drc-kit` runs a table whose klayout crashed once more on its
   own, and passes only when every table completes (runs/024-drc-kit-crash).
 
@@ -170,12 +188,19 @@ Open:
   pin with one small square in memory; the sign-off drop is taken as the
   sign-off run gives it;
 * the strict antenna check allows 1.1 times each limit (220 on metal);
-* ECO 1 is not signed off: flow/eco1.tcl leaves two long new nets over the
-  antenna rule after three rounds of the router with layer jumpers
-  (runs/025-eco1-trials), so nothing after its routing has run (timing,
-  extraction, GDS and fill, masks, views, the acr_eco1 sign-off and its own
-  checks, the kit's deck on its GDS), and its integration notes, checklist,
-  scan and BIST records are not written;
+* ECO 1 is not signed off: its sign-off (run 027) passes every check but
+  record, which needs the whole `make signoff` with `--record`; that whole
+  run, with both levels, has not been made, so runs/signoff.csv holds no
+  acr_eco1 row and `signoff run --release` has not run at that level. On ECO 1's
+  GDS the kit's whole deck completed with only the allowed off-grid pin
+  markers, and the strict antenna check found 20 markers, none over 220.
+  In run 027 check-layout failed only on its placed-database run (mended in
+  `8dc78bc`, passing by hand) and the make's strict antenna run was stopped
+  by mistake and run again alone. Its integration notes, checklist, scan and BIST
+  records carry run 027's figures;
+* the design review's reader went over the plan of ECO 1 before runs 025
+  to 027, and not over its two later changes (antenna rounds on Metal2 and
+  Metal3, and the BUF8s beside the LOCK and read data drivers);
 * the bench's same-cycle sweep for LOST_k assumes that a read and a write
   reach the lane the same number of clk edges after an aligned setup edge,
   which the interface specification does not state; natural loss of lock
@@ -185,8 +210,6 @@ Open:
   (runs/024-drc-kit-crash); the check now retries a crashed table once;
 * the repository records release 1.1's fingerprint from run 024's rebuild,
   since run 023's own files were not kept;
-* `make test` takes about 51 minutes, against an aim of 30, because ECO 1's
-  testbench compiles for about 29 minutes in Verilator.
 
 The design is flat, one level, so there is no flat-timing-across-levels script.
 
@@ -219,10 +242,11 @@ result. `build/` holds all outputs.
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
 CI (`.ci/run`) installs what it uses and calls `make test`. On a clean clone
-of `2cc57f6` with an empty HOME it passed in 51 minutes, most of it in the
-compilation of ECO 1's testbench (about 29 minutes), which is listed to be
-made shorter; later commits change only the acr_eco1 frozen table and
-documents.
+of `6816f59` with an empty HOME it passed in 25 minutes (exit 0), run at low
+priority beside ECO 1's routing of run 027, so an idle machine should take no
+longer. ECO 1's testbench now compiles in about 6 minutes instead of 15 to
+29: its LOST monitor runs in one process instead of inside the APB transfer
+task, which Verilator inlined at every call.
 
 ## Layout of the repository
 
