@@ -247,6 +247,8 @@ priority beside ECO 1's routing of run 027, so an idle machine should take no
 longer. ECO 1's testbench now compiles in about 6 minutes instead of 15 to
 29: its LOST monitor runs in one process instead of inside the APB transfer
 task, which Verilator inlined at every call.
+The commits after `6816f59` change only ECO 1's make targets, its own
+checks' handling of joined spares, runs/ and documents.
 
 ## Layout of the repository
 
