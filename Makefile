@@ -14,7 +14,7 @@ STAGE_DIR = build/acr/$(FLOW_VARIANT)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export SYNTH_ODB STAGE_DIR ACR_ROOT
 
-.PHONY: synth floorplan place cts route final gds views signoff signoff-release timing congestion ci-flow ci-flow-demo \
+.PHONY: synth floorplan place cts route final gds views signoff signoff-release eco1-signoff-release timing congestion ci-flow ci-flow-demo \
   check-floorplan check-floorplan-demo
 
 # Synthesis
@@ -220,6 +220,10 @@ signoff: gds views
 # signoff whose sign-off wrote that file (--record) and on the same build
 signoff-release:
 	signoff run signoff/acr.toml -j 6 --release --out build/signoff/acr_release
+
+# The same for ECO 1's level, after a make signoff whose ECO sign-off wrote its rows (--record)
+eco1-signoff-release:
+	signoff run signoff/acr_eco1.toml -j 6 --release --out build/signoff/acr_eco1_release
 
 # Test command of the README and CI: the function checks of the sign-off command, for the block
 # and for ECO 1, run beside the flow through placement, its checks and the early sign-off on the

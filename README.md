@@ -237,6 +237,7 @@ result. `build/` holds all outputs.
 | `make eco1-start`, `make eco1-route`, `make eco1-gds`, `make eco1-masks` | ECO 1 on the release's final database: its fingerprint checked, the spares joined and routed in metal (flow/eco1.tcl), the GDS with the changed metals filled again, and the masks compared with the release's |
 | `make eco1-views`, `make eco1-checks`, `make eco1-signoff`, `make eco1-demo` | ECO 1's hand-off views, its own checks, its whole sign-off beside the kit's deck, and its checks shown failing on bad inputs |
 | `make signoff-release` | `signoff run --release` on the build of a `make signoff` whose sign-off wrote runs/signoff.csv with `--record` |
+| `make eco1-signoff-release` | the same for level `acr_eco1` (ECO 1) |
 | `make scan-shift`, `make four-state`, `make bist-netlist` | the netlist simulations on the final database |
 | `python3 scripts/power_workloads.py` | power and drop on both workloads |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
