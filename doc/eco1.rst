@@ -12,6 +12,16 @@ eco1-src), and flow/eco1.tcl makes the change on release 1.1's final
 database once its fingerprint matches the one recorded for the release
 (make eco1-start).
 
+.. image:: eco1_routed.png
+   :width: 300
+   :alt: ECO 1 on the routed die: joined spares in red, changed nets in blue
+
+The picture (``make doc/eco1_routed.png``, from run 027's database) shows the
+joined spares in red and the wires of every net whose pins the ECO changed in
+blue, both widened to show at the die's scale, over the free spares in grey.
+The change stays in the west half, around the three lanes' register slices
+(lane 0 to the north, lane 2 to the south).
+
 Logic
 -----
 

@@ -158,3 +158,13 @@ eco1-demo:
 	  $(ECO1_DIR)/final.gds $(ECO1_DEMO)/top_metal1.gds
 	$(call eco1_expect_failure,python3 scripts/eco1_masks.py $(STAGE_DIR)/final.gds $(ECO1_DEMO)/top_metal1.gds --allowed "$(ECO1_ALLOWED_LAYERS)",top_metal1,FAIL  eco1_masks: layers changed outside the allowed list: TopMetal1)
 	rm -f $(ECO1_DEMO)/top_metal1.gds
+
+# Picture of ECO 1 on its final database: the spares it joined (red) and the wires of the nets whose
+# pins it changed (blue), both widened to show at the die's scale, over the free spares and macros
+doc/eco1_routed.png: $(ECO1_DIR)/final.odb flow/eco1_boxes.tcl flow/layout_image.py
+	BOXES_ODB=$(ECO1_DIR)/final.odb BOXES_FILE=$(ECO1_DIR)/final.boxes ECO1_MARK_UM=20 ECO1_WIRE_UM=4 \
+	  ECO1_JOINED=$(ECO1_DIR)/spares_joined.txt ECO1_TOUCHED=$(ECO1_DIR)/nets_touched.txt \
+	  openroad -no_init -exit flow/eco1_boxes.tcl > $(ECO1_DIR)/logs/eco1_boxes.log 2>&1 \
+	  || { tail -n 5 $(ECO1_DIR)/logs/eco1_boxes.log; exit 1; }
+	tail -n 1 $(ECO1_DIR)/logs/eco1_boxes.log
+	klayout -zz -r flow/layout_image.py -rd boxes=$(ECO1_DIR)/final.boxes -rd out=$@ -rd target=$@

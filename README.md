@@ -16,7 +16,10 @@ The routed and filled GDS (run 023, drawn by flow/gds_image.py from its
 final.gds): the twelve SRAMs (yellow) stand in three lane pairs of rows in the
 east half, each lane's logic fills the region west of them and the channel
 between its two macro rows, and the power grid's straps cross the whole core.
-doc/layout_placed.png shows the placement by lane (run 008).
+doc/layout_placed.png shows the placement by lane (run 024, the rebuild of
+release 1.1), and doc/eco1_routed.png shows ECO 1 (run 027): the 114 spares
+it joined in red and the wires of the nets it changed in blue, both widened
+to show at this scale, over the free spares in grey.
 
 ## Status
 
