@@ -13,10 +13,13 @@ hand-off views of run 022. DR-37 to DR-49 come from a reading of ECO 1 (the
 interface specification's section STATUS.LOST_k and the plan of the change,
 doc/eco1.rst) by a reader with no part in it, who also simulated the
 patched RTL and compared the plan's gate equations with it exhaustively. After that
-reading, runs 025 and 026 changed two parts of the plan: nets over the antenna rule are routed
-again on Metal2 and Metal3, and a spare BUF8 beside the driver of each LOCK net and each read
-mux output takes the new branch (doc/eco1.rst). No reader has gone over these two changes;
-the sign-off of level acr_eco1 and its own checks are what judge them. Each row gives the failing case, its severity, what was changed (or why
+reading, runs 025 and 026 changed two parts of the plan: nets over the antenna rule get new
+guides on Metal2 and Metal3 in antenna rounds, and a spare BUF8 near the driver of each LOCK
+net and each read mux output takes the new branch (doc/eco1.rst). DR-50 to DR-55 come from a
+second reader with no part in the ECO, who went over these two changes with the plan, the
+interface specification, flow/eco1.tcl, runs 025 to 027 and run 027's database, and timed the
+new paths with OpenSTA on that database. That reader did not read the RTL, model or testbench
+patches or the GDS, and ran no sign-off, make or DRC. Each row gives the failing case, its severity, what was changed (or why
 nothing was), and the testbench run or flow check that covers it. Testbench
 runs are named by their ``+test`` argument.
 
@@ -553,3 +556,64 @@ runs are named by their ``+test`` argument.
      - low
      - doc/eco1.rst corrected.
      - doc/eco1.rst
+   * - DR-50
+     - The antenna rounds are said to route a net again on Metal2 and Metal3, but the
+       router after the round runs up to Metal5 and is not held to its guides' layers. In
+       run 027 the round's net (``_0526_`` of lane 1) ended with 219 of its 248 um on
+       Metal4. The script's guard checks only the guides.
+     - medium
+     - Documents corrected (plan, script comment, runs 025 to 027): the round gives new
+       guides below Metal4, and the antenna check after the router decides. The script is
+       unchanged in release 1.2, since the net passes both antenna checks. Holding the
+       router to Metal3 in a round, or stopping on a wire above it, is left open.
+     - acr_eco1 antenna; make check-antenna-strict on the ECO's GDS (20 markers, none over
+       220). No check covers the layers of a round's wires
+   * - DR-51
+     - A round takes any net over the rule, release nets included: ``_0526_`` is a release
+       net of lane 1's read mux that the first route had moved. reports/eco1_nets.txt lists
+       it as moved by the router, not as rerouted by a round.
+     - low
+     - Plan corrected to say so. The net's timing is within limits (setup +3.55 ns at slow,
+       hold +0.86 ns at fast, read in the review). Marking round nets in the nets report is
+       left open.
+     - acr_eco1 slack; reports/eco1_nets.txt
+   * - DR-52
+     - The whole global route of a round lays a new gcell grid (6.3 um against 7.2 um), so
+       the router reads every guide again and can move nets other than the round's. The
+       round's global route runs without -verbose, so the log gives no count of the nets it
+       routed.
+     - low
+     - Plan corrected. The nets the router moved in the end are listed by
+       scripts/eco1_nets.py (52 in run 027) and judged by the sign-off. A count per round is
+       left open.
+     - reports/eco1_nets.txt; acr_eco1 routing, slack and frozen
+   * - DR-53
+     - The BUF8s are not beside their drivers. Register groups are left out when a BUF8 is
+       chosen, and they are the groups nearest the drivers, so the BUF8s stand 91 to 369 um
+       away. LOCK slews rose from 0.19 to 0.66 ns to 0.75 to 1.72 ns (limit 2.51), the
+       release's STATUS.LOCK_k read paths lost 0.39 to 0.94 ns of setup, and lane 1's
+       bit 13 read path now runs over about 800 um of wire where it had about 10 um.
+     - medium
+     - Every figure is within its limit, so release 1.2 keeps this placement. Documents
+       corrected from "beside" to the distances. Taking the nearest BUF8 from any group,
+       with a distance limit that stops the script, and leaving out the read BUF8 where the
+       driver is already near its A21OI (lanes 0 and 1) is left open for a later change.
+     - acr_eco1 electrical (28 of 28) and slack. No check limits where a BUF8 stands
+   * - DR-54
+     - Free groups for the BUF8s are taken lane by lane, so a BUF8 of an earlier lane can
+       come from a group that a later lane then takes for its registers. Lane 1's reset BUF8
+       therefore came from a group about 105 um farther away. Had a lane's six groups all
+       lost their BUF8, the stage would stop.
+     - low
+     - Not changed in release 1.2: recovery and removal on the new registers are +5.05 and
+       +0.78 ns (read in the review), and the stage stops rather than going on without a
+       reset buffer. Choosing every lane's groups before any BUF8 is left open.
+     - acr_eco1 slack (recovery and removal); the stage's own stop
+   * - DR-55
+     - The documents misdescribed the change: lane 2's read mux drove 610 to 700 um of wire
+       in release 1.1, not a short one, lane 2's A21OIs stand 240 to 280 um from their
+       registers, not at them, "no new cell means no new buffer" stood beside 18 buffering
+       BUF8s, and the integration notes quoted run 026's power as run 027's.
+     - low
+     - doc/eco1.rst, runs 026 and 027 and doc/integration.rst corrected.
+     - none; documents only

@@ -52,9 +52,13 @@ in release 1.1. In a read cycle there is no write, so clear_n is 1 and
 lost_next equals lost | fall, which is what the RTL shows in a read. The
 equivalence check proves the two forms equal.
 
-The tracker's LOCK and the read mux's output come from small cells that
-drove short wires in release 1.1. Each gets a BUF8 from the free spare
-group nearest its driver, which takes the new, long branch. Without these
+The tracker's LOCK and the read mux's output come from small cells. Each
+gets a BUF8 from the nearest spare group that no lane had taken for its
+registers when the BUF8 was chosen, which takes the new, long branch. The
+register groups are the ones nearest the drivers, so in run 027 the BUF8s
+stand 91 to 369 um from their drivers and the LOCK nets' slews rose from
+0.19 to 0.66 ns to 0.75 to 1.72 ns (limit 2.51 ns). In lane 2 the read
+mux already drove 610 to 700 um of wire in release 1.1. Without these
 buffers run 026 read slews of up to 3.06 ns against the kit's 2.51 ns on
 those nets, and setup +0.004 ns on lane 2's read path.
 
@@ -79,8 +83,10 @@ groups. Every gate is the free spare of its kind nearest the cells it joins,
 in any group: the lock inverter and fall NAND2 near the tracker's lock
 comparator and the new LOCK register, the clear NAND2 near the data
 register, the read A21OI at the read data register and its inverter beside
-it, and the two BUF8 of a tracker beside the drivers of LOCK and of the read
-mux, from groups that no lane took for its registers. Inputs
+it, and the two BUF8 of a tracker near the drivers of LOCK and of the read
+mux, from groups that no lane had taken for its registers at that point.
+These are the nearest free cells of their kind, not always near: in lane 2
+the A21OIs stand 240 to 280 um from their registers. Inputs
 that the change does not use stay on their ties.
 
 Nets cut and joined
@@ -133,7 +139,8 @@ writes the list that the scan shift simulation reads.
 Timing and routing
 ------------------
 
-No new cell means no new buffer. Every new path starts at a register and
+No cell is added, so the only buffers on the new paths are the spare BUF8s
+named above. Every new path starts at a register and
 passes at least one gate or a scan hop of tens to hundreds of um before the
 next register. Hold and setup are judged in every mode at the slow and fast
 corners with the ECO's own extracted parasitics, by the sign-off level
@@ -144,14 +151,21 @@ The wires of every touched net are removed and the router joins the pins
 again (incremental global route, then detailed route) on Metal2 to Metal5,
 with the Metal1 pin access that the cells need. A metal-only change can add
 no antenna diode. A net that breaks its antenna rule after the router loses
-its wires and is routed again on Metal2 and Metal3 only
-(ECO1_ANTENNA_MAX_LAYER): a whole global route, which takes only the nets
-without wires and so gives new guides to these nets alone, then the router.
-All of a net's pieces on its top layer reach its driver, so below Metal4
-only its short Metal2 pieces count against a gate. Up to three rounds run,
-and a fault left after them stops the stage. In the trials of runs/025,
-layer jumpers and the incremental global router left two long new nets
-over the rule; routed again on Metal2 and Metal3 both passed.
+its wires, whether the ECO touched it or the router only moved it. A
+whole global route on Metal2 and Metal3 (ECO1_ANTENNA_MAX_LAYER), which
+takes only the nets without wires, gives these nets new guides below
+Metal4, and the router then runs with Metal5 as its top layer again. The
+router is not held to its guides' layers, so a net can come back on
+Metal4: in run 027 the one net of the round (``_0526_`` of lane 1's read
+mux, a release net that the first route had moved) ended with 219 of its
+248 um on Metal4 and passed the antenna check with short Metal3 pieces.
+The antenna check after the router decides each round, not the layers.
+The whole global route also lays a new gcell grid (6.3 um in run 027,
+7.2 um before), so the router reads every guide again and can move other
+nets too. Up to three rounds run, and a fault left after them stops the
+stage. In the trials of runs/025, layer jumpers and the incremental global
+router left two long new nets over the rule, and the round described here
+cleared them.
 scripts/eco1_nets.py
 lists every net whose routing differs from the release, split into the
 touched nets and those the router moved. The masks that may change are

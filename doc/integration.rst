@@ -650,7 +650,7 @@ What changes for the chip:
   antenna areas and the obstructions) and the SDCs of the typical and fast
   corners.
 * Ports, supply pins, landing columns and power figures: as release 1.1's.
-  Power on the sign-off workload is 119.13 mW in run 026 (release 118.99),
+  Power on the sign-off workload is 119.14 mW in run 027 (release 118.99),
   within the grid's 120 mW.
 
 The ECO's views are in ``build/eco1/views``, written by ``make eco1-views``

@@ -555,14 +555,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO1_MAX_LAYER) \
 global_route -end_incremental -allow_congestion
 
 # A metal-only change can add no diode. Each net that still breaks its antenna rule after the
-# router loses its wires and is routed again below Metal4 (ECO1_ANTENNA_MAX_LAYER), for up to
-# three rounds; a fault left then stops the stage. A net's pieces on its top layer all reach its
-# driver, so on Metal2 and Metal3 only its short Metal2 pieces count against a gate. The global
-# router, run whole, routes only the nets without wires, so it gives new guides to these nets
-# alone and keeps every other net's. Run 025's trials showed why nothing less serves: layer
-# jumpers put in before the first round, over every touched net, left a clock buffer's pin
-# without an access point (DRT-1231), and rounds with the incremental global router (with layer
-# jumpers, and with a lower top layer) left both faulty nets with the same wires on Metal4.
+# router loses its wires and gets new guides below Metal4 (ECO1_ANTENNA_MAX_LAYER), for up to
+# three rounds; a fault left then stops the stage. The global router, run whole, routes only the
+# nets without wires, so only these nets get new guides, but it lays a new gcell grid. The
+# detailed router then runs up to Metal5 and is not held to the guides' layers (run 027 put most
+# of its round's net on Metal4), so the antenna check after it decides each round. Run 025's
+# trials showed why nothing less serves: layer jumpers put in before the first round, over every
+# touched net, left a clock buffer's pin without an access point (DRT-1231), and rounds with the
+# incremental global router (with layer jumpers, and with a lower top layer) left both faulty nets
+# with the same wires on Metal4.
 proc antenna_nets {report} {
   set nets {}
   set handle [open $report]

@@ -61,14 +61,15 @@ and lengthened chains 1, 21 and 35 from 194 to 200 registers.
        only nets without wires (2 nets, 1,814 um, guides on Metal1 to Metal3 only, every other
        net's guides kept), then the router, 8 threads
      - router clean (0 violations after its iterations), 0 antenna faults; flow/eco1.tcl's rounds
-       now do this
+       now do this. The layers of the wires that the router then drew were not read
    * - 9
      - final.odb
-     - commit 4c1e89c: a spare BUF8 beside the driver of each tracker's LOCK and of each read
+     - commit 4c1e89c: a spare BUF8 near the driver of each tracker's LOCK and of each read
        data bit, the read path's inverter beside its A21OI (114 spares, 277 nets), after run 026
        found slews over the limit on those nets
      - routed clean; one net (``g_lane[1].u_lane/u_regs/_0526_``) over the antenna rule after
-       the first pass, clean after one round on Metal2 and Metal3. flow/extract.tcl: setup
+       the first pass, clean after one round (guides on Metal2 and Metal3; the router, with Metal5
+       as its top layer, was not held to them, and its wires' layers were not read). flow/extract.tcl: setup
        +0.165 ns, hold +0.070 ns, no slew or capacitance miss, only the release's two clk_near
        fanout lines. Not run further: no GDS, views or sign-off of this database
    
@@ -77,8 +78,10 @@ registers spread over six spare groups, and lane 0's lost_2 joins a flag registe
 the next register of its scan chain, 420 um away. Their faults lay on Metal4, whose long vertical
 runs hung on a gate until Metal5 joined the driver. No diode can be added, since ECO 1 adds no
 cell. Neither the placement of the gates (trial 5 against trial 3) nor jumpers on the faulty nets
-(trials 5 and 6) cleared them. Trial 8 kept them below Metal4, where each net's top-layer pieces
-reach its driver, and both passed; the splitting of long nets with unused spare BUF8s, which was
+(trials 5 and 6) cleared them. Trial 8 gave them new guides below Metal4, and both passed the
+antenna check after the router. Its wires' layers were not read, and run 027's database later
+showed that the router, whose top layer is Metal5 again, can put a round's net back on Metal4
+(doc/eco1.rst, Timing and routing); the splitting of long nets with unused spare BUF8s, which was
 the other plan, was not needed and not tried.
 
 Checks of level acr_eco1 on trial 6's database

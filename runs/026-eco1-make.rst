@@ -20,8 +20,9 @@ Route
 flow/eco1.tcl joined 96 spares (per lane 6 scan flops, 12 NAND2, 7 inverters, 3 AND2, 3 A21OI
 and a BUF8 for the reset) and removed the wires of 244 nets. After the router's first pass two
 nets were over the antenna rule, ``eco1_lane0_lost_2`` and ``eco1_lane1_reset``, as in the trials;
-the first antenna round routed both again on Metal2 and Metal3 (guides on Metal1 to Metal3 only),
-and the router and the antenna check were then clean. Chains 1, 21 and 35 grew from 194 to 200
+the first antenna round gave both new guides on Metal1 to Metal3 only, and the router and the
+antenna check were then clean. The layers of the router's wires for these nets were not read
+before the database was overwritten. Chains 1, 21 and 35 grew from 194 to 200
 registers. scripts/eco1_nets.py against the release's DEF: 96 nets added, none removed, 200
 changed, of which 148 touched by the ECO and 52 moved by the router; special nets unchanged.
 
@@ -39,8 +40,9 @@ Slew misses (Liberty limit)    none             12 pins, worst 3.06 ns
 ============================  ===============  ===============
 
 The worst setup path is lane 2's read of STATUS bit 12: ``u_regs/_2007_``, a NOR2 of size 1
-that drove the read data register's D pin beside it, now drives the A21OI of the new read path
-two spare groups away (0.231 pF, 2.91 ns of slew, 2.48 ns of delay), and that A21OI drives the
+that drove the read data register's D pin over 610 to 700 um of wire in release 1.1 (a later
+reading of the release's database; this record first called it beside the register), now drives
+the A21OI of the new read path two spare groups away (0.231 pF, 2.91 ns of slew, 2.48 ns of delay), and that A21OI drives the
 inverter of another group. The other slew misses are the trackers' LOCK nets, whose small drivers
 now also reach a scan flop and an inverter in the lane's spare groups (lane 2 tracker 0 and lane 1
 tracker 2). The sign-off read the same: its electrical check failed with 25 of 28 items, 12 pins
@@ -48,7 +50,7 @@ over the slew limit in each mode at the slow corner, worst ``spare_25_12_sg13g2_
 3.057 ns (at most 2.507), while its slack check passed 63 of 63 items. The release's two clk_near
 fanout lines appear in both extractions and are no ECO change.
 
-Commit ``4c1e89c`` puts a spare BUF8 beside the driver of each LOCK net and of each read data bit
+Commit ``4c1e89c`` puts a spare BUF8 near the driver of each LOCK net and of each read data bit
 and the read path's inverter beside its A21OI. Trial 9 of runs/025 ran that script on the same
 start: 114 spares joined, 277 nets, one antenna round, and in the flow's extraction setup
 +0.165 ns, hold +0.070 ns and no slew miss. No GDS, view or sign-off of that database exists yet.

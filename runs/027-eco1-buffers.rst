@@ -14,10 +14,12 @@ Route
 -----
 
 flow/eco1.tcl joined 114 spares: per lane 6 scan flops, 12 NAND2, 7 inverters, 3 AND2, 3 A21OI,
-6 BUF8 beside the drivers of LOCK and of the read data, and a BUF8 for the reset. It removed the
+6 BUF8 near the drivers of LOCK and of the read data (91 to 369 um from them), and a BUF8 for the reset. It removed the
 wires of 277 nets. The router's first pass left one net over the antenna rule,
-``g_lane[1].u_lane/u_regs/_0526_``; the first antenna round routed it on Metal2 and Metal3, and
-the router and the antenna check were then clean. Chains 1, 21 and 35 grew from 194 to 200.
+``g_lane[1].u_lane/u_regs/_0526_``, a net of lane 1's read mux that the ECO did not touch and the
+router had moved. The first antenna round gave it new guides on Metal1 to Metal3, and the router
+and the antenna check were then clean. The router was not held to those layers: final.def,
+read after the run, has 219 of the net's 248 um on Metal4 and short pieces on Metal3 and Metal2. Chains 1, 21 and 35 grew from 194 to 200.
 scripts/eco1_nets.py against the release's DEF: 114 nets added, none removed, 215 changed, of
 which 163 touched by the ECO and 52 moved by the router.
 

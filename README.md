@@ -68,8 +68,8 @@ checks pass and run in `make test`.
 Run 027 (runs/027-eco1-buffers) is `make eco1-signoff` of commit `79e6753`
 on run 024's rebuild of release 1.1, whose fingerprint it checked. It is not
 a whole `make signoff` from a clean clone. flow/eco1.tcl joined 114 spares
-and rerouted their nets within the antenna rules (a net over the rule is
-routed again on Metal2 and Metal3), and only Metal1 to Metal5 and Via1 to
+and rerouted their nets within the antenna rules (a net over the rule gets
+new guides on Metal2 and Metal3 and is routed again), and only Metal1 to Metal5 and Via1 to
 Via4 change. Its sign-off gave `SIGNOFF FAIL acr_eco1: 30 passed; failed:
 record`: every check passed (setup +0.165 ns, hold +0.090 ns, electrical 28
 of 28, frozen with no cell added, removed, moved or resized, equivalence
@@ -201,9 +201,14 @@ Open:
   `8dc78bc`, passing by hand) and the make's strict antenna run was stopped
   by mistake and run again alone. Its integration notes, checklist, scan and BIST
   records carry run 027's figures;
-* the design review's reader went over the plan of ECO 1 before runs 025
-  to 027, and not over its two later changes (antenna rounds on Metal2 and
-  Metal3, and the BUF8s beside the LOCK and read data drivers);
+* a second reading of ECO 1's two later changes (DR-50 to DR-55) found
+  the change within every limit, but the antenna round's net back on
+  Metal4 after the router (the documents had said Metal2 and Metal3), the
+  BUF8s 91 to 369 um from their drivers, which costs the release's
+  STATUS.LOCK_k read paths up to 0.94 ns of setup, and a choice of BUF8
+  groups that depends on lane order. The documents are corrected, and the
+  script's fixes (router held to the round's layers, nearest BUF8 from any
+  group with a distance limit, a count of each round's nets) are open;
 * the bench's same-cycle sweep for LOST_k assumes that a read and a write
   reach the lane the same number of clk edges after an aligned setup edge,
   which the interface specification does not state; natural loss of lock
