@@ -521,13 +521,17 @@ were made on the run 014 views and were not repeated since.
 ECO 1 beside release 1.1
 ------------------------
 
-ECO 1 (doc/eco1.rst) changes release 1.1 in metal only. Run 027 is ``make
-eco1-signoff`` of commit ``79e6753`` on run 024's rebuild of release 1.1 (its
-fingerprint checked), not a whole ``make signoff`` from a clean clone, and
-its sign-off ran without ``--record``; runs/027-eco1-buffers gives every
-figure and what did not run. ECO 1 is not signed off: the sign-off's record
-check fails until a whole run writes acr_eco1's row, and release 1.2 is not
-made.
+ECO 1 (doc/eco1.rst) changes release 1.1 in metal only, and release 1.2
+carries it. Run 028 is one ``make signoff`` of commit ``df5ba81`` from a clean
+clone, which rebuilt release 1.1 (its fingerprint checked), applied ECO 1
+and ran both levels' sign-offs with ``--record`` and every own check of both.
+The make's ECO sign-off was killed by the kernel's out-of-memory killer
+after a release run was started beside it, and the same command, run again
+alone on the same build, gave ``SIGNOFF PASS acr_eco1: 30 passed``.
+``signoff run --release`` on the same build then passed at both levels (30
+and 31 passed, the recorded figures included). runs/028-release-1.2 gives
+every figure and what did not run. The ECO's
+figures equal run 027's, whose final DEF is the same byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +539,7 @@ made.
 
    * - Target
      - Release 1.1 (run 023)
-     - ECO 1 (run 027)
+     - ECO 1 (run 028)
      - Check
    * - Cells added, removed, moved, resized
      - -

@@ -47,3 +47,5 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025-eco1-trials,3,ECO 1 route (trials),,,,,,,flow/eco1.tcl by hand on run 024's final.odb; trials 3 to 7 left 2 to 4 new nets over the antenna rule; trial 8 gave them guides on Metal2-Metal3 and they passed after the router; trial 9 (BUF8s) setup +0.165 hold +0.070 in the flow's extraction
 026-eco1-make,3,ECO 1 sign-off (FAIL),0.004,0.000,0.090,0,0,1323173,make eco1-signoff of ff050c2 on run 024's release build; 96 spares; SIGNOFF FAIL acr_eco1 29 passed: electrical (12 slews up to 3.06 ns) and record; frozen 9/9 with 296 nets rerouted; 119.13 mW
 027-eco1-buffers,3,ECO 1 sign-off (FAIL on record only),0.165,0.000,0.090,0,0,1323173,make eco1-signoff of 79e6753 on run 024's release build; 114 spares with BUF8s beside the LOCK and read data drivers; SIGNOFF FAIL acr_eco1 30 passed failed record (no acr_eco1 row without a whole run); electrical 28/28; 329 nets rerouted; 119.14 mW; strict antenna 20 markers
+028-release-1.2,3,sign-off acr (PASS; release PASS),0.168,0.000,0.090,0,0,1323173,make signoff of df5ba81 from a clean clone at NUM_CORES 12 with --record at both levels; release 1.1 rebuilt with its fingerprint; every figure as run 023; 4 h 39 min
+028-release-1.2,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make (final DEF as run 027's); the make's ECO sign-off was killed by the OOM killer after a release run was started beside it; run again alone on the same build: SIGNOFF PASS acr_eco1 30 passed; 119.14 mW

@@ -17,21 +17,44 @@ final.gds): the twelve SRAMs (yellow) stand in three lane pairs of rows in the
 east half, each lane's logic fills the region west of them and the channel
 between its two macro rows, and the power grid's straps cross the whole core.
 doc/layout_placed.png shows the placement by lane (run 024, the rebuild of
-release 1.1), and doc/eco1_routed.png shows ECO 1 (run 027): the 114 spares
+release 1.1), and doc/eco1_routed.png shows ECO 1 (run 027's database,
+which run 028 repeated): the 114 spares
 it joined in red and the wires of the nets it changed in blue, both widened
 to show at this scale, over the free spares in grey.
 
 ## Status
 
-Release 1.1 is **signed off**, and ECO 1 is **open** (not signed off).
+Release 1.2 (release 1.1 with ECO 1) has **SIGNOFF PASS at both levels**, acr
+and acr_eco1, on the build of one `make signoff` from a clean clone (run 028).
+`signoff run --release` on that build passed at both levels
+(`make signoff-release`: `SIGNOFF PASS acr: 30 passed`; `make
+eco1-signoff-release`: `SIGNOFF PASS acr_eco1: 31 passed`), the recorded
+figures included. Release 1.2 is the signed-off design; release 1.1 stays
+as its start.
 
 | Release | Design commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | `554885b` (recorded at `9d7e83b`) | runs/019 | SIGNOFF PASS, but not fit for tapeout (DR-34) | first signed-off design |
 | 1.1 | `8d86426` (recorded at `339b4c1`) | runs/023 | SIGNOFF PASS, 29 passed; `--release` 30 passed | the two SRAMs of a row 3.36 um apart; output port hold repaired with 0.15 ns margin |
-| 1.2 | not made | runs/027 (`79e6753`, not a whole run) | ECO 1 open: SIGNOFF FAIL acr_eco1, only the record check, which needs a whole run | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
+| 1.2 | `df5ba81` (recorded at `dca8be6`) | runs/028 | acr: SIGNOFF PASS, 29 passed; acr_eco1: SIGNOFF PASS, 30 passed (run again alone after an out-of-memory kill); `--release` 30 and 31 passed | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
 
 Releases are named by commit; the repository carries no tags.
+
+Run 028 (runs/028-release-1.2) is one `make signoff` of commit `df5ba81`
+from a fresh clone with an empty build folder at NUM_CORES = 12, with
+`--record` at both levels and sign-off 1.6d. It rebuilt release 1.1, whose
+fingerprint matched, with every figure equal to run 023's, and its sign-off
+gave `SIGNOFF PASS acr: 29 passed`. ECO 1 then joined 114 spares and
+rerouted 277 nets, with only Metal1 to Metal5 and Via1 to Via4 changed and
+no cell added, removed, moved or resized. Its final DEF is the same byte
+for byte as run 027's. Every own check of both levels and every
+demonstration passed in the make, the kit's whole deck on both filled GDS
+files included. The make's sign-off of level acr_eco1 was killed by the
+kernel's out-of-memory killer after a release run had been started beside
+it, so the make ended with status 2. The same sign-off command, run again
+alone on the same build, gave `SIGNOFF PASS acr_eco1: 30 passed` (setup
++0.165 ns, hold +0.090 ns, electrical 28 of 28, frozen 9 of 9, 119.14 mW)
+and wrote acr_eco1's rows into runs/signoff.csv.
 
 Run 023 (runs/023) is one `make signoff` of commit `8d86426` from a fresh
 clone with an empty build folder at NUM_CORES = 12, with sign-off 1.6d. Its
@@ -47,15 +70,10 @@ allows. flow/config.mk now pins NUM_CORES at 12, the count of run 023,
 since the placer and routers repeat a database exactly only at a fixed
 thread count.
 
-Run 024 (runs/024-release-rebuild) rebuilt release 1.1 from a fresh clone
-of commit `4d0bd8b` on a new machine, with those settings. Every figure
-along the flow and at sign-off equals run 023's (global route -0.760 then
-+0.048 ns, 185 hold buffers, setup +0.16753 ns, hold +0.0898 ns,
-118.99 mW, 75,971 cells, 40 chains of 7,364 flops). Its sign-off failed only
-the lock check, since the lock has held ECO 1's limits file since after that
-commit; the other 29 checks passed, the record check included. The
-fingerprint of its final DEF and GDS is release 1.1's
-(eco/eco1/release-1.1.fingerprint).
+Run 024 (runs/024-release-rebuild) first rebuilt release 1.1 on this machine
+with every figure equal to run 023's, and the repository records that
+database's fingerprint (eco/eco1/release-1.1.fingerprint), which the ECO's
+start must match. Runs 025 to 027 developed ECO 1 on that database.
 
 ECO 1 adds sticky loss-of-lock bits LOST_k to each lane's STATUS register
 (interface specification, section STATUS.LOST_k) in metal only, on the
@@ -65,27 +83,13 @@ release's sources (`make eco1-src`), and it has its own sign-off level,
 `acr_eco1` (signoff/acr_eco1.toml, with the locked limits). Its function
 checks pass and run in `make test`.
 
-Run 027 (runs/027-eco1-buffers) is `make eco1-signoff` of commit `79e6753`
-on run 024's rebuild of release 1.1, whose fingerprint it checked. It is not
-a whole `make signoff` from a clean clone. flow/eco1.tcl joined 114 spares
-and rerouted their nets within the antenna rules (a net over the rule gets
-new guides on Metal2 and Metal3 and is routed again), and only Metal1 to Metal5 and Via1 to
-Via4 change. Its sign-off gave `SIGNOFF FAIL acr_eco1: 30 passed; failed:
-record`: every check passed (setup +0.165 ns, hold +0.090 ns, electrical 28
-of 28, frozen with no cell added, removed, moved or resized, equivalence
-with the patched RTL, DRC, LVS) but the record check, since
-runs/signoff.csv gets acr_eco1's row only from a whole `make signoff` with
-`--record`, which has not run with ECO 1. Run 026, on the commit before,
-failed the electrical check on slews of up to 3.06 ns, which spare BUF8s
-beside the drivers mended. So ECO 1 is not signed off, release 1.2 is not
-made, and release 1.1 stays the signed-off design. The next step is one
-whole `make signoff` of the current commit from a clean clone.
-
 Release 1.0 is not fit for tapeout: its two SRAMs of each row abut, and
 the kit's whole deck with the macros' layouts finds M1.b markers at the
 shared edges that the sign-off's DRC does not count (DR-34). Release 1.1
 replaces it. The RTL is frozen at `3cb4af2` (and in the lock). The figures
-below come from run 023 unless a row names another run.
+below are release 1.1's from run 023, which run 028 repeated, unless a row
+names another run. ECO 1's figures stand beside them in the tapeout
+checklist, section ECO 1 beside release 1.1.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -162,10 +166,11 @@ Closed:
 * ECO 1's specification, RTL, model and testbench patches, its function
   checks (bench, coverage 100% of lines and 99.5% of branches, mutants 29 of
   30 and 17 of 20, in `make test`), and the design review of its plan
-  (DR-37 to DR-49);
-* ECO 1 in metal on the spares by `make eco1-signoff` (run 027): routed
-  within the antenna rules, only Metal1 to Metal5 and Via1 to Via4 changed,
-  its sign-off passing every check but record, its views and their checks,
+  (DR-37 to DR-49) and of its two later changes (DR-50 to DR-55);
+* ECO 1 in metal on the spares, in one `make signoff` with release 1.1's
+  rebuild (run 028): routed within the antenna rules, only Metal1 to Metal5
+  and Via1 to Via4 changed, SIGNOFF PASS at level acr_eco1 with its figures
+  recorded in runs/signoff.csv, its views and their checks,
   scan shift through all 40 chains (7,382 flops), the four-state and BIST
   netlist simulations, the layout targets with the joined spares, power and
   drop on both workloads, the grid current, and its demonstrations
@@ -191,16 +196,15 @@ Open:
   pin with one small square in memory; the sign-off drop is taken as the
   sign-off run gives it;
 * the strict antenna check allows 1.1 times each limit (220 on metal);
-* ECO 1 is not signed off: its sign-off (run 027) passes every check but
-  record, which needs the whole `make signoff` with `--record`; that whole
-  run, with both levels, has not been made, so runs/signoff.csv holds no
-  acr_eco1 row and `signoff run --release` has not run at that level. On ECO 1's
-  GDS the kit's whole deck completed with only the allowed off-grid pin
-  markers, and the strict antenna check found 20 markers, none over 220.
-  In run 027 check-layout failed only on its placed-database run (mended in
-  `8dc78bc`, passing by hand) and the make's strict antenna run was stopped
-  by mistake and run again alone. Its integration notes, checklist, scan and BIST
-  records carry run 027's figures;
+* run 028's `make signoff` did not pass both levels by itself. Its own
+  sign-off of level acr_eco1 was killed by the kernel's out-of-memory killer
+  (47 GB machine) after a `make signoff-release` had been started beside it
+  by hand, and the pass at that level comes from the same command run again
+  alone on the same build. Whether the make alone fits this machine's memory
+  was not measured; it runs both sign-offs, both kit decks and the own
+  checks side by side, and one of its processes reached 11.6 GB;
+* both release runs ran after the make ended, not within it, and the
+  make's own exit status was 2 for that one killed sign-off;
 * a second reading of ECO 1's two later changes (DR-50 to DR-55) found
   the change within every limit, but the antenna round's net back on
   Metal4 after the router (the documents had said Metal2 and Metal3), the
@@ -232,7 +236,7 @@ result. `build/` holds all outputs.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, then the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | every stage to the filled GDS and the views, then the sign-off and the kit's whole DRC deck in the background beside power on both workloads and the other own checks, and ECO 1 whole (`make eco1-signoff`) beside them (run 023, before ECO 1 was part of it, at NUM_CORES = 12: the flow to the GDS in 1 hour 54 minutes, the views 6 minutes, the sign-off 58 minutes, the kit's deck 1 hour 42 minutes, and the whole make 3 hours 44 minutes) |
+| `make signoff` | every stage to the filled GDS and the views, then the sign-off and the kit's whole DRC deck in the background beside power on both workloads and the other own checks, and ECO 1 whole (`make eco1-signoff`) beside them (run 028 at NUM_CORES = 12: the flow to the GDS in 1 hour 55 minutes, the sign-off of acr 70 minutes, ECO 1 to its views 54 minutes, the kit's deck on release 1.1's GDS 1 hour 53 minutes, and the whole make 4 hours 39 minutes; start nothing beside it: with a release run started beside it, run 028 ran out of 47 GB of memory) |
 | `make synth LANES=3` | ORFS synthesis and cell counts |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow by stage, each saving its database |
 | `make views` | GDS, LEF, Liberty for the slow, typical and fast corners (each in a session of its own), netlist, SPEF, an SDC for each mode and corner, and the scan chain list |
@@ -250,14 +254,13 @@ result. `build/` holds all outputs.
 | `python3 scripts/power_workloads.py` | power and drop on both workloads |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
-CI (`.ci/run`) installs what it uses and calls `make test`. On a clean clone
-of `6816f59` with an empty HOME it passed in 25 minutes (exit 0), run at low
-priority beside ECO 1's routing of run 027, so an idle machine should take no
-longer. ECO 1's testbench now compiles in about 6 minutes instead of 15 to
-29: its LOST monitor runs in one process instead of inside the APB transfer
-task, which Verilator inlined at every call.
-The commits after `6816f59` change only ECO 1's make targets, its own
-checks' handling of joined spares, runs/ and documents.
+CI (`.ci/run`) installs what it uses and calls `make test`. It passed on
+`5b4f596` in 26 minutes. The commits after it change only make targets
+outside `make test` (`eco1-signoff-release`, `doc/eco1_routed.png`), the
+layout picture script, a comment in flow/eco1.tcl, runs/ and documents.
+ECO 1's testbench compiles in about 6 minutes: its LOST monitor runs in
+one process instead of inside the APB transfer task, which Verilator
+inlined at every call.
 
 ## Layout of the repository
 
