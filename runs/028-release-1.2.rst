@@ -57,7 +57,7 @@ exactly on the same start. Its GDS differs from run 027's only in the stream's d
 
 The make's ECO sign-off started at about 05:30, beside the kit's deck on both GDS files, the
 strict antenna check, the ECO's own checks and the release's remaining checks. At 05:52 a
-``make signoff-release`` of level acr was started by hand on the same build, to save time. At
+``make signoff-release`` of level acr was started outside the make on the same build, to save time. At
 06:00:30 the kernel ran out of memory (47 GB) and killed the largest process, the ECO's
 sign-off (9.7 GB resident), and at 06:03 the release run. Nine of the ECO's checks had passed by
 then. The release run was started a second time at 06:24 with an out-of-memory score of 1000, so

@@ -199,7 +199,7 @@ Open:
 * run 028's `make signoff` did not pass both levels by itself. Its own
   sign-off of level acr_eco1 was killed by the kernel's out-of-memory killer
   (47 GB machine) after a `make signoff-release` had been started beside it
-  by hand, and the pass at that level comes from the same command run again
+  outside the make, and the pass at that level comes from the same command run again
   alone on the same build. Whether the make alone fits this machine's memory
   was not measured; it runs both sign-offs, both kit decks and the own
   checks side by side, and one of its processes reached 11.6 GB;
