@@ -196,20 +196,25 @@ OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo c
   check-drc-kit check-drc-kit-demo
 # The sign-off and the kit's whole deck (make check-drc-kit, about 1.5 hours) each take an hour or
 # more and read only the final database and GDS, so they run beside the other own checks; their
-# logs are printed when they end.
+# logs are printed when they end. ECO 1's sign-off starts only once the sign-off of acr has ended
+# (its exit status is written to build/signoff/acr.status): the two side by side with both decks
+# and the own checks come near this machine's 47 GB (run 028).
 signoff: gds views
 	mkdir -p build/signoff
+	rm -f build/signoff/acr.status
 	status=0; \
-	$(SIGNOFF_WHOLE) --out build/signoff/acr > build/signoff/acr.log 2>&1 & signoff_pid=$$!; \
+	{ $(SIGNOFF_WHOLE) --out build/signoff/acr > build/signoff/acr.log 2>&1; \
+	  echo $$? > build/signoff/acr.status; } & signoff_pid=$$!; \
 	$(MAKE) check-drc-kit > build/signoff/check-drc-kit.log 2>&1 & kit_pid=$$!; \
-	$(MAKE) eco1-signoff > build/signoff/eco1.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) eco1-signoff ECO1_SIGNOFF_AFTER=build/signoff/acr.status > build/signoff/eco1.log 2>&1 & eco_pid=$$!; \
 	python3 scripts/power_workloads.py || { echo "own check failed: power workloads"; status=1; }; \
 	for target in $(filter-out check-drc-kit,$(OWN_CHECKS)); do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	wait $$kit_pid || { echo "own check failed: check-drc-kit"; status=1; }; \
 	tail -n 40 build/signoff/check-drc-kit.log; \
-	wait $$signoff_pid || status=1; \
+	wait $$signoff_pid; \
+	[ "$$(cat build/signoff/acr.status)" = 0 ] || status=1; \
 	cat build/signoff/acr.log; \
 	wait $$eco_pid || { echo "ECO 1 failed: see build/signoff/eco1.log"; status=1; }; \
 	grep -E '^(own check failed|[a-z_0-9]+: failed as expected|ok  |FAIL  )' build/signoff/eco1.log; \

@@ -119,12 +119,17 @@ eco1-checks:
 	exit $$status
 
 # ECO 1 whole: the start checked against the release, the change, its views, then the sign-off of
-# level acr_eco1 and the kit's whole deck in the background beside the own checks
+# level acr_eco1 and the kit's whole deck in the background beside the own checks. With
+# ECO1_SIGNOFF_AFTER set to a file, as make signoff sets it, the sign-off starts once that file
+# exists.
 ECO1_SIGNOFF_WHOLE = signoff run signoff/acr_eco1.toml -j 6
 eco1-signoff: eco1-views eco1-synth eco1-src
 	mkdir -p build/signoff
 	status=0; \
-	$(ECO1_SIGNOFF_WHOLE) --out build/signoff/acr_eco1 > build/signoff/acr_eco1.log 2>&1 & signoff_pid=$$!; \
+	{ if [ -n "$(ECO1_SIGNOFF_AFTER)" ]; then \
+	    echo "sign-off of acr_eco1 waits for $(ECO1_SIGNOFF_AFTER)"; \
+	    while [ ! -e $(ECO1_SIGNOFF_AFTER) ]; do sleep 20; done; date -u +"started %T"; fi; \
+	  $(ECO1_SIGNOFF_WHOLE) --out build/signoff/acr_eco1; } > build/signoff/acr_eco1.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) DRC_KIT_GDS=$(ECO1_DIR)/final.gds check-drc-kit \
 	  > build/signoff/eco1-check-drc-kit.log 2>&1 & kit_pid=$$!; \
 	$(MAKE) --no-print-directory eco1-checks eco1-demo || status=1; \
