@@ -188,6 +188,25 @@ connectivity and function, not timing. The scan check compares each chain's
 length, first and last flop with the list, not the order of the flops in
 between.
 
+ECO 1's netlist gets one more simulation, ``make eco1-lost-netlist``
+(scripts/netlist_lost.py with ``eco/eco1/netlist_lost.sv``). It drives only
+the block's ports and reads STATUS of all three lanes after every step, 417
+reads in all, each checked bit for bit against the rules of the interface
+specification (section STATUS.LOST_k) and the ECO's patched model, which
+must agree before the simulation starts. Trackers are locked with
+AMP_MIN = 0 and LOCK_CNT = 1 and made to fall by LOCK_CNT = 0, LOCK_CNT = 2,
+LOCK_AMP = 1 and TRK_EN_k cleared, on every lane and tracker. The plan
+covers a write of 0 that leaves LOST_k, a write of 1 that clears only its
+own bit, a rise that leaves it set, rst_n that clears it, and preset_n and
+trst_n that leave it. Every read comes well after its event, so the
+cycle-exact rules (the read in the cycle of a fall, a fall in the cycle of
+a clearing write) are left to the RTL testbench. LOCK_THR writes, loss of
+lock on a real carrier and BIST runs are not simulated at gate level either.
+Its demo (``make eco1-lost-netlist-demo``) runs the same plan on release
+1.1's netlist, which reads LOST as 0, and on the ECO's netlist with the D
+pin of lane 1's LOST_2 flop tied to 0 and with the reset pin of lane 2's
+LOST_0 flop tied to 1. The simulation takes about 25 s.
+
 ``scripts/power_workloads.py`` runs the sign-off power and drop checks once
 with full-load traffic (bench run ``workload``, 72.0 to 286.0 us, func mode,
 from the first reads of the line delays on) and once with all-macro BIST

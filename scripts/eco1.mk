@@ -116,6 +116,7 @@ eco1-checks:
 	  $(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $$target || { echo "own check failed: eco1 $$target"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco1-masks || { echo "own check failed: eco1-masks"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-lost-netlist || { echo "own check failed: eco1-lost-netlist"; status=1; }; \
 	exit $$status
 
 # ECO 1 whole: the start checked against the release, the change, its views, then the sign-off of
@@ -163,6 +164,7 @@ eco1-demo:
 	  $(ECO1_DIR)/final.gds $(ECO1_DEMO)/top_metal1.gds
 	$(call eco1_expect_failure,python3 scripts/eco1_masks.py $(STAGE_DIR)/final.gds $(ECO1_DEMO)/top_metal1.gds --allowed "$(ECO1_ALLOWED_LAYERS)",top_metal1,FAIL  eco1_masks: layers changed outside the allowed list: TopMetal1)
 	rm -f $(ECO1_DEMO)/top_metal1.gds
+	$(MAKE) --no-print-directory eco1-lost-netlist-demo
 
 # Picture of ECO 1 on its final database: the spares it joined (red) and the wires of the nets whose
 # pins it changed (blue), both widened to show at the die's scale, over the free spares and macros
@@ -173,3 +175,35 @@ doc/eco1_routed.png: $(ECO1_DIR)/final.odb flow/eco1_boxes.tcl flow/layout_image
 	  || { tail -n 5 $(ECO1_DIR)/logs/eco1_boxes.log; exit 1; }
 	tail -n 1 $(ECO1_DIR)/logs/eco1_boxes.log
 	klayout -zz -r flow/layout_image.py -rd boxes=$(ECO1_DIR)/final.boxes -rd out=$@ -rd target=$@
+
+# STATUS.LOST_k simulated on the ECO's netlist through the block's ports, with the patched model
+# for the expected reads. ECO1_LOST_ECO_DIR and ECO1_LOST_RELEASE_DIR name the folders read, so
+# that the check can run on the databases of an earlier build.
+ECO1_LOST_ECO_DIR ?= $(ECO1_DIR)
+ECO1_LOST_RELEASE_DIR ?= $(STAGE_DIR)
+ECO1_LOST_WORK = $(ECO1_DIR)/checks/lost_netlist
+ECO1_LOST = python3 scripts/netlist_lost.py --model $(ECO1_SRC)/model --lanes $(LANES)
+
+.PHONY: eco1-lost-netlist eco1-lost-netlist-demo
+
+eco1-lost-netlist: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_LOST_WORK)
+	$(ECO1_LOST) --odb $(ECO1_LOST_ECO_DIR)/final.odb --work $(ECO1_LOST_WORK) \
+	  2>&1 | tee $(ECO1_LOST_WORK).log | grep -v '^ok    '
+
+# The bad inputs: release 1.1, which reads LOST as 0, then the ECO with the D pin of lane 1's
+# LOST_2 flop tied to 0, and with the reset pin of lane 2's LOST_0 flop tied to 1. The flops are
+# found by their Q nets in the ECO's list of pins joined.
+ECO1_LOST_DEMO = $(ECO1_DEMO)/lost_netlist
+eco1_lost_flop = $(shell awk '$$3 == "eco1_lane$(1)_lost_$(2)" && sub("/Q$$", "", $$1) { print $$1 }' \
+  $(ECO1_LOST_ECO_DIR)/reports/eco1_changes.txt)
+
+eco1-lost-netlist-demo: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_LOST_DEMO)
+	$(call eco1_expect_failure,$(ECO1_LOST) --odb $(ECO1_LOST_RELEASE_DIR)/final.odb --work $(ECO1_LOST_DEMO)/release,lost_release,FAIL  a fall of LOCK_k sets LOST_k)
+	python3 scripts/netlist_fault.py $(ECO1_LOST_ECO_DIR)/final.odb $(ECO1_LOST_DEMO)/data_cut.v \
+	  --instance '$(call eco1_lost_flop,1,2)' --pin D --value 0
+	$(call eco1_expect_failure,$(ECO1_LOST) --netlist $(ECO1_LOST_DEMO)/data_cut.v --work $(ECO1_LOST_DEMO)/data_cut,lost_data_cut,LOST bits read wrong: lane 1 tracker 2$$)
+	python3 scripts/netlist_fault.py $(ECO1_LOST_DEMO)/data_cut_source.v $(ECO1_LOST_DEMO)/reset_cut.v \
+	  --instance '$(call eco1_lost_flop,2,0)' --pin RESET_B --value 1
+	$(call eco1_expect_failure,$(ECO1_LOST) --netlist $(ECO1_LOST_DEMO)/reset_cut.v --work $(ECO1_LOST_DEMO)/reset_cut,lost_reset_cut,LOST bits read wrong: lane 2 tracker 0$$)
