@@ -116,7 +116,7 @@
      case_name = name;
      foreach (meta_mem[i]) meta_mem[i] = '1;
      foreach (in_mem[i]) in_mem[i] = '1;
-@@ -952,6 +1009,214 @@
+@@ -952,6 +1009,294 @@
      if (latency_seen >= 0) $display("FIGURE latency_cycles %0d", latency_seen);
    endtask
  
@@ -151,8 +151,8 @@
 +  endtask
 +
 +  // The setup edge is placed 2.3 to 4.6 ns after a rising clk edge, so that neither it nor the pclk edges 10 ns
-+  // before and 20 ns after it race a clk edge, and the lane takes the request the same number of clk edges
-+  // after it every time. The sample is captured offset edges after the first clk edge that follows it.
++  // before and 20 ns after it race a clk edge, and each kind of access reaches the lane the same number of clk
++  // edges after it every time. The sample is captured offset edges after the first clk edge that follows it.
 +  localparam real ALIGN_FROM_NS = 2.3;
 +  localparam real ALIGN_TO_NS = 4.6;
 +
@@ -193,137 +193,217 @@
 +    while (cycle < base + offset + SPACING + 2) @(negedge clk);
 +  endtask
 +
-+  // Each trial starts and ends with LOCK 7 and LOST 0 after lost_setup. LOCK_AMP 1 drops every LOCK_k at the
-+  // next sample, since the level stays 0. The trackers fall in different cycles of the frame, so a trial gives
-+  // one bit per tracker.
++  // Each fall trial starts and ends with LOCK 7 and LOST 0 after lost_setup. LOCK_AMP 1 drops every LOCK_k at
++  // the next sample, since the level stays 0. The trackers fall in different cycles of the frame, so a trial
++  // gives one bit per tracker.
++  //
++  // The rise trials run as a chain with LOCK_CNT one above every tracker's count, so that the next sample raises
++  // each LOCK_k in the cycle where its count steps. LOCK_CNT one higher, written against the rises, sets LOST_k
++  // when the rise comes before it acts, which must be in the cycle after the write's register cycle. Every
++  // count is 1 after a fall trial.
++  //
++  // Every trial gives 1 for a tracker whose event came early enough for the access to see it. All kinds share
++  // lost_trial, which is called from two places only, because Verilator inlines a task at every call.
++  localparam int TRIAL_READ_FALL = 0;
++  localparam int TRIAL_READ_RISE = 1;
++  localparam int TRIAL_COUNT = 2;
++  localparam int TRIAL_CLEAR = 3;
 +
-+  // STATUS read against the falls
-+  task automatic lost_read_trial(int k, int offset, output logic [2:0] fallen);
-+    logic [31:0] data;
-+    apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h1);
-+    aligned_access(1'b0, lane_addr(k, OFF_STATUS), '0, k, offset, data);
-+    fallen = ~data[2:0];
-+    if (data[14:12] != fallen)
-+      fail($sformatf("lane %0d STATUS %s read with the sample at edge %0d: LOST is not the fall of LOCK of the same cycle",
-+                     k, hex32(data), offset));
-+    apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h0);
-+    lost_sample(k, 1'b1);
-+    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
-+  endtask
++  int rise_count;
 +
-+  // LOCK_CNT 3 written against the rises of a second counted sample. LOST_k is set when the rise comes before
-+  // LOCK_CNT 3 acts, which must be in the cycle after the write's register cycle.
-+  task automatic lost_count_trial(int k, int offset, output logic [2:0] fallen);
-+    logic [31:0] data;
-+    apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h1);
-+    lost_sample(k, 1'b1);
-+    apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h0);
-+    apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h2);
-+    lost_sample(k, 1'b1);
-+    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
-+    expect_lock_lost(k, 3'b000, 3'b000, "with one sample of two counted");
-+    aligned_access(1'b1, lane_addr(k, OFF_LOCK_CNT), 32'h3, k, offset, data);
-+    apb_read(lane_addr(k, OFF_STATUS), data);
-+    fallen = data[14:12];
-+    if (data[2:0] != 3'b000)
-+      fail($sformatf("lane %0d STATUS %s after LOCK_CNT 3 against the second sample", k, hex32(data)));
-+    apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h1);
-+    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
-+    expect_lock_lost(k, 3'b111, 3'b000, "with LOCK_CNT 1 again");
-+  endtask
-+
-+  // write of 1 to LOST against the falls
-+  task automatic lost_race_trial(int k, logic [2:0] cleared, int offset, output logic [2:0] kept);
-+    logic [31:0] data;
-+    apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h1);
-+    aligned_access(1'b1, lane_addr(k, OFF_STATUS), lost_bits(cleared), k, offset, data);
-+    apb_read(lane_addr(k, OFF_STATUS), data);
-+    kept = data[14:12];
-+    if (data[2:0] != 3'b000 || (kept | cleared) != 3'b111)
-+      fail($sformatf("lane %0d STATUS %s after a write of %s against the falls", k, hex32(data), hex32(lost_bits(cleared))));
-+    apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h0);
-+    lost_sample(k, 1'b1);
-+    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
-+  endtask
-+
-+  // trial results by offset
-+  localparam int SWEEP_MAX = 16;
-+  typedef logic [2:0] sweep_t [SWEEP_MAX];
-+
-+  // last offset at which tracker j still gives first, with a single step inside the sweep
-+  function automatic int sweep_edge(sweep_t results, int from, int count, int j, bit first, string what);
-+    int last = -1;
-+    for (int i = 0; i < count; i++)
-+      if (results[i][j] == first) begin
-+        if (last != i - 1) fail($sformatf("%s: tracker %0d gives %b again at offset %0d after the other value", what, j, first, from + i));
-+        last = i;
-+      end
-+    if (last < 0 || last == count - 1)
-+      fail($sformatf("%s: tracker %0d gives one value at all offsets %0d to %0d", what, j, from, from + count - 1));
-+    return from + last;
++  function automatic string trial_name(int kind);
++    case (kind)
++      TRIAL_READ_FALL: return "LOCK read against the falls";
++      TRIAL_READ_RISE: return "LOCK read against the rises";
++      TRIAL_COUNT: return "LOCK_CNT written against the rises";
++      default: return "LOST written 1 against the falls";
++    endcase
 +  endfunction
 +
-+  // Cycle rules of LOST on lane k, from sweeps of the sample's edge against aligned accesses. A fall from the
-+  // last edge whose fall a read still shows lies in the read's register cycle. Reads and writes are taken to
-+  // reach the lane the same number of clk edges after an aligned setup edge, so a rise from that edge must
-+  // still be caught by LOCK_CNT 3, and a fall from it must keep LOST through a write of 1. The first lane
-+  // searches offsets -14 to 0, the others only around the edges it found, which fell carries.
-+  task automatic lost_cycles(int k, inout int fell [3]);
-+    sweep_t fallen, counted, kept;
-+    int from, count, margin;
-+    int lo = 1000;
-+    int hi = -1000;
-+    bit found = fell[0] > -1000;
-+    if (found) begin
-+      for (int j = 0; j < 3; j++) begin
-+        lo = (fell[j] < lo) ? fell[j] : lo;
-+        hi = (fell[j] > hi) ? fell[j] : hi;
-+      end
-+      from = lo - 1;
-+      count = hi - lo + 3;
-+    end else begin
-+      from = -14;
-+      count = 15;
-+    end
-+    for (int i = 0; i < count; i++) lost_read_trial(k, from + i, fallen[i]);
-+    for (int j = 0; j < 3; j++) begin
-+      int edge_at = sweep_edge(fallen, from, count, j, 1'b1, $sformatf("lane %0d LOCK read against the falls", k));
-+      if (found && edge_at != fell[j])
-+        fail($sformatf("lane %0d: tracker %0d's fall first read with the sample at edge %0d, on another lane at %0d", k, j, edge_at, fell[j]));
-+      fell[j] = edge_at;
-+      lo = (edge_at < lo) ? edge_at : lo;
-+      hi = (edge_at > hi) ? edge_at : hi;
-+    end
-+    note($sformatf("lane %0d: each read that first shows LOCK_k = 0 shows LOST_k = 1, trackers 0, 1, 2 fall with the sample at edge %0d, %0d, %0d or before",
-+                   k, fell[0], fell[1], fell[2]));
++  task automatic lost_rise_start(int k);
++    rise_count = 2;
++    apb_write(lane_addr(k, OFF_LOCK_CNT), 32'(rise_count));
++    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
++    expect_lock_lost(k, 3'b000, 3'b000, "with LOCK_CNT one above the count");
++  endtask
 +
-+    margin = found ? 1 : 2;
-+    from = lo - margin;
-+    count = hi - lo + 2 * margin + 1;
-+    if (!found) begin
-+      for (int i = 0; i < count; i++) lost_count_trial(k, from + i, counted[i]);
-+      for (int j = 0; j < 3; j++) begin
-+        int edge_at = sweep_edge(counted, from, count, j, 1'b1, $sformatf("lane %0d LOCK_CNT against the rises", k));
-+        if (edge_at != fell[j])
-+          fail($sformatf("lane %0d tracker %0d: LOCK_CNT 3 caught the rise up to edge %0d, but a read showed the fall up to edge %0d",
-+                         k, j, edge_at, fell[j]));
++  // One trial with the sample at edge offset. A clear trial writes 1 to the LOST bits in cleared and gives 1 for
++  // each bit that it cleared.
++  task automatic lost_trial(int k, int kind, int offset, logic [2:0] cleared, output logic [2:0] early);
++    logic [31:0] data;
++    bit fall = kind == TRIAL_READ_FALL || kind == TRIAL_CLEAR;
++    bit write = kind == TRIAL_COUNT || kind == TRIAL_CLEAR;
++    if (fall) apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h1);
++    aligned_access(write, lane_addr(k, (kind == TRIAL_COUNT) ? OFF_LOCK_CNT : OFF_STATUS),
++                   (kind == TRIAL_COUNT) ? 32'(rise_count + 1) : lost_bits(cleared), k, offset, data);
++    if (write) apb_read(lane_addr(k, OFF_STATUS), data);
++
++    // results
++    case (kind)
++      TRIAL_READ_FALL: begin
++        early = ~data[2:0];
++        if (data[14:12] != early)
++          fail($sformatf("lane %0d STATUS %s read with the sample at edge %0d: LOST is not the fall of LOCK of the same cycle",
++                         k, hex32(data), offset));
 +      end
-+      note($sformatf("lane %0d: LOCK_CNT acts in the cycle after its write's register cycle", k));
++      TRIAL_READ_RISE: begin
++        early = data[2:0];
++        if (data[14:12] != 3'b000)
++          fail($sformatf("lane %0d STATUS %s read against the rises: LOST set without a fall", k, hex32(data)));
++      end
++      TRIAL_COUNT: begin
++        early = data[14:12];
++        if (data[2:0] != 3'b000)
++          fail($sformatf("lane %0d STATUS %s after LOCK_CNT %0d against the rises", k, hex32(data), rise_count + 1));
++      end
++      default: begin
++        early = cleared & ~data[14:12];
++        if (data[2:0] != 3'b000 || (data[14:12] | cleared) != 3'b111)
++          fail($sformatf("lane %0d STATUS %s after a write of %s against the falls", k, hex32(data), hex32(lost_bits(cleared))));
++      end
++    endcase
++
++    // back to the start of the next trial
++    if (fall) begin
++      apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h0);
++      lost_sample(k, 1'b1);
++    end else begin
++      if (!write) begin
++        apb_write(lane_addr(k, OFF_LOCK_CNT), 32'(rise_count + 1));
++        expect_lock_lost(k, 3'b000, 3'b111, "with LOCK_CNT written one above the count");
++      end
++      rise_count++;
 +    end
-+    for (int i = 0; i < count; i++) lost_race_trial(k, 3'b111, from + i, kept[i]);
-+    for (int j = 0; j < 3; j++) begin
-+      int edge_at = sweep_edge(kept, from, count, j, 1'b0, $sformatf("lane %0d LOST written 1 against the falls", k));
-+      if (edge_at != fell[j] - 1)
-+        fail($sformatf("lane %0d LOST_%0d: a write of 1 cleared the fall up to edge %0d, which a fall in its register cycle at edge %0d must survive",
-+                       k, j, edge_at, fell[j]));
++    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
++  endtask
++
++  // trial results by offset, -40 to 23
++  localparam int SWEEP_LOW = -40;
++  localparam int SWEEP_SIZE = 64;
++  typedef logic [2:0] sweep_t [SWEEP_SIZE];
++
++  // last offset at which tracker j still gives 1, with a single step inside the sweep
++  function automatic int sweep_edge(sweep_t results, int from, int to, int j, string what);
++    int last = from - 1;
++    for (int offset = from; offset <= to; offset++)
++      if (results[offset - SWEEP_LOW][j]) begin
++        if (last != offset - 1) fail($sformatf("%s: tracker %0d gives 1 again at offset %0d after a 0", what, j, offset));
++        last = offset;
++      end
++    return last;
++  endfunction
++
++  // Trials at offsets from to to, widened an offset at a time until every tracker gives 1 at the lowest offset
++  // and 0 at the highest
++  task automatic lost_sweep(int k, int kind, int from, int to, output int edges [3]);
++    sweep_t results;
++    string what = $sformatf("lane %0d %s", k, trial_name(kind));
++    int low = from;
++    int high = from - 1;
++    forever begin
++      int offset;
++      if (high < to) offset = high + 1;
++      else if (results[low - SWEEP_LOW] != 3'b111) offset = low - 1;
++      else if (results[high - SWEEP_LOW] != 3'b000) offset = high + 1;
++      else break;
++      if (offset < SWEEP_LOW || offset >= SWEEP_LOW + SWEEP_SIZE) begin
++        fail($sformatf("%s: trackers %b at offset %0d and %b at offset %0d, no step within offsets %0d to %0d",
++                       what, results[low - SWEEP_LOW], low, results[high - SWEEP_LOW], high, SWEEP_LOW, SWEEP_LOW + SWEEP_SIZE - 1));
++        return;
++      end
++      lost_trial(k, kind, offset, 3'b111, results[offset - SWEEP_LOW]);
++      low = (offset < low) ? offset : low;
++      high = (offset > high) ? offset : high;
 +    end
-+    // one bit at a time
-+    for (int j = 0; j < 3; j++) begin
++    for (int j = 0; j < 3; j++) edges[j] = sweep_edge(results, low, high, j, what);
++  endtask
++
++  function automatic int edge_low(int edges [3]);
++    int low = edges[0];
++    for (int j = 1; j < 3; j++) low = (edges[j] < low) ? edges[j] : low;
++    return low;
++  endfunction
++
++  function automatic int edge_high(int edges [3]);
++    int high = edges[0];
++    for (int j = 1; j < 3; j++) high = (edges[j] > high) ? edges[j] : high;
++    return high;
++  endfunction
++
++  // Cycle rules of LOST on lane k, from sweeps of the sample's edge against accesses aligned to clk. Each sweep
++  // gives per tracker the last offset whose event the access still sees. A read and a write need not reach the
++  // lane the same number of clk edges after their setup edge, so the write's lead over the read is measured
++  // from the rises, where LOCK_CNT acts in the cycle after the write's register cycle, and a write of 1 to LOST
++  // is then judged against the read's falls. The fall reads cover offsets from to to, and each later sweep
++  // starts margin offsets either side of the edges found before it.
++  task automatic lost_cycles(int k, int from, int to, int margin, output int fell_range [2]);
++    int fell [3];
++    int rose [3];
++    int counted [3];
++    int lead;
++
++    for (int kind = TRIAL_READ_FALL; kind <= TRIAL_CLEAR; kind++) begin
++      int found [3];
++
++      // window
++      case (kind)
++        TRIAL_READ_RISE: begin
++          from = edge_low(fell) - margin;
++          to = edge_high(fell) + margin;
++          lost_rise_start(k);
++        end
++        TRIAL_COUNT: begin
++          from = edge_low(rose) - margin;
++          to = edge_high(rose) + margin;
++        end
++        TRIAL_CLEAR: begin
++          from = edge_low(fell) + lead - 1 - margin;
++          to = edge_high(fell) + lead - 1 + margin;
++          apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h1);
++          expect_lock_lost(k, 3'b111, 3'b000, "with LOCK_CNT 1 after the rise trials");
++        end
++        default: ;
++      endcase
++
++      lost_sweep(k, kind, from, to, found);
++
++      // rules
++      case (kind)
++        TRIAL_READ_FALL: begin
++          fell = found;
++          fell_range[0] = edge_low(fell);
++          fell_range[1] = edge_high(fell);
++          note($sformatf("lane %0d: each read that first shows LOCK_k = 0 shows LOST_k = 1, trackers 0, 1, 2 fall with the sample at edge %0d, %0d, %0d or before",
++                         k, fell[0], fell[1], fell[2]));
++        end
++        TRIAL_READ_RISE: rose = found;
++        TRIAL_COUNT: begin
++          counted = found;
++          lead = counted[0] - rose[0];
++          for (int j = 1; j < 3; j++)
++            if (counted[j] - rose[j] != lead)
++              fail($sformatf("lane %0d: LOCK_CNT caught the rise of tracker %0d up to %0d edges after a read saw it, of tracker 0 up to %0d",
++                             k, j, counted[j] - rose[j], lead));
++          note($sformatf("lane %0d: LOCK_CNT acts on every tracker in the cycle after its write's register cycle, a read's register cycle + %0d",
++                         k, lead));
++        end
++        default:
++          for (int j = 0; j < 3; j++)
++            if (found[j] != fell[j] + lead - 1)
++              fail($sformatf("lane %0d LOST_%0d: a write of 1 cleared the fall up to edge %0d, but its register cycle holds the fall at edge %0d, which must keep LOST",
++                             k, j, found[j], fell[j] + lead));
++      endcase
++    end
++
++    // one bit at a time, the fall just before the write's register cycle and in it
++    for (int trial = 0; trial < 6; trial++) begin
++      int j = trial / 2;
++      int late = trial % 2;
 +      logic [2:0] one;
-+      lost_race_trial(k, 3'b001 << j, fell[j] - 1, one);
-+      if (one != (3'b111 & ~(3'b001 << j))) fail($sformatf("lane %0d: LOST %b after a write of 1 to LOST_%0d after its fall", k, one, j));
-+      lost_race_trial(k, 3'b001 << j, fell[j], one);
-+      if (one != 3'b111) fail($sformatf("lane %0d: LOST %b after a write of 1 to LOST_%0d in the cycle of its fall", k, one, j));
++      lost_trial(k, TRIAL_CLEAR, fell[j] + lead - 1 + late, 3'b001 << j, one);
++      if (one != ((late != 0) ? 3'b000 : 3'b001 << j))
++        fail($sformatf("lane %0d: LOST %b after a write of 1 to LOST_%0d %s", k, 3'b111 & ~one, j,
++                       (late != 0) ? "in the cycle of its fall" : "after its fall"));
 +    end
 +    note($sformatf("lane %0d: a write of 1 clears LOST_k after a fall before its register cycle and keeps it after a fall in that cycle", k));
 +  endtask
@@ -331,7 +411,7 @@
    // runs
  
    task automatic test_workload();
-@@ -968,14 +1233,22 @@
+@@ -968,14 +1313,22 @@
      $display("FIGURE cycles_per_sample %0.3f", mean / LANES);
      check_final();
  
@@ -356,7 +436,7 @@
    endtask
  
    task automatic test_spacing();
-@@ -985,15 +1258,17 @@
+@@ -985,15 +1338,17 @@
  
      // LOCK_AMP above every amplitude drops LOCK in the next frame, and the outputs do not change
      for (int k = 0; k < LANES; k++) begin
@@ -376,7 +456,7 @@
    endtask
  
    // Traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words.
-@@ -1035,7 +1310,17 @@
+@@ -1035,7 +1390,17 @@
        apb_expect(lane_addr(k, OFF_DELAY), '1, clamp_delay(d), $sformatf("lane %0d new DELAY", k));
        note($sformatf("lane %0d DELAY %0d before sample %0d", k, d, case_event_at));
      end
@@ -395,7 +475,7 @@
      check_final();
    endtask
  
-@@ -1084,6 +1369,17 @@
+@@ -1084,6 +1449,17 @@
          end
        join_none
      end
@@ -413,7 +493,7 @@
      // sample K-1 is driven half a cycle before the edge where this loop ends
      for (int k = 0; k < LANES; k++)
        while (lane_progress[k] != case_event_at - 1) @(posedge clk);
-@@ -1092,25 +1388,37 @@
+@@ -1092,25 +1468,37 @@
      repeat (200) @(negedge clk);
      apb_expect(REG_BIST, BIST_BUSY, BIST_BUSY, "BIST.BUSY during the run");
      expect_lanes_stopped(1'b1, "during BIST");
@@ -452,7 +532,7 @@
      repeat (BIST_CYCLES) @(negedge clk);
      mbist_read(status);
      if (status[0] || status[1]) fail($sformatf("MBIST_STATUS %05h after trst_n stopped the run", status));
-@@ -1203,6 +1511,38 @@
+@@ -1203,6 +1591,38 @@
                     short_pulse ? "10 ns rst_n pulse" : "rst_n", access_name(write), delay, outcome));
    endtask
  
@@ -491,7 +571,7 @@
    task automatic test_reset_core();
      logic [31:0] rdata;
      bit error, done;
-@@ -1227,6 +1567,8 @@
+@@ -1227,6 +1647,8 @@
      apb_write(lane_addr(1, OFF_DELAY), 32'd1234);
      core_reset_trial(1'b0, 2, 1'b1, lane_addr(1, OFF_DELAY), '0, 32'd1234);
      core_reset_trial(1'b1, 3, 1'b1, lane_addr(0, OFF_GAIN0), 32'h7654_3210, '0);
@@ -500,7 +580,7 @@
      traffic_stop = 1'b1;
      drain_outputs();
  
-@@ -1280,6 +1622,31 @@
+@@ -1280,6 +1702,31 @@
                     access_name(write), delay));
    endtask
  
@@ -532,7 +612,7 @@
    task automatic test_reset_apb();
      load_case("nominal");
      program_case();
-@@ -1291,6 +1658,22 @@
+@@ -1291,6 +1738,22 @@
      end
      check_programmed("after preset_n");
      note("core registers kept through preset_n");
@@ -555,7 +635,7 @@
      drain_outputs();
      note("case nominal samples 0..1199 match the model through preset_n");
    endtask
-@@ -1337,6 +1720,39 @@
+@@ -1337,6 +1800,39 @@
      drain_outputs();
      check_programmed("after trst_n");
      note("case nominal samples 0..899 match the model with TAP activity and trst_n");
@@ -595,15 +675,18 @@
    endtask
  
    // Lane 1 overruns in two windows and the other lanes in one window between them, so that every
-@@ -1365,6 +1781,7 @@
+@@ -1365,6 +1861,10 @@
  
    task automatic test_overrun();
      int lane = 1 % LANES;
-+    int fell [3] = '{-1000, -1000, -1000};
++    int from = -14;
++    int to = 0;
++    int margin = 2;
++    int fell_range [2];
      load_case("nominal");
      program_case();
      for (int k = 0; k < LANES; k++) lane_progress[k] = -1;
-@@ -1417,6 +1834,41 @@
+@@ -1417,6 +1917,46 @@
      for (int k = 0; k < LANES; k++)
        apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN after clearing", k));
      note("case nominal samples 0..599 match with extra samples on every lane, none output");
@@ -616,9 +699,14 @@
 +      lost_overrun_check(k);
 +    end
 +    note("OVERRUN and LOST_k set together, each cleared only by its own bit, on every lane");
-+    lost_cycles(lane, fell);
-+    for (int k = 0; k < LANES; k++)
-+      if (k != lane) lost_cycles(k, fell);
++
++    // the first lane searches offsets -14 to 0, each other lane around the edges of the lane before
++    for (int i = 0; i < LANES; i++) begin
++      lost_cycles((lane + i) % LANES, from, to, margin, fell_range);
++      from = fell_range[0] - 1;
++      to = fell_range[1] + 1;
++      margin = 1;
++    end
 +  endtask
 +
 +  // OVERRUN from an extra sample, LOST from LOCK_CNT 0 and 1
@@ -645,7 +733,7 @@
    endtask
  
    function automatic logic [31:0] rw_pattern(int k, int i, int round);
-@@ -1509,6 +1961,67 @@
+@@ -1509,6 +2049,196 @@
      program_case();
      run_case(0, case_samples - 1, GAP_FIXED, 3);
      check_final();
@@ -656,6 +744,12 @@
 +    for (int k = 0; k < LANES; k++) lost_tracker_checks(k);
 +    note("LOST_k set by clearing TRK_EN_k alone, not with AMP_MIN 0, on every lane and tracker");
 +    note("LOST kept through rises and falls between reads, cleared while LOCK is 0 and not set again without a fall");
++
++    // LOST from losses of lock in traffic
++    core_reset_pulse(40.0);
++    #(APB_READY_NS);
++    lost_tone_checks();
++    note("LOST_k set by a loss of lock in traffic on every tracker of every lane, the other trackers' LOST left as they were");
 +  endtask
 +
 +  // MU_A 0 takes an enabled tracker's amplitude far above AMP_MIN 1 in one sample, and LOCK_THR 1FFFF lies above
@@ -710,10 +804,133 @@
 +    expect_lock_lost(k, 3'b000, 3'b000, "after a frame with LOCK_CNT 0");
 +    apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h1);
 +    expect_lock_lost(k, 3'b111, 3'b000, "after the rise with LOCK_CNT 1");
++  endtask
++
++  // Natural loss of lock. Every lane carries three tones at a quarter, minus a quarter and half the sample rate,
++  // one on each tracker's FREQ_k, and switches them off and on again one at a time, in another order on each
++  // lane. With MU_A 6 a tracker's level drops below AMP_MIN 0x400 a few samples after its tone stops, while the
++  // other two stay locked. STATUS is read between every two samples, so every fall of LOCK is seen and LOST must
++  // match the falls exactly.
++  localparam int TONE_LEVEL = 4000;
++  localparam int TONE_ROUNDS = 20;
++
++  int tone_i [LANES][3];
++  int tone_q [LANES][3];
++  logic [2:0] tone_lock [LANES];
++  logic [2:0] tone_fell [LANES];
++
++  function automatic logic [23:0] tone_freq(int j);
++    case (j)
++      0: return 24'h40_0000;
++      1: return 24'hC0_0000;
++      default: return 24'h80_0000;
++    endcase
++  endfunction
++
++  // One sample on every lane without the tones in off, then a STATUS read of every lane. Trackers outside free
++  // must read LOCK 1.
++  task automatic tone_round(logic [2:0] off [LANES], logic [2:0] free [LANES]);
++    bit accepted;
++    logic [31:0] data;
++    @(negedge clk);
++    for (int k = 0; k < LANES; k++) begin
++      int sum_i = 0;
++      int sum_q = 0;
++      for (int j = 0; j < 3; j++) begin
++        int last_i = tone_i[k][j];
++        if (!off[k][j]) begin
++          sum_i += tone_i[k][j];
++          sum_q += tone_q[k][j];
++        end
++        case (j)
++          0: begin tone_i[k][j] = -tone_q[k][j]; tone_q[k][j] = last_i; end
++          1: begin tone_i[k][j] = tone_q[k][j]; tone_q[k][j] = -last_i; end
++          default: begin tone_i[k][j] = -last_i; tone_q[k][j] = -tone_q[k][j]; end
++        endcase
++      end
++      drive_sample(k, {16'(sum_i), 16'(sum_q)}, -1, CHECK_ANY, '0, accepted);
++      if (!accepted) fail($sformatf("bench: lane %0d refused a tone sample", k));
++    end
++    repeat (SPACING + 2) @(negedge clk);
++    for (int k = 0; k < LANES; k++) begin
++      apb_read(lane_addr(k, OFF_STATUS), data);
++      tone_fell[k] |= tone_lock[k] & ~data[2:0];
++      if (data[14:12] != tone_fell[k])
++        fail($sformatf("lane %0d STATUS %s: LOST %b, but LOCK fell on trackers %b since LOST was cleared",
++                       k, hex32(data), data[14:12], tone_fell[k]));
++      if ((data[2:0] | free[k]) != 3'b111)
++        fail($sformatf("lane %0d STATUS %s: a tracker lost lock with its tone on, off tones %b", k, hex32(data), off[k]));
++      tone_lock[k] = data[2:0];
++    end
++  endtask
++
++  // rounds until every lane reads LOCK want
++  task automatic tone_phase(logic [2:0] off [LANES], logic [2:0] free [LANES], logic [2:0] want [LANES], string what);
++    for (int round = 1; round <= TONE_ROUNDS; round++) begin
++      bit reached = 1'b1;
++      tone_round(off, free);
++      for (int k = 0; k < LANES; k++) reached &= (tone_lock[k] == want[k]);
++      if (reached) return;
++    end
++    for (int k = 0; k < LANES; k++)
++      if (tone_lock[k] != want[k]) fail($sformatf("lane %0d: LOCK %b after %0d samples %s, expected %b", k, tone_lock[k], TONE_ROUNDS, what, want[k]));
++  endtask
++
++  task automatic lost_tone_checks();
++    logic [2:0] off [LANES];
++    logic [2:0] free [LANES];
++    logic [2:0] want [LANES];
++
++    // tones and lock settings
++    for (int k = 0; k < LANES; k++) begin
++      apb_write(lane_addr(k, OFF_STEP), 32'h0000_0C06);
++      apb_write(lane_addr(k, OFF_LOCK_AMP), 32'h400);
++      apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h4);
++      for (int j = 0; j < 3; j++) apb_write(lane_addr(k, OFF_FREQ0 + 8'(16 * j)), 32'(tone_freq(j)));
++      apb_write(lane_addr(k, OFF_CTRL), 32'h7);
++
++      // each tone starts (k + j) quarter turns round
++      for (int j = 0; j < 3; j++) begin
++        tone_i[k][j] = TONE_LEVEL;
++        tone_q[k][j] = 0;
++        for (int turn = 0; turn < (k + j) % 4; turn++) begin
++          int last_i = tone_i[k][j];
++          tone_i[k][j] = -tone_q[k][j];
++          tone_q[k][j] = last_i;
++        end
++      end
++      tone_lock[k] = '0;
++      tone_fell[k] = '0;
++    end
++
++    // every tone on, then each tone off and on again
++    for (int phase = 0; phase < 7; phase++) begin
++      for (int k = 0; k < LANES; k++) begin
++        logic [2:0] tone = 3'b001 << ((k + (phase - 1) / 2) % 3);
++        off[k] = (phase % 2 == 1) ? tone : 3'b000;
++        free[k] = (phase == 0) ? 3'b111 : tone;
++        want[k] = ~off[k];
++      end
++      tone_phase(off, free, want, (phase == 0) ? "with every tone on" : (phase % 2 == 1) ? "with one tone off" : "with the tone back");
++
++      // LOST from the first locking cleared
++      if (phase == 0)
++        for (int k = 0; k < LANES; k++) begin
++          apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
++          tone_fell[k] = '0;
++        end
++    end
++
++    // every LOST set, then cleared
++    for (int k = 0; k < LANES; k++) begin
++      expect_lock_lost(k, 3'b111, 3'b111, "after each tone off and on again");
++      apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
++      expect_lock_lost(k, 3'b111, 3'b000, "after the tones");
++    end
    endtask
  
    // From shortly after the start until each lane has taken one, every lane is offered a sample at every
-@@ -1634,6 +2147,9 @@
+@@ -1634,6 +2364,9 @@
        last_accept[k] = -1000;
        outputs_seen[k] = 0;
        held_known[k] = 1'b0;
