@@ -49,3 +49,5 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027-eco1-buffers,3,ECO 1 sign-off (FAIL on record only),0.165,0.000,0.090,0,0,1323173,make eco1-signoff of 79e6753 on run 024's release build; 114 spares with BUF8s beside the LOCK and read data drivers; SIGNOFF FAIL acr_eco1 30 passed failed record (no acr_eco1 row without a whole run); electrical 28/28; 329 nets rerouted; 119.14 mW; strict antenna 20 markers
 028-release-1.2,3,sign-off acr (PASS; release PASS),0.168,0.000,0.090,0,0,1323173,make signoff of df5ba81 from a clean clone at NUM_CORES 12 with --record at both levels; release 1.1 rebuilt with its fingerprint; every figure as run 023; 4 h 39 min
 028-release-1.2,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make (final DEF as run 027's); the make's ECO sign-off was killed by the OOM killer after a release run was started beside it; run again alone on the same build: SIGNOFF PASS acr_eco1 30 passed; 119.14 mW
+029-make-alone,3,sign-off acr (PASS; release PASS),0.168,0.000,0.090,0,0,1323173,make signoff of 3e5e312 from a clean clone at NUM_CORES 12 with --record at both levels and nothing heavy beside it; release 1.1 rebuilt with its fingerprint; runs/signoff.csv unchanged; the kit's maximal table crashed once after completing and was retried; least free memory 3.8 of 47 GB
+029-make-alone,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make with its sign-off after the acr one (final DEF and GDS geometry as runs 027 and 028; eco/eco1/release-1.2.fingerprint); SIGNOFF PASS acr_eco1 30 passed in the make; 119.14 mW
