@@ -296,6 +296,10 @@ paths, and it passes only if no macro fails.
      - the same target
      - 12 of 12 macros passed, IDCODE 10ac5001, MBIST_STATUS 00001 after
        5330 clk cycles, BIST register 00000002
+   * - ECO 1, run 029 (commit ``3e5e312``, release 1.2, in ``make signoff``)
+     - the same target
+     - 12 of 12 macros passed, IDCODE 10ac5001, MBIST_STATUS 00001 after
+       5330 clk cycles, BIST register 00000002
 
 The 5,330 cycles are counted from the last TCK step of the START scan to the
 poll that saw VALID. A poll takes 25 TCK periods (147 clk cycles), so this

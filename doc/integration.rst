@@ -627,10 +627,13 @@ ECO 1 adds the sticky loss-of-lock bits LOST_k to each lane's STATUS
 register, at bits 14:12 (interface specification, section STATUS.LOST_k),
 in metal only on release 1.1's spare cells (doc/eco1.rst). Until its
 sign-off passes, release 1.1 stays the signed-off design; the README says
-which release is signed off. The figures below come from run 028
-(runs/028-release-1.2), one ``make signoff`` of commit ``df5ba81`` from a
-clean clone, unless a line names another run. Its ECO database is the same
-as run 027's (runs/027-eco1-buffers).
+which release is signed off. The figures below come from run 029
+(runs/029-make-alone), one ``make signoff`` of commit ``3e5e312`` from a
+clean clone that passed both levels by itself, unless a line names another
+run. Its ECO database is the same as runs 027's and 028's, and
+eco/eco1/release-1.2.fingerprint records it (a hash of the final DEF from
+DIEAREA on and of the GDS geometry), as release-1.1.fingerprint records
+the start.
 
 What changes for the chip:
 
@@ -651,7 +654,7 @@ What changes for the chip:
   antenna areas and the obstructions) and the SDCs of the typical and fast
   corners.
 * Ports, supply pins, landing columns and power figures: as release 1.1's.
-  Power on the sign-off workload is 119.14 mW in run 028 (release 118.99),
+  Power on the sign-off workload is 119.14 mW in run 029 (release 118.99),
   within the grid's 120 mW.
 
 The ECO's views are in ``build/eco1/views``, written by ``make eco1-views``

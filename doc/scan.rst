@@ -440,6 +440,10 @@ first and the last flop of each chain, not the order of the flops in between.
      - the same target
      - 40 of 40 chains passed, 7382 of 7382 flops shifted, 450 shifts at
        25 MHz
+   * - ECO 1, run 029 (commit ``3e5e312``, release 1.2, in ``make signoff``)
+     - the same target
+     - 40 of 40 chains passed, 7382 of 7382 flops shifted, 450 shifts at
+       25 MHz
 
 In ECO 1 the new registers of each lane are stitched into chain 1, 21 or 35
 of that lane, which grow from 194 to 200 flops, within the limit of 300 and

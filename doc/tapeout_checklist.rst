@@ -522,16 +522,18 @@ ECO 1 beside release 1.1
 ------------------------
 
 ECO 1 (doc/eco1.rst) changes release 1.1 in metal only, and release 1.2
-carries it. Run 028 is one ``make signoff`` of commit ``df5ba81`` from a clean
+carries it. Run 029 is one ``make signoff`` of commit ``3e5e312`` from a clean
 clone, which rebuilt release 1.1 (its fingerprint checked), applied ECO 1
-and ran both levels' sign-offs with ``--record`` and every own check of both.
-The make's ECO sign-off was killed by the kernel's out-of-memory killer
-after a release run was started beside it, and the same command, run again
-alone on the same build, gave ``SIGNOFF PASS acr_eco1: 30 passed``.
-``signoff run --release`` on the same build then passed at both levels (30
-and 31 passed, the recorded figures included). runs/028-release-1.2 gives
-every figure and what did not run. The ECO's
-figures equal run 027's, whose final DEF is the same byte for byte.
+and ran both levels' sign-offs with ``--record`` and every own check of
+both. It gave ``SIGNOFF PASS acr: 29 passed`` and ``SIGNOFF PASS acr_eco1:
+30 passed`` in the make itself, and runs/signoff.csv came out unchanged.
+``signoff run --release`` on the same build passed at both levels (30 and
+31 passed, the recorded figures included). runs/029-make-alone gives the run's parts, its memory
+and what did not run. Run 028, of commit ``df5ba81``, built the same
+databases; its make's ECO sign-off was killed by the out-of-memory killer
+and passed when run again alone, and ``signoff run --release`` passed at
+both levels on its build (30 and 31 passed). The ECO's figures equal run
+027's, whose final DEF is the same byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +541,7 @@ figures equal run 027's, whose final DEF is the same byte for byte.
 
    * - Target
      - Release 1.1 (run 023)
-     - ECO 1 (run 028)
+     - ECO 1 (runs 028 and 029)
      - Check
    * - Cells added, removed, moved, resized
      - -
@@ -549,6 +551,12 @@ figures equal run 027's, whose final DEF is the same byte for byte.
      - -
      - Metal1 to Metal5, Via1 to Via4; every other layer as release 1.1's
      - ``make eco1-masks``
+   * - STATUS.LOST_k at gate level, zero delay
+     - release 1.1's netlist fails it (33 of 33 reads after a fall wrong)
+     - 417 of 417 STATUS reads as specified on every lane and tracker (run
+       029's databases, run by hand from a later commit; not yet in a whole
+       run)
+     - ``make eco1-lost-netlist``
    * - Setup, slow corner, func and bist
      - +0.168 ns
      - +0.165 ns
