@@ -18,43 +18,57 @@ east half, each lane's logic fills the region west of them and the channel
 between its two macro rows, and the power grid's straps cross the whole core.
 doc/layout_placed.png shows the placement by lane (run 024, the rebuild of
 release 1.1), and doc/eco1_routed.png shows ECO 1 (run 027's database,
-which run 028 repeated): the 114 spares
+which runs 028 and 029 repeated): the 114 spares
 it joined in red and the wires of the nets it changed in blue, both widened
 to show at this scale, over the free spares in grey.
 
 ## Status
 
 Release 1.2 (release 1.1 with ECO 1) has **SIGNOFF PASS at both levels**, acr
-and acr_eco1, on the build of one `make signoff` from a clean clone (run 028).
-`signoff run --release` on that build passed at both levels
-(`make signoff-release`: `SIGNOFF PASS acr: 30 passed`; `make
-eco1-signoff-release`: `SIGNOFF PASS acr_eco1: 31 passed`), the recorded
-figures included. Release 1.2 is the signed-off design; release 1.1 stays
-as its start.
+and acr_eco1, from one `make signoff` of commit `3e5e312` from a clean clone
+with nothing else heavy beside it (run 029): the make itself gave `SIGNOFF
+PASS acr: 29 passed` and `SIGNOFF PASS acr_eco1: 30 passed`, and every own
+check and demonstration of both levels passed in it. `signoff run --release` then passed at
+both levels on the same build (`make signoff-release`: `SIGNOFF PASS acr:
+30 passed`; `make eco1-signoff-release`: `SIGNOFF PASS acr_eco1: 31
+passed`), the recorded figures included. Release
+1.2 is the signed-off design; release 1.1 stays as its start.
 
 | Release | Design commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | `554885b` (recorded at `9d7e83b`) | runs/019 | SIGNOFF PASS, but not fit for tapeout (DR-34) | first signed-off design |
 | 1.1 | `8d86426` (recorded at `339b4c1`) | runs/023 | SIGNOFF PASS, 29 passed; `--release` 30 passed | the two SRAMs of a row 3.36 um apart; output port hold repaired with 0.15 ns margin |
-| 1.2 | `df5ba81` (recorded at `dca8be6`) | runs/028 | acr: SIGNOFF PASS, 29 passed; acr_eco1: SIGNOFF PASS, 30 passed (run again alone after an out-of-memory kill); `--release` 30 and 31 passed | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
+| 1.2 | `3e5e312` (recorded at `dca8be6`; `df5ba81` builds the same database) | runs/029, runs/028 | in one make: acr SIGNOFF PASS, 29 passed; acr_eco1 SIGNOFF PASS, 30 passed; `--release` 30 and 31 passed | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
 
-Releases are named by commit; the repository carries no tags.
+Releases are named by commit; the repository carries no tags. Commit
+`3e5e312` differs from `df5ba81` only in the make's order (ECO 1's sign-off
+starts once the sign-off of acr has ended), and both build release 1.2's
+database exactly: its fingerprint (eco/eco1/release-1.2.fingerprint, a
+hash of the final DEF from DIEAREA on and of the GDS geometry without
+dates) is the same from runs 028 and 029. The figures in this README come
+from run 029 (commit `3e5e312`) and, for release 1.1, run 023, unless a row
+names another run. Later commits add the gate-level simulation of LOST_k
+and change ECO 1's testbench (below); no whole run has been made of them.
 
-Run 028 (runs/028-release-1.2) is one `make signoff` of commit `df5ba81`
+Run 029 (runs/029-make-alone) is one `make signoff` of commit `3e5e312`
 from a fresh clone with an empty build folder at NUM_CORES = 12, with
-`--record` at both levels and sign-off 1.6d. It rebuilt release 1.1, whose
-fingerprint matched, with every figure equal to run 023's, and its sign-off
-gave `SIGNOFF PASS acr: 29 passed`. ECO 1 then joined 114 spares and
-rerouted 277 nets, with only Metal1 to Metal5 and Via1 to Via4 changed and
-no cell added, removed, moved or resized. Its final DEF is the same byte
-for byte as run 027's. Every own check of both levels and every
-demonstration passed in the make, the kit's whole deck on both filled GDS
-files included. The make's sign-off of level acr_eco1 was killed by the
-kernel's out-of-memory killer after a release run had been started beside
-it, so the make ended with status 2. The same sign-off command, run again
-alone on the same build, gave `SIGNOFF PASS acr_eco1: 30 passed` (setup
-+0.165 ns, hold +0.090 ns, electrical 28 of 28, frozen 9 of 9, 119.14 mW)
-and wrote acr_eco1's rows into runs/signoff.csv.
+`--record` at both levels and sign-off 1.6d. It took 4 hours 41 minutes and ended with status 0. It rebuilt
+release 1.1, whose fingerprint matched, and applied ECO 1, whose final DEF
+is the same byte for byte as runs 027's and 028's: 114 spares joined, 277
+nets rerouted, only Metal1 to Metal5 and Via1 to Via4 changed, no cell
+added, removed, moved or resized. Both sign-offs wrote runs/signoff.csv,
+which came out unchanged. The machine's least free memory was 3.8 GB of
+47 GB, while the sign-off of acr, the kit's deck and ECO 1's route ran side
+by side. The kit's maximal table crashed once on release 1.1's GDS after it
+had completed, as described in runs/024-drc-kit-crash, and the check ran it
+again on its own, which completed and added 80 minutes to the make.
+
+Run 028 (runs/028-release-1.2), of commit `df5ba81`, built the same two
+databases. Its make's sign-off of acr_eco1 was killed by the kernel's
+out-of-memory killer after a release run had been started beside it, and
+the same command run again alone gave `SIGNOFF PASS acr_eco1: 30 passed`
+and recorded acr_eco1's rows (commit `dca8be6`); `signoff run --release`
+then passed at both levels on that build (30 and 31 passed).
 
 Run 023 (runs/023) is one `make signoff` of commit `8d86426` from a fresh
 clone with an empty build folder at NUM_CORES = 12, with sign-off 1.6d. Its
@@ -87,7 +101,7 @@ Release 1.0 is not fit for tapeout: its two SRAMs of each row abut, and
 the kit's whole deck with the macros' layouts finds M1.b markers at the
 shared edges that the sign-off's DRC does not count (DR-34). Release 1.1
 replaces it. The RTL is frozen at `3cb4af2` (and in the lock). The figures
-below are release 1.1's from run 023, which run 028 repeated, unless a row
+below are release 1.1's from run 023, which runs 028 and 029 repeated, unless a row
 names another run. ECO 1's figures stand beside them in the tapeout
 checklist, section ECO 1 beside release 1.1.
 
@@ -168,7 +182,7 @@ Closed:
   30 and 17 of 20, in `make test`), and the design review of its plan
   (DR-37 to DR-49) and of its two later changes (DR-50 to DR-55);
 * ECO 1 in metal on the spares, in one `make signoff` with release 1.1's
-  rebuild (run 028): routed within the antenna rules, only Metal1 to Metal5
+  rebuild that passed both levels by itself (run 029): routed within the antenna rules, only Metal1 to Metal5
   and Via1 to Via4 changed, SIGNOFF PASS at level acr_eco1 with its figures
   recorded in runs/signoff.csv, its views and their checks,
   scan shift through all 40 chains (7,382 flops), the four-state and BIST
@@ -176,7 +190,17 @@ Closed:
   drop on both workloads, the grid current, and its demonstrations
   (`make eco1-demo`) failing their bad inputs;
 * `make check-drc-kit` runs a table whose klayout crashed once more on its
-  own, and passes only when every table completes (runs/024-drc-kit-crash).
+  own, and passes only when every table completes (runs/024-drc-kit-crash);
+  run 029 met the crash on this machine and passed on the retry;
+* a gate-level simulation of LOST_k on ECO 1's netlist through the block's
+  ports (`make eco1-lost-netlist`, 417 STATUS reads over every lane and
+  tracker, zero delay), in `make eco1-checks` and so in `make signoff`, with
+  its demonstration failing on release 1.1's netlist and on a LOST flop's D
+  or reset pin cut. It passed on run 029's build, run by hand from commit
+  `d1c9bca`, since it came after that run's commit;
+* ECO 1's testbench measures the write and read latencies to the lane apart
+  in its same-cycle sweeps, and makes every tracker of every lane lose lock
+  in traffic (bench-made tones), with the same coverage and mutant figures.
 
 Open:
 
@@ -196,15 +220,8 @@ Open:
   pin with one small square in memory; the sign-off drop is taken as the
   sign-off run gives it;
 * the strict antenna check allows 1.1 times each limit (220 on metal);
-* run 028's `make signoff` did not pass both levels by itself. Its own
-  sign-off of level acr_eco1 was killed by the kernel's out-of-memory killer
-  (47 GB machine) after a `make signoff-release` had been started beside it
-  outside the make, and the pass at that level comes from the same command run again
-  alone on the same build. Whether the make alone fits this machine's memory
-  was not measured; it runs both sign-offs, both kit decks and the own
-  checks side by side, and one of its processes reached 11.6 GB;
-* both release runs ran after the make ended, not within it, and the
-  make's own exit status was 2 for that one killed sign-off;
+* the release runs of run 029 ran after its make's sign-offs, outside the
+  make;
 * a second reading of ECO 1's two later changes (DR-50 to DR-55) found
   the change within every limit, but the antenna round's net back on
   Metal4 after the router (the documents had said Metal2 and Metal3), the
@@ -213,13 +230,18 @@ Open:
   groups that depends on lane order. The documents are corrected, and the
   script's fixes (router held to the round's layers, nearest BUF8 from any
   group with a distance limit, a count of each round's nets) are open;
-* the bench's same-cycle sweep for LOST_k assumes that a read and a write
-  reach the lane the same number of clk edges after an aligned setup edge,
-  which the interface specification does not state; natural loss of lock
-  in traffic is exercised on lane 0, tracker 0 only, the other trackers
-  falling by register writes; no gate-level run of the ECO exists;
-* the kit's deck crash seen on another machine was not reproduced
-  (runs/024-drc-kit-crash); the check now retries a crashed table once;
+* ECO 1's testbench still assumes that each kind of APB access reaches the
+  lane a fixed number of clk edges after an aligned setup edge, and that
+  LOCK_CNT and STATUS writes take the same number; its natural loss of lock
+  on every tracker uses bench-made tones, while the NTSC cases still lose
+  lock only on lane 0, tracker 0. The gate-level simulation of LOST_k is
+  zero-delay and reads well after each event, so the cycle-exact rules,
+  LOCK_THR writes, loss of lock on a real carrier and BIST runs are checked
+  on the RTL only. Neither has been through a whole run;
+* the kit's maximal table can crash in KLayout 0.30.8 after it has
+  completed (signal 11 in the destructor of its deep shape store). Run 029
+  met it once on this machine, beside the other parts of the make; the
+  check retries the table once and fails if it crashes again;
 * the repository records release 1.1's fingerprint from run 024's rebuild,
   since run 023's own files were not kept;
 
@@ -236,7 +258,7 @@ result. `build/` holds all outputs.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, then the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | every stage to the filled GDS and the views, then the sign-off and the kit's whole DRC deck in the background beside power on both workloads and the other own checks, and ECO 1 whole (`make eco1-signoff`) beside them (run 028 at NUM_CORES = 12: the flow to the GDS in 1 hour 55 minutes, the sign-off of acr 70 minutes, ECO 1 to its views 54 minutes, the kit's deck on release 1.1's GDS 1 hour 53 minutes, and the whole make 4 hours 39 minutes; start nothing beside it: with a release run started beside it, run 028 ran out of 47 GB of memory) |
+| `make signoff` | every stage to the filled GDS and the views, then the sign-off and the kit's whole DRC deck in the background beside power on both workloads and the other own checks, and ECO 1 whole (`make eco1-signoff`) beside them, whose sign-off starts once the sign-off of acr has ended (run 029 at NUM_CORES = 12: the flow to the GDS in 1 hour 47 minutes, the sign-off of acr 54 minutes, ECO 1 to its views 53 minutes and its sign-off 70 minutes, the kit's deck on release 1.1's GDS 1 hour 34 minutes and an 80-minute retry of its crashed maximal table, the whole make 4 hours 41 minutes, with 3.8 GB of the 47 GB left free at the least; start nothing large beside it: with a release run started beside it, run 028 ran out of memory) |
 | `make synth LANES=3` | ORFS synthesis and cell counts |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow by stage, each saving its database |
 | `make views` | GDS, LEF, Liberty for the slow, typical and fast corners (each in a session of its own), netlist, SPEF, an SDC for each mode and corner, and the scan chain list |
@@ -248,16 +270,18 @@ result. `build/` holds all outputs.
 | `make eco1-src`, `make eco1-function`, `make eco1-synth` | ECO 1: the release's sources with the patches of eco/eco1 in build/eco1/src, the function checks of level acr_eco1, and the patched RTL synthesized for its equivalence check |
 | `make eco1-start`, `make eco1-route`, `make eco1-gds`, `make eco1-masks` | ECO 1 on the release's final database: its fingerprint checked, the spares joined and routed in metal (flow/eco1.tcl), the GDS with the changed metals filled again, and the masks compared with the release's |
 | `make eco1-views`, `make eco1-checks`, `make eco1-signoff`, `make eco1-demo` | ECO 1's hand-off views, its own checks, its whole sign-off beside the kit's deck, and its checks shown failing on bad inputs |
+| `make eco1-lost-netlist`, `make eco1-lost-netlist-demo` | STATUS.LOST_k simulated at gate level on ECO 1's netlist through the ports (part of `make eco1-checks`), and the same plan failing on release 1.1's netlist and on two cut LOST flops (part of `make eco1-demo`) |
 | `make signoff-release` | `signoff run --release` on the build of a `make signoff` whose sign-off wrote runs/signoff.csv with `--record` |
 | `make eco1-signoff-release` | the same for level `acr_eco1` (ECO 1) |
 | `make scan-shift`, `make four-state`, `make bist-netlist` | the netlist simulations on the final database |
 | `python3 scripts/power_workloads.py` | power and drop on both workloads |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
-CI (`.ci/run`) installs what it uses and calls `make test`. It passed on
-`5b4f596` in 26 minutes. The commits after it change only make targets
-outside `make test` (`eco1-signoff-release`, `doc/eco1_routed.png`), the
-layout picture script, a comment in flow/eco1.tcl, runs/ and documents.
+CI (`.ci/run`) installs what it uses and calls `make test`. A trial of
+`.ci/run` with an empty HOME on a clean clone of `d1c9bca`, which carries
+ECO 1's new testbench, passed in 23 minutes, run beside a release run of
+run 029. The commits after it change only documents, runs/ and the
+record eco/eco1/release-1.2.fingerprint.
 ECO 1's testbench compiles in about 6 minutes: its LOST monitor runs in
 one process instead of inside the APB transfer task, which Verilator
 inlined at every call.
@@ -274,5 +298,6 @@ inlined at every call.
 | flow/ | ORFS settings and own OpenROAD stages |
 | scripts/ | own checks and generators |
 | signoff/ | sign-off configuration, locked limits, pending items |
+| eco/eco1/ | ECO 1's patches to the RTL, model and testbench, its gate-level bench of LOST_k, and the fingerprints of releases 1.1 and 1.2 (written by scripts/fingerprint.py) |
 | doc/ | specification, interface specification, design review, integration notes, verification |
 | runs/ | table of runs and a record of each run that decided something |
