@@ -167,3 +167,14 @@ Not checked
   (exit 11). The check treats every non-zero exit alike.
 * A table that ends with exit 0 and no completion line was checked by editing a saved run
   (``--judge-only``), not by a real run.
+
+Seen again in run 029
+---------------------
+
+Run 029 (runs/029-make-alone) met the crash on this machine, in ``make signoff`` beside the sign-off
+of acr, ECO 1's route and sign-off and the kit's deck on ECO 1's GDS. The maximal table on
+release 1.1's GDS logged its completion after 5,607 s and KLayout then exited with 11; its crash
+log gives signal 11 in ``__libc_free`` under the destructor of ``db::DeepShapeStore``, at the end
+of the script. The check ran the table again on its own, with KLayout's own crash handler now
+behind the first exit, and the retry completed with exit 0 in 4,788 s, so the check passed. The
+same table on ECO 1's GDS did not crash in that run.
