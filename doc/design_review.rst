@@ -565,7 +565,9 @@ runs are named by their ``+test`` argument.
      - Documents corrected (plan, script comment, runs 025 to 027): the round gives new
        guides below Metal4, and the antenna check after the router decides. The script is
        unchanged in release 1.2, since the net passes both antenna checks. Holding the
-       router to Metal3 in a round, or stopping on a wire above it, is left open.
+       router to Metal3 in a round, or stopping on a wire above it, is left open. In run 031, a trial on branch
+       ``eco1-buf8-trial`` that is not a release, the round's two nets ended on Metal2 and
+       Metal3 only, but the script there still does not hold the router.
      - acr_eco1 antenna; make check-antenna-strict on the ECO's GDS (20 markers, none over
        220). No check covers the layers of a round's wires
    * - DR-51
@@ -597,7 +599,11 @@ runs are named by their ``+test`` argument.
      - Every figure is within its limit, so release 1.2 keeps this placement. Documents
        corrected from "beside" to the distances. Taking the nearest BUF8 from any group,
        with a distance limit that stops the script, and leaving out the read BUF8 where the
-       driver is already near its A21OI (lanes 0 and 1) is left open for a later change.
+       driver is already near its A21OI (lanes 0 and 1) is left open for a later change. Run 031 tried it on branch
+       ``eco1-buf8-trial``: BUF8s 37 to 213 um from their drivers with a 250 um stop (seen
+       stopping at 120 um), four read data bits without a BUF8, LOCK slews at most 1.12 ns and
+       eight of the nine read data bits with more setup than release 1.2. It is not in a
+       release and has not been through the sign-off.
      - acr_eco1 electrical (28 of 28) and slack. No check limits where a BUF8 stands
    * - DR-54
      - Free groups for the BUF8s are taken lane by lane, so a BUF8 of an earlier lane can
@@ -607,7 +613,9 @@ runs are named by their ``+test`` argument.
      - low
      - Not changed in release 1.2: recovery and removal on the new registers are +5.05 and
        +0.78 ns (read in the review), and the stage stops rather than going on without a
-       reset buffer. Choosing every lane's groups before any BUF8 is left open.
+       reset buffer. Choosing every lane's groups before any BUF8 is left open. Run 031 tried it on branch
+       ``eco1-buf8-trial``: the groups came out as release 1.2's, and lane 1's reset BUF8
+       came from its own groups. Not in a release.
      - acr_eco1 slack (recovery and removal); the stage's own stop
    * - DR-55
      - The documents misdescribed the change: lane 2's read mux drove 610 to 700 um of wire
