@@ -533,7 +533,10 @@ and what did not run. Run 028, of commit ``df5ba81``, built the same
 databases; its make's ECO sign-off was killed by the out-of-memory killer
 and passed when run again alone, and ``signoff run --release`` passed at
 both levels on its build (30 and 31 passed). The ECO's figures equal run
-027's, whose final DEF is the same byte for byte.
+027's, whose final DEF is the same byte for byte. Run 030, of commit
+``74d3025``, repeated the make with the gate-level simulation of LOST_k and
+ECO 1's new testbench in it, with the same verdicts, the same fingerprints
+and the same recorded figures (runs/030-make-head).
 
 .. list-table::
    :header-rows: 1
@@ -553,9 +556,8 @@ both levels on its build (30 and 31 passed). The ECO's figures equal run
      - ``make eco1-masks``
    * - STATUS.LOST_k at gate level, zero delay
      - release 1.1's netlist fails it (33 of 33 reads after a fall wrong)
-     - 417 of 417 STATUS reads as specified on every lane and tracker (run
-       029's databases, run by hand from a later commit; not yet in a whole
-       run)
+     - 417 of 417 STATUS reads as specified on every lane and tracker (in
+       the make of run 030; before it on run 029's databases, run by hand)
      - ``make eco1-lost-netlist``
    * - Setup, slow corner, func and bist
      - +0.168 ns

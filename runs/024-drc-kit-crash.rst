@@ -178,3 +178,16 @@ log gives signal 11 in ``__libc_free`` under the destructor of ``db::DeepShapeSt
 of the script. The check ran the table again on its own, with KLayout's own crash handler now
 behind the first exit, and the retry completed with exit 0 in 4,788 s, so the check passed. The
 same table on ECO 1's GDS did not crash in that run.
+
+Seen again in run 030
+---------------------
+
+Run 030 (runs/030-make-head) met the crash again on this machine, this time on ECO 1's GDS and
+not on release 1.1's. The maximal table on ECO 1's GDS, run beside the sign-off of acr_eco1 and
+the power runs, logged ``Number of DRC errors for maximum rule set: 0`` and its completion after
+4,170 s at 18:52, and KLayout 0.30.8 then died with signal 11 in ``__libc_free``, under
+``db::Layout::clear`` in the destructor of ``db::DeepShapeStore``: the same stack as in runs 024
+and 029. The check ran the table again on its own from 18:52. The same table on release 1.1's
+GDS completed without a crash in that run. The retry completed with exit 0 in 4,477 s, so the
+check passed. In runs 029 and 030 the crash came once in each, on a different GDS, and the
+retry never crashed.

@@ -51,4 +51,6 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028-release-1.2,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make (final DEF as run 027's); the make's ECO sign-off was killed by the OOM killer after a release run was started beside it; run again alone on the same build: SIGNOFF PASS acr_eco1 30 passed; 119.14 mW
 029-make-alone,3,sign-off acr (PASS; release PASS),0.168,0.000,0.090,0,0,1323173,make signoff of 3e5e312 from a clean clone at NUM_CORES 12 with --record at both levels and nothing heavy beside it; release 1.1 rebuilt with its fingerprint; runs/signoff.csv unchanged; the kit's maximal table crashed once after completing and was retried; least free memory 3.8 of 47 GB
 029-make-alone,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make with its sign-off after the acr one (final DEF and GDS geometry as runs 027 and 028; eco/eco1/release-1.2.fingerprint); SIGNOFF PASS acr_eco1 30 passed in the make; 119.14 mW
+030-make-head,3,sign-off acr (PASS; release PASS),0.168,0.000,0.090,0,0,1323173,make signoff of 74d3025 from a clean clone at NUM_CORES 12 with --record at both levels: the make of release 1.2 with the gate-level LOST_k check and ECO 1's new testbench; release 1.1 rebuilt with its fingerprint; runs/signoff.csv unchanged; flow slowed by run 031 beside it
+030-make-head,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make with release 1.2's fingerprint; SIGNOFF PASS acr_eco1 30 passed with the new testbench (bench 17 of 17; mutants 29/30 and 17/20); gate-level LOST_k 417 of 417; the kit's maximal table on ECO 1's GDS crashed once after completing and was retried
 031-eco1-buffer-trial,3,ECO 1 route GDS and views (trial on branch eco1-buf8-trial; no sign-off),0.167,0.000,0.070,0,0,1323173,BUF8s nearest their drivers from any group with a 250 um stop and every lane's groups first (DR-53 and DR-54) on run 029's release 1.1 build; 110 spares; one antenna round with both nets on Metal2 and Metal3; LOCK slews at most 1.12 ns; not a release

@@ -38,17 +38,27 @@ passed`), the recorded figures included. Release
 |---|---|---|---|---|
 | 1.0 | `554885b` (recorded at `9d7e83b`) | runs/019 | SIGNOFF PASS, but not fit for tapeout (DR-34) | first signed-off design |
 | 1.1 | `8d86426` (recorded at `339b4c1`) | runs/023 | SIGNOFF PASS, 29 passed; `--release` 30 passed | the two SRAMs of a row 3.36 um apart; output port hold repaired with 0.15 ns margin |
-| 1.2 | `3e5e312` (recorded at `dca8be6`; `df5ba81` builds the same database) | runs/029, runs/028 | in one make: acr SIGNOFF PASS, 29 passed; acr_eco1 SIGNOFF PASS, 30 passed; `--release` 30 and 31 passed | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
+| 1.2 | `3e5e312` (recorded at `dca8be6`; `df5ba81` builds the same database) | runs/029, runs/028; runs/030 of `74d3025` | in one make: acr SIGNOFF PASS, 29 passed; acr_eco1 SIGNOFF PASS, 30 passed; `--release` 30 and 31 passed | STATUS.LOST_k in metal only on the spares of release 1.1 (ECO 1) |
 
 Releases are named by commit; the repository carries no tags. Commit
 `3e5e312` differs from `df5ba81` only in the make's order (ECO 1's sign-off
 starts once the sign-off of acr has ended), and both build release 1.2's
 database exactly: its fingerprint (eco/eco1/release-1.2.fingerprint, a
 hash of the final DEF from DIEAREA on and of the GDS geometry without
-dates) is the same from runs 028 and 029. The figures in this README come
+dates) is the same from runs 028, 029 and 030. The figures in this README come
 from run 029 (commit `3e5e312`) and, for release 1.1, run 023, unless a row
-names another run. Later commits add the gate-level simulation of LOST_k
-and change ECO 1's testbench (below); no whole run has been made of them.
+names another run. Run 030 (runs/030-make-head) is one `make signoff` of
+commit `74d3025`, which adds the gate-level simulation of LOST_k and ECO 1's
+new testbench (below), from a clean clone: it gave `SIGNOFF PASS acr: 29
+passed` and `SIGNOFF PASS acr_eco1: 30 passed` in the make, with the new
+testbench in the acr_eco1 sign-off (bench 17 of 17, 895 of 895 lines, 413
+of 415 branches, mutants 29 of 30 and 17 of 20) and the gate-level
+simulation passing (417 of 417 reads) with its demonstration failing as it
+should; both fingerprints and every recorded figure came out as run 029's.
+`signoff run --release` then passed at both levels on that build (30 and
+31 passed). The make took 5 hours 44 minutes and ended with status 0: run
+031 ran beside its flow, and the kit's maximal table crashed once on ECO
+1's GDS after completing and passed on its retry.
 
 Run 029 (runs/029-make-alone) is one `make signoff` of commit `3e5e312`
 from a fresh clone with an empty build folder at NUM_CORES = 12, with
@@ -197,7 +207,7 @@ Closed:
   tracker, zero delay), in `make eco1-checks` and so in `make signoff`, with
   its demonstration failing on release 1.1's netlist and on a LOST flop's D
   or reset pin cut. It passed on run 029's build, run by hand from commit
-  `d1c9bca`, since it came after that run's commit;
+  `d1c9bca`, and in the whole make of run 030 (commit `74d3025`);
 * ECO 1's testbench measures the write and read latencies to the lane apart
   in its same-cycle sweeps, and makes every tracker of every lane lose lock
   in traffic (bench-made tones), with the same coverage and mutant figures.
@@ -220,8 +230,8 @@ Open:
   pin with one small square in memory; the sign-off drop is taken as the
   sign-off run gives it;
 * the strict antenna check allows 1.1 times each limit (220 on metal);
-* the release runs of run 029 ran after its make's sign-offs, outside the
-  make;
+* the release runs of runs 029 and 030 ran after their makes' sign-offs,
+  outside the make;
 * a second reading of ECO 1's two later changes (DR-50 to DR-55) found
   the change within every limit, but the antenna round's net back on
   Metal4 after the router (the documents had said Metal2 and Metal3), the
@@ -229,7 +239,13 @@ Open:
   STATUS.LOCK_k read paths up to 0.94 ns of setup, and a choice of BUF8
   groups that depends on lane order. The documents are corrected, and the
   script's fixes (router held to the round's layers, nearest BUF8 from any
-  group with a distance limit, a count of each round's nets) are open;
+  group with a distance limit, a count of each round's nets) are open.
+  Run 031 tried the BUF8 fixes (DR-53, DR-54) on branch `eco1-buf8-trial`
+  on run 029's build of release 1.1: BUF8s 37 to 213 um from their drivers
+  with a 250 um stop, four read data bits needing none, LOCK slews at most
+  1.12 ns against 1.72, the antenna round's two nets on Metal2 and Metal3
+  only, the same masks, and the netlist simulations passing. No sign-off
+  or whole run was made of it, and it is in no release;
 * ECO 1's testbench still assumes that each kind of APB access reaches the
   lane a fixed number of clk edges after an aligned setup edge, and that
   LOCK_CNT and STATUS writes take the same number; its natural loss of lock
@@ -237,11 +253,12 @@ Open:
   lock only on lane 0, tracker 0. The gate-level simulation of LOST_k is
   zero-delay and reads well after each event, so the cycle-exact rules,
   LOCK_THR writes, loss of lock on a real carrier and BIST runs are checked
-  on the RTL only. Neither has been through a whole run;
+  on the RTL only. Both ran in the whole make of run 030;
 * the kit's maximal table can crash in KLayout 0.30.8 after it has
   completed (signal 11 in the destructor of its deep shape store). Run 029
-  met it once on this machine, beside the other parts of the make; the
-  check retries the table once and fails if it crashes again;
+  met it once on this machine on release 1.1's GDS and run 030 once on
+  ECO 1's, beside the other parts of the make; the check retries the table
+  once and fails if it crashes again;
 * the repository records release 1.1's fingerprint from run 024's rebuild,
   since run 023's own files were not kept;
 
@@ -277,11 +294,9 @@ result. `build/` holds all outputs.
 | `python3 scripts/power_workloads.py` | power and drop on both workloads |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
-CI (`.ci/run`) installs what it uses and calls `make test`. A trial of
-`.ci/run` with an empty HOME on a clean clone of `d1c9bca`, which carries
-ECO 1's new testbench, passed in 23 minutes, run beside a release run of
-run 029. The commits after it change only documents, runs/ and the
-record eco/eco1/release-1.2.fingerprint.
+CI (`.ci/run`) installs what it uses and calls `make test`. It passed on
+commit `74d3025` in 1,216 s (about 20 minutes). The commits after it change
+only documents and runs/ (the trial of run 031 is on its own branch).
 ECO 1's testbench compiles in about 6 minutes: its LOST monitor runs in
 one process instead of inside the APB transfer task, which Verilator
 inlined at every call.
