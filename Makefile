@@ -186,6 +186,7 @@ include scripts/antenna.mk
 include scripts/rc.mk
 include scripts/drc_kit.mk
 include scripts/eco1.mk
+include scripts/acr4.mk
 
 # Whole sign-off from a clean checkout: every stage to the filled GDS and the hand-off views, power
 # on both workloads, the project's own checks on the final database and netlist, then the sign-off

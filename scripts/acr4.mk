@@ -1,0 +1,61 @@
+# Four-lane derivative, level acr4: ECO 1's sources (make eco1-src) with the patches of eco/acr4
+# applied, in build/acr4/src. The released rtl/, tb/ and model/ and ECO 1's copy stay as they are;
+# the test cases are written again by the copied model.
+ACR4_DIR = build/acr4
+ACR4_SRC = $(ACR4_DIR)/src
+ACR4_PATCHES = $(sort $(wildcard eco/acr4/*.patch))
+ACR4_LANES = 4
+# Twelve chains a lane and four in the shared logic, as the release has at three lanes (runs/002)
+ACR4_SCAN_CHAINS = 52
+ACR4_IDCODE = 0x10AC4001
+ACR4_RTL = $(addprefix $(CURDIR)/$(ACR4_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/acr_*.sv))))
+# The flow's own settings at four lanes: variant lanes4, build/acr/lanes4
+ACR4_VARS = LANES=$(ACR4_LANES) SCAN_CHAINS=$(ACR4_SCAN_CHAINS) RTL_FILES="$(ACR4_RTL)" IDCODE=$(ACR4_IDCODE)
+ACR4_STAGE = build/acr/lanes$(ACR4_LANES)
+ACR4_SIGNOFF = signoff run signoff/acr4.toml -j 4
+
+.PHONY: acr4-src acr4-function
+
+acr4-src: $(ACR4_SRC)/applied
+
+# The copy is made in a fresh folder and only files whose content changed are moved into the
+# sources, so a change to the bench alone does not synthesize the design again
+ACR4_NEW = $(ACR4_DIR)/src.new
+$(ACR4_SRC)/applied: $(ECO1_SRC)/applied $(ACR4_PATCHES)
+	rm -rf $(ACR4_NEW)
+	mkdir -p $(ACR4_NEW) $(ACR4_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ACR4_NEW)/
+	for patch in $(ACR4_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ACR4_NEW) < $$patch; \
+	done
+	rm -f $@
+	rsync -rc --delete --exclude applied --exclude tests --exclude __pycache__ $(ACR4_NEW)/ $(ACR4_SRC)/
+	rm -rf $(ACR4_NEW)
+	python3 $(ACR4_SRC)/model/gen_cases.py --lanes $(ACR4_LANES) > $(ACR4_DIR)/gen_cases.log
+	python3 $(ACR4_SRC)/model/check_model.py --lanes $(ACR4_LANES)
+	touch $@
+
+# Function checks of the derivative's level, as make test runs them for the block
+acr4-function: $(ACR4_SRC)/applied
+	$(ACR4_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/acr4.function
+
+# The flow's stages and checks at four lanes, each made by the block's own rule: make acr4-place,
+# acr4-timing, acr4-check-floorplan and so on
+acr4-%: $(ACR4_SRC)/applied
+	$(MAKE) --no-print-directory $(ACR4_VARS) $*
+
+# Global route alone, where the flow is judged before detailed routing
+.PHONY: acr4-grt
+acr4-grt: $(ACR4_SRC)/applied
+	$(MAKE) --no-print-directory $(ACR4_VARS) $(ACR4_STAGE)/5_1_grt.odb
+
+# Pictures of the derivative: the placement by lane and the routed, filled layout
+doc/acr4_placed.png: $(ACR4_STAGE)/3_place.odb flow/layout_boxes.tcl flow/layout_image.py
+	BOXES_ODB=$(ACR4_STAGE)/3_place.odb BOXES_FILE=$(ACR4_STAGE)/3_place.boxes \
+	  openroad -no_init -exit flow/layout_boxes.tcl > $(ACR4_STAGE)/logs/layout_boxes.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd boxes=$(ACR4_STAGE)/3_place.boxes -rd out=$@
+
+doc/acr4_routed.png: $(ACR4_STAGE)/final.gds flow/gds_image.py
+	klayout -zz -r flow/gds_image.py -rd gds=$(ACR4_STAGE)/final.gds \
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@
