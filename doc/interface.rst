@@ -4,26 +4,86 @@ gmunden-acr interface specification
 This document gives what is seen at the ports and registers of ``acr_top``,
 fully enough to verify the block from. The arithmetic behind the sample
 values is in the gmunden-acr specification (sections Lane datapath and Frame
-schedule).
+schedule). The block is built in two configurations from the same RTL, and
+they differ only in the figures given under Configurations.
 
 Parameters
 ----------
+
+acr_top has three parameters. The sources of each configuration set their
+defaults to that configuration's values.
 
 .. list-table::
    :header-rows: 1
 
    * - Parameter
-     - Default
+     - Release 1.2
+     - acr4
      - Meaning
    * - LANES
      - 3
+     - 4
      - number of lanes, 3 or 4
    * - SCAN_CHAINS
      - 40
+     - 52
      - number of scan chains (C)
    * - IDCODE
      - 32'h10AC_5001
-     - value of the TAP's IDCODE register, bit 0 set
+     - 32'h10AC_4001
+     - value of the TAP's IDCODE register (section TAP)
+
+Configurations
+~~~~~~~~~~~~~~
+
+Release 1.2 is the released block with three lanes (flow variant lanes3),
+which is release 1.1 with ECO 1 in metal. The derivative acr4 has four lanes
+(flow variant lanes4). It is built from the RTL of release 1.2, ECO 1
+included, with only the parameter defaults above changed. Every register,
+field, timing and rule in this document applies to both configurations, and
+the figures that follow from the lane count are listed below. ID reads the
+same in both, so software tells them apart by CONFIG.LANES or by the part
+number in IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - acr4
+   * - CONFIG (0x004)
+     - 0x0000_2803 (SCAN_CHAINS 0x28, LANES 3)
+     - 0x0000_3404 (SCAN_CHAINS 0x34, LANES 4)
+   * - fe_valid, eq_valid
+     - [2:0]
+     - [3:0]
+   * - fe_i, fe_q, eq_i, eq_q
+     - [47:0]
+     - [63:0]
+   * - scan_in, scan_out
+     - [39:0]
+     - [51:0]
+   * - Lane slices
+     - 0x100 to 0x300 (lanes 0 to 2)
+     - 0x100 to 0x400 (lanes 0 to 3)
+   * - Unmapped slices (PSLVERR)
+     - 0x400 to 0xF00
+     - 0x500 to 0xF00
+   * - Line-delay macros, one BIST fail bit each
+     - 12
+     - 16
+   * - Scan ports of the lane chains
+     - 0 to 35
+     - 0 to 47
+   * - Scan ports of the shared clk chains
+     - 36, 37
+     - 48, 49
+   * - Scan port of the pclk chain
+     - 38
+     - 50
+   * - Scan port of the tck chain
+     - 39
+     - 51
 
 Ports
 -----
@@ -165,7 +225,7 @@ The slave follows APB3. Every access has at least one wait state: the
 request crosses to the core clock and back, which takes about 6 pclk cycles.
 apb_pslverr is high, with apb_pready, when:
 
-* the address is not mapped (including lanes at or above LANES), or
+* the address is not mapped (an unlisted offset, or a slice above LANES), or
 * the core is in reset, or was reset while the access was pending.
 
 A write with PSLVERR has no effect, and a read with PSLVERR returns zero. A
@@ -177,7 +237,8 @@ access phase after at least one wait state.
 Register map
 ------------
 
-Bits 11:8 of the address select the slice: 0 the shared slice, 1 + k lane k.
+Bits 11:8 of the address select the slice: 0 the shared slice, 1 + k lane k
+for k from 0 to LANES - 1. The slices above LANES are not mapped.
 Every register resets to the value given when rst_n is asserted, and keeps
 its value through preset_n and trst_n.
 
@@ -201,16 +262,15 @@ Shared slice (0x000)
      - CONFIG
      - RO
      - constant
-     - 3:0 LANES, 15:8 SCAN_CHAINS
+     - 3:0 LANES, 15:8 SCAN_CHAINS, other bits zero
    * - 0x08
      - BIST
      - RO
      - 0
      - 0 BUSY, 1 DONE (last run completed the whole march), 2 ABORTED (last
        run was stopped), 3 FAIL (any macro failed in the last run), 31:16
-       fail bit of each macro, bit 16 + 4k + m for lane k and macro m. DONE
-       and ABORTED exclude each other. After a stop the fail bits hold the
-       operations made.
+       fail bits, one a macro (table below). DONE and ABORTED exclude each
+       other. After a stop the fail bits hold the operations made.
    * - 0x0C
      - SCRATCH
      - RW
@@ -218,7 +278,34 @@ Shared slice (0x000)
      - 31:0 free for software
 
 Macro m of a lane is 0 line delay 1 even, 1 line delay 1 odd, 2 line delay 2
-even, 3 line delay 2 odd.
+even, 3 line delay 2 odd. Macro m of lane k is macro 4k + m of the block, and
+its fail bit is bit 16 + 4k + m of BIST and bit 4 + 4k + m of the TAP's
+MBIST_STATUS. Each lane thus has four adjacent fail bits, with macro m at the
+lane's bit m:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - BIST bits
+     - MBIST_STATUS bits
+   * - 0
+     - 19:16
+     - 7:4
+   * - 1
+     - 23:20
+     - 11:8
+   * - 2
+     - 27:24
+     - 15:12
+   * - 3 (acr4 only)
+     - 31:28
+     - 19:16
+
+In release 1.2 the bits of lane 3 read zero. For example, a run on acr4 that
+completes with only macro 2 of lane 3 (line delay 2 even) failing leaves BIST
+at 0x4000_000A (DONE, FAIL and bit 30) and MBIST_STATUS at 20'h40005 (VALID,
+FAIL and bit 18).
 
 Lane slice (0x100 + 0x100 k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,12 +402,13 @@ STATUS.LOST_k (ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~
 
 ECO 1 adds these bits in metal only to the design of release 1.1; release 1.2
-carries them. Release 1.1 reads zero at STATUS bits 14:12 and ignores writes
-there. LOST_k (bit 12 + k, k = 0 to 2) tells software that tracker k lost lock
-at some time since LOST_k was last cleared, so that a poll of STATUS learns of
-a loss of lock between two reads. All times below are rising edges of clk in
-the lane's core register cycle, the cycle in which the lane's register slice
-takes the request (the APB access crosses to it and back as usual).
+carries them, and acr4 has them in its RTL. Release 1.1 reads zero at STATUS
+bits 14:12 and ignores writes there. LOST_k (bit 12 + k, k = 0 to 2) tells
+software that tracker k lost lock at some time since LOST_k was last cleared,
+so that a poll of STATUS learns of a loss of lock between two reads. All
+times below are rising edges of clk in the lane's core register cycle, the
+cycle in which the lane's register slice takes the request (the APB access
+crosses to it and back as usual).
 
 * Set: LOST_k is set when LOCK_k falls from 1 to 0, whatever the cause: the
   lock conditions lost in traffic, TRK_EN_k cleared, or a write of LOCK_CNT,
@@ -377,6 +465,10 @@ is in Shift-IR or Shift-DR after that edge, it shows bit 0 of the selected
 register, and otherwise 0. A host that samples TDO just before each rising
 edge reads the registers LSB first as with any 1149.1 device.
 
+IDCODE has the 1149.1 layout. Bits 31:28 hold the version, 1, and bits
+27:12 the part number, 16'h0AC5 in release 1.2 and 16'h0AC4 in acr4. The
+manufacturer field (bits 11:1) is zero and bit 0 is 1.
+
 .. list-table::
    :header-rows: 1
 
@@ -404,7 +496,8 @@ raises the request and clears the status, if the request is low and the
 core's done is low as seen in tck; otherwise it is ignored. Update-DR with
 START = 0 drops the request, which stops a run in progress.
 
-MBIST_STATUS captures, LSB first:
+MBIST_STATUS is 20 bits long in both configurations, because its fail
+field holds four lanes. It captures, LSB first:
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +513,8 @@ MBIST_STATUS captures, LSB first:
    * - 3
      - zero
    * - 19:4
-     - fail bit of each macro, bit 4 + 4k + m for lane k and macro m
+     - fail bits, one a macro (Register map), zero for a lane the block
+       does not have
 
 The result belongs to the latest start. It is cleared at the start and is
 only valid once the run it belongs to has finished the whole march, even if
@@ -428,7 +522,8 @@ TCK stopped in between. A run stopped by trst_n or by START = 0 never becomes
 valid. The lanes stop taking samples at most 10 clk cycles after the rising
 TCK edge that leaves Update-DR with START = 1, and a run takes 5,136 clk
 cycles (43.6 us) from that edge to done with the lanes idle, plus up to 17
-cycles for a frame in flight.
+cycles for a frame in flight. Every lane is tested at once, so the figure is
+the same at three and four lanes.
 
 A rst_n during a run ends it without a result and leaves the tck side
 waiting: PENDING stays 1 and VALID 0. The host drops the request with
@@ -516,4 +611,10 @@ Scan
 
 scan_en and scan_mode are 0 in operation. With scan_mode at 1 the reset
 pins drive the flops directly. Each chain holds at most 300 flops of one
-clock domain, within one lane or within the shared logic.
+clock domain, within one lane or within the shared logic. Both configurations
+have twelve chains a lane and four in the shared logic (two on clk, one on
+pclk and one on tck). The lane chains come first, lane k on ports 12k to
+12k + 11, followed by the two shared clk chains. The pclk and tck chains are
+on the last two ports, which the scan port constraints time against those
+clocks. Configurations gives the port numbers. The chain list delivered with
+the netlist names the flops of each chain (Scan record, section Chains).
