@@ -134,3 +134,12 @@ Not checked
 * ``signoff run --release`` was not run.
 * scripts/rc_fit.py and scripts/rc_correlation.py were seen failing on an empty DEF and on an
   SPEF without nets.
+
+Found later
+-----------
+
+The sign-off's DRC reads the SRAMs as black boxes. In this run and in run 018 its own report
+held M1.b markers of the abutted SRAMs, and it counted none of them. The kit's whole deck with the
+macros' own layouts finds them along the shared edges (design review, DR-34), so release 1.0, the
+design of ``554885b`` as this run built it, is not fit for tapeout. Release 1.1 (run 023) replaces
+it, and ``make check-drc-kit`` now runs the kit's whole deck on every whole run.

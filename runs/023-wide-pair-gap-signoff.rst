@@ -154,7 +154,7 @@ After the run
 
 The SDC part of ``make check-views`` now also fails when a view SDC gives a negative setup or hold,
 and ``make check-views-demo`` shows it on the slow func SDC with clk cut to 7.4796 ns. Both ran by
-hand from the next commit on this run's views (``make check-views-sdc check-views-demo
+hand from the next commit (``7a29056``) on this run's views (``make check-views-sdc check-views-demo
 STAGE_DIR=...``): all 18 mode and corner figures pass, and every demonstration fails as it must::
 
     ok    func fast hold 0.0630 ns, flow 0.0630 ns (acr_top_func_fast.sdc)

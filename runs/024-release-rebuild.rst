@@ -1,13 +1,14 @@
 Release 1.1 rebuilt on a new machine, and the start of ECO 1
-===========================================================
+============================================================
 
 Run 024 is one ``make signoff`` of commit ``4d0bd8b`` from a fresh clone with an empty build
 folder, on a new machine of the same kind, with sign-off 1.6d. Commit ``4d0bd8b`` is release 1.1's
 design (``8d86426``) with two settings written down that run 023 gave on make's command line:
-NUM_CORES = 12 in flow/config.mk and the sign-off at ``-j 6`` in the Makefile. The run was made
-to rebuild release 1.1's final database for ECO 1, whose start it is, and to see whether the
-database repeats exactly on another machine at the same thread count. It ran without
-``--record``.
+NUM_CORES = 12 in flow/config.mk and the sign-off at ``-j 6`` in the Makefile. The thread count
+is pinned because the placer and the routers repeat a database exactly only at a fixed thread
+count. The run was made to rebuild release 1.1's final database for ECO 1, whose start it is, and
+to see whether the database repeats exactly on another machine at the same thread count. It ran
+without ``--record``.
 
 The flow ran from 14:35 to 16:44 (filled GDS) and the views to 16:50. The sign-off ran from 16:50
 to 17:43, beside power on both workloads, the own checks and the kit's whole DRC deck.
@@ -82,3 +83,5 @@ This run used the check as it was before the retry of a crashed table (runs/024-
 since its commit predates it. The crash seen on another machine did not repeat here. Every own
 check and each demonstration passed, and ``make signoff`` ended at 18:20 with status 2, from the
 lock check alone. The whole make took 3 h 45 min.
+
+The picture doc/layout_placed.png shows this run's placement by lane.

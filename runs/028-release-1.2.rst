@@ -66,7 +66,7 @@ at 07:05, ran after the decks had ended.
 
 The ECO's sign-off was then run again alone on the make's build, exactly as the make runs it
 (``signoff run signoff/acr_eco1.toml -j 6 --record --out build/signoff/acr_eco1``). It wrote
-acr_eco1's rows into runs/signoff.csv::
+acr_eco1's rows into runs/signoff.csv, committed as ``dca8be6``::
 
     PASS  electrical   28 of 28 items passed, 1775 s
     PASS  slack        63 of 63 items passed, 1776 s

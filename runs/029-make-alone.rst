@@ -34,7 +34,8 @@ Release 1.1 and ECO 1
 
 ``make eco1-start`` printed ``ok  fingerprint: equal to eco/eco1/release-1.1.fingerprint``, and
 ECO 1's final DEF is the same byte for byte as runs 027's and 028's (114 spares joined, 277 nets
-rerouted, the same one antenna round on ``g_lane[1].u_lane/u_regs/_0526_``). The verdicts::
+rerouted, no cell added, removed, moved or resized, the same one antenna round on
+``g_lane[1].u_lane/u_regs/_0526_``). The verdicts::
 
     PASS  drc          3 of 3 items passed, 3241 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
@@ -55,6 +56,14 @@ no unknown, utilization 53.82% placed, the grid current's least margin 1.99 on M
 antenna check 20 markers and none over 220, only Metal1 to Metal5 and Via1 to Via4 changed by the
 ECO, and the kit's whole deck with only the 6,144 allowed off-grid pin markers inside the macros
 on both GDS files.
+
+Release 1.2's fingerprint
+-------------------------
+
+scripts/fingerprint.py on ECO 1's database of this run gives the values committed as
+eco/eco1/release-1.2.fingerprint (a hash of the final DEF from DIEAREA on and of the GDS geometry
+without dates). ECO 1's database of run 028 gives the same values, so commits ``df5ba81`` and
+``3e5e312`` build release 1.2 exactly.
 
 Memory
 ------

@@ -68,8 +68,11 @@ The new parts
 
 ECO 1's sign-off ran the new testbench of commit ``d1c9bca`` from the patched sources in
 build/eco1/src: bench 17 of 17 items, coverage 100% of lines (895 of 895) and 99.518% of branches
-(413 of 415), mutants 29 of 30 and 17 of 20, as ``make eco1-function`` had given before. Its own
-checks in the make::
+(413 of 415), mutants 29 of 30 and 17 of 20, as ``make eco1-function`` had given before. The new
+bench measures the write and read latencies to the lane apart in its same-cycle sweeps, and it
+makes every tracker of every lane lose lock in traffic, with tones the bench makes itself. It
+compiles in about 6 minutes, since its LOST monitor runs in one process instead of inside the
+APB transfer task, which Verilator inlined at every call. Its own checks in the make::
 
     scan shift: 40 of 40 chains passed, 7382 of 7382 flops shifted, 450 shifts at 25 MHz
     four-state: 7 outputs checked (6 control and 128 data bits), 0 unknown in 3677 samples, 0 bench errors
@@ -130,4 +133,10 @@ What this run does not show
 
 * The findings DR-50 to DR-55 of the design review stand as listed there; run 031 tried the
   script fixes of DR-53 and DR-54 on a branch.
-* The bench weaknesses listed in the README remain.
+* ECO 1's testbench still assumes that each kind of APB access reaches the lane a fixed number
+  of clk edges after an aligned setup edge, and that LOCK_CNT and STATUS writes take the same
+  number. Its natural loss of lock on every tracker comes from the bench's own tones, and the NTSC
+  cases still lose lock only on lane 0, tracker 0.
+* The gate-level simulation of LOST_k is zero-delay and reads well after each event, so the
+  cycle-exact rules, LOCK_THR writes, loss of lock on a real carrier and BIST runs are checked on
+  the RTL only.
