@@ -139,6 +139,197 @@ applied to such a queue inside an automatic task, so the bench only assigns
 these queues whole. Before the equal-resume check no run had more than one
 output pending per lane, so no earlier result depended on it.
 
+Four-lane testbench
+-------------------
+
+The four-lane derivative (sign-off level ``acr4``) is simulated with ECO 1's
+testbench. ``make acr4-src`` copies ECO 1's sources to ``build/acr4/src`` and
+applies the patches under ``eco/acr4``. ``top.patch`` sets the defaults of
+``acr_top`` to four lanes, and ``tb.patch`` points the testbench at the cases
+that the copied model writes there with ``--lanes 4``. The sign-off reads the
+top with its defaults, so the testbench is told the same values through the
+defines of ``designs/acr4.json``. Without them it builds for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Define
+     - Parameter
+     - Without the define
+     - Level acr4
+   * - ACR_LANES
+     - LANES
+     - 3
+     - 4
+   * - ACR_SCAN_CHAINS
+     - SCAN_CHAINS
+     - 40
+     - 52
+   * - ACR_IDCODE
+     - IDCODE
+     - 32'h10AC_5001
+     - 32'h10AC_4001
+
+Every run starts by comparing CONFIG with LANES and SCAN_CHAINS, and the tap
+run reads IDCODE, so a define that does not match the patched top fails at
+once. The traffic, the register and STATUS loops, the case memories, the fail
+bits (four a lane) and the unmapped slices follow LANES. The first slice
+above the lanes (0x500 at four lanes) and every slice up to 0xF00 must give
+PSLVERR. MBIST_STATUS keeps its 20 bits, which the 16 fail bits fill at four
+lanes (bits 4 to 19). The tap run shifts a pattern through it and requires it
+to come out after exactly 20 captured zeros. Checks that named lane 2 as the
+last lane now name LANES - 1, which is lane 2 at three lanes and lane 3 at
+four: the 10 ns rst_n pulse during a GAIN_0 write, the STATUS write that
+follows an rst_n in mid-traffic, and two of the preset_n trials on LOST.
+
+Several LOST checks clear one bit per lane, the bit of tracker k on lane k.
+ECO 1's testbench formed it as ``3'b001 << k``, which is zero on lane 3, so
+those checks cleared nothing there and expected nothing (design review,
+DR-60). The bit is now that of tracker k mod 3 (``lane_tracker``), so lane 3
+clears LOST_0 on its own. At three lanes the bit is the same as before, and
+the three-lane levels run unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - At four lanes
+   * - workload
+     - 3000 nominal samples on each of the four lanes. LOCK_CNT = 0 sets every
+       LOST bit, then LOST_0 of lane 3 is cleared alone.
+   * - spacing
+     - lane 3 takes lane 0's pattern of spacings
+   * - delay_a, delay_b
+     - D = 2727 and 1001 on lane 3
+   * - dchange
+     - DELAY 2725 to 2403 on lane 3, STATUS of all four lanes polled
+   * - bist
+     - BIST over the 16 macros in mid-traffic, LOST kept through it on every
+       lane
+   * - reset_core
+     - rst_n during writes to lane 3 (FREQ_0, and GAIN_0 with the 10 ns
+       pulse), a STATUS write to lane 3 in the first pclk cycle after an rst_n
+       in mid-traffic
+   * - reset_apb
+     - preset_n with traffic on four lanes, LOST trials on lanes 0, 1 and 3
+   * - tap
+     - IDCODE 32'h10AC_4001, the length of MBIST_STATUS, trst_n in traffic,
+       lane 3's LOST read after trst_n
+   * - overrun
+     - OVERRUN set and cleared on every lane, the cycle rules of LOST swept on
+       all four lanes
+   * - regs
+     - reset values and read-write fields of the slices 0x100 to 0x4FF,
+       unmapped offsets in lane 3's slice and the slices from 0x500 up, LOST
+       set and cleared on each tracker of lane 3
+   * - bist_status
+     - 16 fail bits read as zero after every run, all four lanes resuming at
+       the same edge
+
+The runs take 3.2 s together at four lanes against 2.5 s for the release and
+3.3 s for ECO 1 at three (Verilator's wall time, summed over the runs of
+``signoff run ... --only lock,design,bench -j 4``). bist_status stays the
+longest, at 0.64 ms of simulated time. The bench figures are the same at both
+lane counts (11 cycles a sample, latency 4). The simulated time of each run
+is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2 (us)
+     - ECO 1 (us)
+     - Four lanes (us)
+   * - workload
+     - 298
+     - 302
+     - 309
+   * - spacing
+     - 272
+     - 272
+     - 275
+   * - delay_a
+     - 403
+     - 403
+     - 407
+   * - delay_b
+     - 459
+     - 459
+     - 463
+   * - dchange
+     - 246
+     - 246
+     - 251
+   * - bist
+     - 379
+     - 382
+     - 389
+   * - reset_core
+     - 309
+     - 316
+     - 322
+   * - reset_apb
+     - 119
+     - 119
+     - 121
+   * - tap
+     - 97
+     - 101
+     - 107
+   * - overrun
+     - 63
+     - 156
+     - 184
+   * - regs
+     - 307
+     - 368
+     - 425
+   * - bist_status
+     - 636
+     - 636
+     - 638
+
+The testbench cannot put a fault into a macro, so a stuck bit at four lanes
+is shown by ``scripts/netlist_bist.py``, the script behind ``make
+bist-netlist``. It takes the lane count, the scan chain count and IDCODE from
+make's LANES, SCAN_CHAINS and IDCODE, and finds the macros in a netlist
+written from a database or in the synthesis netlist, which keeps the
+hierarchy. Its demo sticks bit 31 in macro 1 of the last lane (macro 9 at
+three lanes, 13 at four) beside macros 0 and 7. On the four-lane synthesis
+netlist the results were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro models
+     - Result
+   * - the kit's
+     - 16 of 16 macros passed, IDCODE 10ac4001, MBIST_STATUS 00001 after 5330
+       clk cycles, BIST register 00000002
+   * - bit 13 stuck at 0 in macro 13 (lane 3, line delay 1 odd)
+     - failing macros: 13, MBIST_STATUS 20005, BIST register 2000000a
+   * - bit 31 stuck at 0 in macros 0, 7 and 13
+     - failing macros: 0 7 13, MBIST_STATUS 20815, BIST register 2081000a
+
+The new checks were each seen to fail on a bad input, in builds of the
+four-lane testbench outside the sign-off: CONFIG with ACR_SCAN_CHAINS = 51,
+IDCODE with ACR_IDCODE = 32'h10AC_5001, the length of MBIST_STATUS with the
+TAP shifting TDI into bit 18, PSLVERR at 0x500 with the bridge mapping slice 5,
+lane 3's LOST_0 with bit 12 of its STATUS writes held at 0, and the outputs of
+lane 3 with bit 0 of its fe_i inverted.
+
+With mutants and coverage (``signoff run signoff/acr4.toml --only
+lock,design,bench,mutants,coverage -j 4``) the four-lane level catches 29 of
+30 mutants and 17 of 20 in control logic, and reaches 100 % of lines (895 of
+895) and 99.5 % of branches (413 of 415), missing the same two scan_mode
+arms as the release. The survivors are the kinds argued equivalent in the
+section Mutants below: the odd read select of line delay 2 (as mutant 21), the load
+enables of pair_1 and first_1 (as 90 and 94) and the sine load of tracker 0
+(as 104). The read select mutant is set aside by rule at three lanes but
+counted as a survivor at four. ECO 1's level with the changed testbench gives
+the figures of run 030 (29 of 30, 17 of 20, 895 of 895 lines and 413 of 415
+branches).
+
 Checks on the final database and netlist
 ----------------------------------------
 

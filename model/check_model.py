@@ -82,7 +82,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--wrong-delay", action="store_true",
                         help="program D = %d on every lane, which must fail the check" % WRONG_DELAY)
+    parser.add_argument("--lanes", type=int, default=gen_cases.LANES, help="lanes checked, at most %d" % gen_cases.LANES)
     args = parser.parse_args()
+    if not 1 <= args.lanes <= gen_cases.LANES:
+        parser.error("the stimulus has %d lanes" % gen_cases.LANES)
     failures = []
 
     # arithmetic
@@ -95,7 +98,7 @@ def main():
     print("interference power of x, r and e in dBFS over samples %d to %d" % (SETTLED, case["samples"]))
     print("lane   D      x       r       e       rejection  comb gain  locked from")
     print("       (qs)   (dBFS)  (dBFS)  (dBFS)  (dB)       (dB)       (sample)")
-    for lane in range(gen_cases.LANES):
+    for lane in range(args.lanes):
         delay = WRONG_DELAY if args.wrong_delay else case["delays"][lane]
         run = simulate(case, lane, delay)
         result = figures(run)
@@ -113,7 +116,7 @@ def main():
 
     # no analog channel, lane 3 silent
     case = gen_cases.CASES["nocarrier"]
-    for lane in range(gen_cases.LANES):
+    for lane in range(args.lanes):
         if simulate(case, lane, case["delays"][lane])["any_lock"]:
             failures.append("lane %d: a tracker locked without a carrier" % lane)
 

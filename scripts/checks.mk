@@ -48,29 +48,34 @@ scan-shift-demo:
 	  --chains $(DEMO_DIR)/chains_wrong_length.txt --work $(DEMO_DIR)/wrong_length,wrong_length,FAIL  chain  5)
 
 # Four-state outputs
+FOUR_STATE_OPTIONS = --scan-chains $(SCAN_CHAINS) --idcode $(IDCODE)
 four-state:
-	$(call netlist_check,netlist_four_state.py,four_state)
+	$(call netlist_check,netlist_four_state.py,four_state,$(FOUR_STATE_OPTIONS))
 
 # The bad inputs: the reset pin of the TDO flop, and then of the PREADY flop, left open
 four-state-demo:
 	@mkdir -p $(DEMO_DIR)
 	$(FAULT_NETLIST) $(DEMO_DIR)/tdo_reset_open.v --instance 'u_tap/tdo$$_DFF_PN0_' --pin RESET_B --value open
-	$(call netlist_expect_failure,python3 scripts/netlist_four_state.py --lanes $(LANES) \
+	$(call netlist_expect_failure,python3 scripts/netlist_four_state.py --lanes $(LANES) $(FOUR_STATE_OPTIONS) \
 	  --netlist $(DEMO_DIR)/tdo_reset_open.v --work $(DEMO_DIR)/tdo_reset_open,tdo_reset_open,FAIL  tap_tdo)
 	python3 scripts/netlist_fault.py $(DEMO_DIR)/tdo_reset_open_source.v $(DEMO_DIR)/pready_reset_open.v \
 	  --instance 'u_apb/pready$$_DFF_PN0_' --pin RESET_B --value open
-	$(call netlist_expect_failure,python3 scripts/netlist_four_state.py --lanes $(LANES) \
+	$(call netlist_expect_failure,python3 scripts/netlist_four_state.py --lanes $(LANES) $(FOUR_STATE_OPTIONS) \
 	  --netlist $(DEMO_DIR)/pready_reset_open.v --work $(DEMO_DIR)/pready_reset_open,pready_reset_open,FAIL  apb_pready)
 
 # Memory BIST through the TAP
+IDCODE ?= 0x10AC5001
+BIST_OPTIONS = --scan-chains $(SCAN_CHAINS) --idcode $(IDCODE)
 bist-netlist:
-	$(call netlist_check,netlist_bist.py,bist_netlist)
+	$(call netlist_check,netlist_bist.py,bist_netlist,$(BIST_OPTIONS))
 
 # The bad inputs: the model of lane 1 macro 2 with data bit 13 stuck at 0, then three macros
-# of different lanes and positions with bit 31 stuck. Exactly those macros must fail.
-BIST_DEMO = python3 scripts/netlist_bist.py --odb $(NETLIST_ODB) --lanes $(LANES)
-BIST_STUCK_MACROS = 0,7,9
+# of different lanes and positions with bit 31 stuck, the last in macro 1 of the last lane
+# (9 at three lanes, 13 at four). Exactly those macros must fail.
+BIST_DEMO = python3 scripts/netlist_bist.py --odb $(NETLIST_ODB) --lanes $(LANES) $(BIST_OPTIONS)
+BIST_LAST_LANE_MACRO = $(shell echo $$((4 * $(LANES) - 3)))
+BIST_STUCK_MACROS = 0,7,$(BIST_LAST_LANE_MACRO)
 bist-netlist-demo:
 	@mkdir -p $(DEMO_DIR)
 	$(call netlist_expect_failure,$(BIST_DEMO) --work $(DEMO_DIR)/stuck_bit --stuck-macros 6 --stuck-bit 13,stuck_bit,failing macros: 6$$)
-	$(call netlist_expect_failure,$(BIST_DEMO) --work $(DEMO_DIR)/stuck_bits --stuck-macros $(BIST_STUCK_MACROS) --stuck-bit 31,stuck_bits,failing macros: 0 7 9$$)
+	$(call netlist_expect_failure,$(BIST_DEMO) --work $(DEMO_DIR)/stuck_bits --stuck-macros $(BIST_STUCK_MACROS) --stuck-bit 31,stuck_bits,failing macros: 0 7 $(BIST_LAST_LANE_MACRO)$$)

@@ -9,13 +9,25 @@ import netlist_sim as sim
 
 IDCODE = 0x10AC5001
 MACROS = ("u_ld1_even", "u_ld1_odd", "u_ld2_even", "u_ld2_odd")
+STATUS_BITS = 20
 
 
 def macro_name(index):
     return f"lane {index // 4} macro {index % 4} ({MACROS[index % 4]})"
 
 
-def faulty_sram(work, macros, bit):
+def macro_instance(netlist, lane, position):
+    """Path of a macro below dut: one escaped name in a netlist written from a database, the lane
+    and line-delay instances in turn in a netlist that keeps the hierarchy (synthesis)"""
+    flat = f"\\g_lane[{lane}].u_lane/{MACROS[position]}/u_macro "
+    with open(netlist) as text:
+        for line in text:
+            if flat in line:
+                return flat
+    return f"\\g_lane[{lane}].u_lane .{MACROS[position]}.u_macro"
+
+
+def faulty_sram(work, netlist, macros, bit):
     """Run-time copy of the kit's macro model with a parameter for stuck-at-0 output bits,
     and the defparams that set one bit in the given macros of the netlist"""
     text = sim.need(sim.SRAM_CORE).read_text()
@@ -29,7 +41,7 @@ def faulty_sram(work, macros, bit):
     additions = ""
     for macro in macros:
         lane, position = divmod(macro, 4)
-        instance = f"\\g_lane[{lane}].u_lane/{MACROS[position]}/u_macro "
+        instance = macro_instance(netlist, lane, position)
         additions += f"defparam dut.{instance}.i_SRAM_1P_behavioral_bm_bist.P_STUCK_AT_0 = 32'd{1 << bit};\n"
     return copy, additions
 
@@ -58,20 +70,24 @@ def main():
     source.add_argument("--netlist", help="Verilog netlist")
     parser.add_argument("--work", required=True, help="folder for the run")
     parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--scan-chains", type=int, default=40)
+    parser.add_argument("--idcode", type=lambda text: int(text, 0), default=IDCODE)
     parser.add_argument("--stuck-macros", type=lambda text: [int(word) for word in text.split(",")],
                         help="macros 4k + m, comma-separated, whose model gets a stuck output bit")
     parser.add_argument("--stuck-bit", type=int, default=13)
     args = parser.parse_args()
+    if 4 + 4 * args.lanes > STATUS_BITS:
+        parser.error(f"{4 * args.lanes} fail bits do not fit the {STATUS_BITS} bits of MBIST_STATUS")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     netlist = sim.netlist_from(args, work)
     sram_core, additions = sim.SRAM_CORE, ""
     if args.stuck_macros:
-        sram_core, additions = faulty_sram(work, args.stuck_macros, args.stuck_bit)
+        sram_core, additions = faulty_sram(work, netlist, args.stuck_macros, args.stuck_bit)
         for macro in args.stuck_macros:
             print(f"      {macro_name(macro)} model has data bit {args.stuck_bit} stuck at 0")
-    binary = sim.compile_top(work, "bist", netlist, args.lanes, sram_core, additions)
+    binary = sim.compile_top(work, "bist", netlist, args.lanes, sram_core, additions, args.scan_chains)
     lines = sim.simulate(work, "bist", binary, ["+run=bist"])
     for line in lines:
         if line.startswith("ERROR "):
@@ -87,8 +103,8 @@ def main():
 
     # IDCODE and the status flags
     idcode = results["IDCODE"]
-    if idcode != IDCODE:
-        print(f"FAIL  IDCODE {idcode:08x}, expected {IDCODE:08x}")
+    if idcode != args.idcode:
+        print(f"FAIL  IDCODE {idcode:08x}, expected {args.idcode:08x}")
         passed = False
     if status & 0b1011 != 0b0001:
         print(f"FAIL  MBIST_STATUS {status:05x}: VALID, PENDING and bit 3 should read 1, 0, 0")
@@ -96,11 +112,14 @@ def main():
     if bool(status & 0b100) != bool(tap_fails):
         print(f"FAIL  MBIST_STATUS {status:05x}: FAIL does not match the fail bits")
         passed = False
+    if status >> (4 + macros):
+        print(f"FAIL  MBIST_STATUS {status:05x}: bits above the {macros} fail bits should read 0")
+        passed = False
     if register & 0xFFFF != (0b1010 if apb_fails else 0b0010) or register >> (16 + macros):
         print(f"FAIL  BIST register {register:08x}: expected DONE, FAIL as the fail bits, nothing else")
         passed = False
     if apb_fails != tap_fails:
-        print(f"FAIL  fail bits differ: {tap_fails:03x} through the TAP, {apb_fails:03x} through the APB")
+        print(f"FAIL  fail bits differ: {tap_fails:04x} through the TAP, {apb_fails:04x} through the APB")
         passed = False
 
     # Each macro

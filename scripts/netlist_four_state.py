@@ -39,18 +39,21 @@ def main():
     source.add_argument("--netlist", help="Verilog netlist")
     parser.add_argument("--work", required=True, help="folder for the run")
     parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--scan-chains", type=int, default=40)
+    parser.add_argument("--idcode", default="0x10AC5001", help="IDCODE the TAP must read")
     args = parser.parse_args()
+    idcode = f"{int(args.idcode, 16):08x}"
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     netlist = sim.netlist_from(args, work)
-    binary = sim.compile_top(work, "four_state", netlist, args.lanes)
+    binary = sim.compile_top(work, "four_state", netlist, args.lanes, scan_chains=args.scan_chains)
     lines = sim.simulate(work, "four_state", binary, ["+run=four_state"])
     ports = read_ports(lines)
     errors = bench_errors(lines)
     idcodes = [line.split()[1] for line in lines if line.startswith("IDCODE ")]
-    if len(idcodes) != 2 or set(idcodes) != {"10ac5001"}:
-        errors.append(f"IDCODE reads {' '.join(idcodes) or 'missing'}, expected 10ac5001 twice")
+    if len(idcodes) != 2 or set(idcodes) != {idcode}:
+        errors.append(f"IDCODE reads {' '.join(idcodes) or 'missing'}, expected {idcode} twice")
     for line in errors:
         print(f"FAIL  {line}")
 

@@ -3,8 +3,25 @@
 
 module acr_tb;
 
+  // Parameters of the top as its defaults set them, release 1.2's unless the build defines others
+`ifdef ACR_LANES
+  localparam int LANES = `ACR_LANES;
+`else
   localparam int LANES = 3;
+`endif
+`ifdef ACR_SCAN_CHAINS
+  localparam int SCAN_CHAINS = `ACR_SCAN_CHAINS;
+`else
   localparam int SCAN_CHAINS = 40;
+`endif
+`ifdef ACR_IDCODE
+  localparam logic [31:0] IDCODE_VALUE = `ACR_IDCODE;
+`else
+  localparam logic [31:0] IDCODE_VALUE = 32'h10AC_5001;
+`endif
+
+  localparam int TRACKERS = 3;
+  localparam int MACROS = 4 * LANES;
 
   localparam int LATENCY = 4;
   localparam int SPACING = 11;
@@ -19,7 +36,7 @@ module acr_tb;
   localparam real WATCHDOG_NS = 1.0e6;
 
   localparam logic [31:0] ID_VALUE = 32'h4143_5201;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10AC_5001;
+  localparam logic [31:0] CONFIG_VALUE = 32'(LANES) | (32'(SCAN_CHAINS) << 8);
 
   // shared slice
   localparam logic [11:0] REG_ID = 12'h000;
@@ -51,6 +68,10 @@ module acr_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
+
+  // MBIST_STATUS keeps 20 bits up to four lanes, with the fail bits from bit 4 and zeros above them
+  localparam int STATUS_BITS = 20;
+  localparam int STATUS_FAIL_LSB = 4;
 
   typedef enum logic [3:0] {
     TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPD_DR,
@@ -169,10 +190,10 @@ module acr_tb;
   // The top bit of a word stays set where the file has no line, which marks the end of a list.
   string case_name;
   logic [35:0] meta_mem [0:15];
-  logic [35:0] in_mem [0:4*MAXN-1];
-  logic [35:0] out_mem [0:4*MAXN-1];
-  logic [47:0] regs_mem [0:4*MAXR-1];
-  logic [47:0] final_mem [0:4*MAXR-1];
+  logic [35:0] in_mem [0:LANES*MAXN-1];
+  logic [35:0] out_mem [0:LANES*MAXN-1];
+  logic [47:0] regs_mem [0:LANES*MAXR-1];
+  logic [47:0] final_mem [0:LANES*MAXR-1];
   int case_samples = 0;
   int case_event = 0;
   int case_event_at = 0;
@@ -656,7 +677,7 @@ module acr_tb;
 
   task automatic check_reset_values();
     apb_expect(REG_ID, '1, ID_VALUE, "ID");
-    apb_expect(REG_CONFIG, '1, 32'(LANES) | (32'(SCAN_CHAINS) << 8), "CONFIG");
+    apb_expect(REG_CONFIG, '1, CONFIG_VALUE, "CONFIG");
     apb_expect(REG_BIST, '1, 32'h0, "BIST");
     apb_expect(REG_SCRATCH, '1, 32'h0, "SCRATCH");
     for (int k = 0; k < LANES; k++)
@@ -669,8 +690,10 @@ module acr_tb;
   task automatic check_config();
     logic [31:0] data;
     apb_read(REG_CONFIG, data);
-    if (data[3:0] != 4'(LANES)) fail($sformatf("CONFIG reports %0d lanes, bench built for %0d", data[3:0], LANES));
-    note($sformatf("CONFIG lanes %0d", data[3:0]));
+    if (data != CONFIG_VALUE)
+      fail($sformatf("CONFIG reports %0d lanes and %0d scan chains, bench built for %0d and %0d",
+                     data[3:0], data[15:8], LANES, SCAN_CHAINS));
+    note($sformatf("CONFIG lanes %0d, scan chains %0d", data[3:0], data[15:8]));
   endtask
 
   // TAP
@@ -816,11 +839,23 @@ module acr_tb;
       fail($sformatf("%s: shifted %06h, read %07h, want one-bit delay after a captured 0", what, pattern[23:0], dout[24:0]));
   endtask
 
-  task automatic mbist_read(output logic [19:0] status);
+  task automatic mbist_read(output logic [STATUS_BITS-1:0] status);
     logic [63:0] dout;
     tap_load(IR_MBIST_STATUS);
-    tap_dr(20, 64'h0, dout);
-    status = dout[19:0];
+    tap_dr(STATUS_BITS, 64'h0, dout);
+    status = dout[STATUS_BITS-1:0];
+  endtask
+
+  // Register length: what is shifted in must come out after exactly STATUS_BITS bits, behind a
+  // captured zero status
+  task automatic check_mbist_length();
+    logic [63:0] pattern = {$urandom(), $urandom()};
+    logic [63:0] dout;
+    tap_load(IR_MBIST_STATUS);
+    tap_dr(STATUS_BITS + 24, pattern, dout);
+    if (dout[STATUS_BITS-1:0] !== '0 || dout[STATUS_BITS +: 24] !== pattern[23:0])
+      fail($sformatf("MBIST_STATUS: shifted %06h, read %011h, want %0d zeros and then the pattern",
+                     pattern[23:0], dout[STATUS_BITS + 23:0], STATUS_BITS));
   endtask
 
   // captured_level -1 leaves the captured request level unchecked
@@ -831,27 +866,27 @@ module acr_tb;
     if (captured_level >= 0 && dout[0] !== captured_level[0]) fail($sformatf("MBIST_CTRL captured request %b, expected %b", dout[0], captured_level));
   endtask
 
-  task automatic mbist_wait_valid(output logic [19:0] status);
+  task automatic mbist_wait_valid(output logic [STATUS_BITS-1:0] status);
     real limit = $realtime + 2.0 * BIST_CYCLES * clk_period + 20000.0;
     logic [63:0] dout;
     tap_load(IR_MBIST_STATUS);
     forever begin
-      tap_dr(20, 64'h0, dout);
-      status = dout[19:0];
+      tap_dr(STATUS_BITS, 64'h0, dout);
+      status = dout[STATUS_BITS-1:0];
       if (status[0]) break;
       if ($realtime > limit) fail($sformatf("MBIST_STATUS not VALID %0.0f ns after the start", $realtime - limit));
     end
   endtask
 
   task automatic check_bist_pass(string what);
-    logic [19:0] status;
+    logic [STATUS_BITS-1:0] status;
     logic [31:0] bist;
     mbist_wait_valid(status);
-    if (status[1] || status[2] || status[3] || status[19:4] != 0)
+    if (status[1] || status[2] || status[3] || status[STATUS_BITS-1:STATUS_FAIL_LSB] != 0)
       fail($sformatf("%s: MBIST_STATUS %05h, expected VALID alone", what, status));
     apb_read(REG_BIST, bist);
     if (bist !== BIST_DONE) fail($sformatf("%s: BIST register %s, expected DONE alone", what, hex32(bist)));
-    note($sformatf("%s passed on %0d macros", what, 4 * LANES));
+    note($sformatf("%s passed on %0d macros", what, MACROS));
   endtask
 
   task automatic expect_lanes_stopped(bit stopped, string what);
@@ -871,7 +906,7 @@ module acr_tb;
     foreach (regs_mem[i]) regs_mem[i] = '1;
     foreach (final_mem[i]) final_mem[i] = '1;
     $readmemh({dir, "meta.hex"}, meta_mem);
-    if (meta_mem[0][35] || meta_mem[6][35]) fail($sformatf("case %s: meta.hex missing or short", name));
+    if (meta_mem[0][35] || meta_mem[2 + LANES][35]) fail($sformatf("case %s: meta.hex missing or short", name));
     case_samples = int'(meta_mem[0][31:0]);
     case_event = int'(meta_mem[1][31:0]);
     case_event_at = int'(meta_mem[2][31:0]);
@@ -1065,7 +1100,7 @@ module acr_tb;
   endtask
 
   task automatic test_bist();
-    logic [19:0] status;
+    logic [STATUS_BITS-1:0] status;
     bit accepted;
     load_case("bist");
     if (case_event != 2 || case_event_at < 1) fail("case bist has no BIST event");
@@ -1218,12 +1253,12 @@ module acr_tb;
 
     // writes to lane registers, reads of lane 1 DELAY at 1234
     for (int delay = 1; delay <= 5; delay++)
-      core_reset_trial(1'b1, delay, 1'b0, lane_addr(delay % LANES, OFF_FREQ0 + 8'(16 * (delay % 3))), 32'h00AB_CDEF, '0);
+      core_reset_trial(1'b1, delay, 1'b0, lane_addr(delay % LANES, OFF_FREQ0 + 8'(16 * (delay % TRACKERS))), 32'h00AB_CDEF, '0);
     for (int delay = 2; delay <= 5; delay += 2) begin
       apb_write(lane_addr(1, OFF_DELAY), 32'd1234);
       core_reset_trial(1'b0, delay, 1'b0, lane_addr(1, OFF_DELAY), '0, 32'd1234);
     end
-    core_reset_trial(1'b1, 1, 1'b1, lane_addr(2, OFF_GAIN0), 32'h1234_5678, '0);
+    core_reset_trial(1'b1, 1, 1'b1, lane_addr(LANES - 1, OFF_GAIN0), 32'h1234_5678, '0);
     apb_write(lane_addr(1, OFF_DELAY), 32'd1234);
     core_reset_trial(1'b0, 2, 1'b1, lane_addr(1, OFF_DELAY), '0, 32'd1234);
     core_reset_trial(1'b1, 3, 1'b1, lane_addr(0, OFF_GAIN0), 32'h7654_3210, '0);
@@ -1297,7 +1332,7 @@ module acr_tb;
 
   task automatic test_tap();
     logic [3:0] captured;
-    logic [19:0] status;
+    logic [STATUS_BITS-1:0] status;
     load_case("nominal");
     program_case();
     start_case_lanes(0, 899, GAP_FIXED, 5);
@@ -1333,6 +1368,8 @@ module acr_tb;
     note("trst_n selects IDCODE, the TAP follows TMS from the first TCK after release");
     mbist_read(status);
     if (status[1]) fail("MBIST_STATUS shows a request after trst_n");
+    check_mbist_length();
+    note($sformatf("MBIST_STATUS is %0d bits long, fail bits %0d to %0d", STATUS_BITS, STATUS_FAIL_LSB, STATUS_FAIL_LSB + MACROS - 1));
     trst_pulse();
     drain_outputs();
     check_programmed("after trst_n");
@@ -1452,7 +1489,7 @@ module acr_tb;
       apb_write(REG_SCRATCH, rw_pattern(7, 7, round));
       check_lane_registers(round, "read back");
       apb_expect(REG_ID, '1, ID_VALUE, "ID after a write");
-      apb_expect(REG_CONFIG, '1, 32'(LANES) | (32'(SCAN_CHAINS) << 8), "CONFIG after a write");
+      apb_expect(REG_CONFIG, '1, CONFIG_VALUE, "CONFIG after a write");
       apb_expect(REG_BIST, '1, 32'h0, "BIST after a write");
       apb_expect(REG_SCRATCH, '1, rw_pattern(7, 7, round), "SCRATCH");
     end
@@ -1544,7 +1581,7 @@ module acr_tb;
   endtask
 
   task automatic test_bist_status();
-    logic [19:0] status;
+    logic [STATUS_BITS-1:0] status;
     real limit;
 
     // a plain run
@@ -1636,6 +1673,7 @@ module acr_tb;
       held_known[k] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (STATUS_FAIL_LSB + MACROS > STATUS_BITS) fail($sformatf("bench: %0d fail bits do not fit MBIST_STATUS", MACROS));
     power_on();
     check_config();
     case (test_name)

@@ -1,6 +1,6 @@
 --- a/tb/acr_tb.sv
 +++ b/tb/acr_tb.sv
-@@ -14,6 +14,8 @@
+@@ -31,6 +31,8 @@
    localparam int FILL = 2200;
    localparam int BIST_CYCLES = 5200;
    localparam int STOP_CYCLES = 900;
@@ -9,7 +9,7 @@
    localparam int APB_TIMEOUT = 200;
    localparam real APB_READY_NS = 100.0;
    localparam real WATCHDOG_NS = 1.0e6;
-@@ -28,9 +30,11 @@
+@@ -45,9 +47,11 @@
    localparam logic [11:0] REG_SCRATCH = 12'h00C;
  
    // lane slice offsets
@@ -21,7 +21,7 @@
    localparam logic [7:0] OFF_LOCK_AMP = 8'h14;
    localparam logic [7:0] OFF_LOCK_CNT = 8'h18;
    localparam logic [7:0] OFF_FREQ0 = 8'h20;
-@@ -40,6 +44,7 @@
+@@ -57,6 +61,7 @@
    localparam logic [31:0] STATUS_LOCK = 32'h0000_0007;
    localparam logic [31:0] STATUS_STOPPED = 32'h0000_0010;
    localparam logic [31:0] STATUS_OVERRUN = 32'h0000_0100;
@@ -29,7 +29,7 @@
  
    localparam logic [31:0] BIST_BUSY = 32'h1;
    localparam logic [31:0] BIST_DONE = 32'h2;
-@@ -162,6 +167,11 @@
+@@ -183,6 +188,11 @@
    real apb_setup_time = 0.0;
    real apb_done_time = 0.0;
  
@@ -41,7 +41,7 @@
    // TAP bookkeeping
    tap_state_t tap_state = TLR;
  
-@@ -265,6 +275,8 @@
+@@ -286,6 +296,8 @@
      reset_count++;
      lanes_default = 1'b1;
      for (int k = 0; k < LANES; k++) begin
@@ -50,7 +50,7 @@
        expected_q[k].delete();
        last_accept[k] = -1000;
        held_known[k] = 1'b0;
-@@ -548,11 +560,56 @@
+@@ -569,11 +581,56 @@
        apb_done_time = $realtime;
        if (error && !write && rdata != 0) fail($sformatf("APB read of %03h with PSLVERR returned %s", addr, hex32(rdata)));
      end
@@ -107,7 +107,7 @@
    task automatic apb_write(logic [11:0] addr, logic [31:0] data);
      logic [31:0] rdata;
      bit error, done;
-@@ -863,7 +920,7 @@
+@@ -898,7 +955,7 @@
    // test cases
  
    task automatic load_case(string name);
@@ -116,7 +116,7 @@
      case_name = name;
      foreach (meta_mem[i]) meta_mem[i] = '1;
      foreach (in_mem[i]) in_mem[i] = '1;
-@@ -952,6 +1009,294 @@
+@@ -987,6 +1044,300 @@
      if (latency_seen >= 0) $display("FIGURE latency_cycles %0d", latency_seen);
    endtask
  
@@ -124,6 +124,12 @@
 +
 +  function automatic logic [31:0] lost_bits(logic [2:0] trackers);
 +    return 32'(trackers) << 12;
++  endfunction
++
++  // Lane k's own tracker, k mod 3, for the checks that clear one LOST bit per lane. Lanes three
++  // apart share it, which is harmless since each lane reads only its own STATUS.
++  function automatic logic [2:0] lane_tracker(int k);
++    return 3'b001 << (k % TRACKERS);
 +  endfunction
 +
 +  task automatic expect_lock_lost(int k, logic [2:0] lock, logic [2:0] lost, string what);
@@ -411,7 +417,7 @@
    // runs
  
    task automatic test_workload();
-@@ -968,14 +1313,22 @@
+@@ -1003,14 +1354,22 @@
      $display("FIGURE cycles_per_sample %0.3f", mean / LANES);
      check_final();
  
@@ -425,8 +431,8 @@
 +      expect_lock_lost(k, 3'b111, 3'b111, "with LOCK_CNT written back");
 +      apb_write(lane_addr(k, OFF_STATUS), ~STATUS_LOST);
 +      expect_lock_lost(k, 3'b111, 3'b111, "after a write of 0 to LOST and 1 elsewhere");
-+      apb_write(lane_addr(k, OFF_STATUS), lost_bits(3'b001 << k));
-+      expect_lock_lost(k, 3'b111, 3'b111 & ~(3'b001 << k), $sformatf("after a write of 1 to LOST_%0d", k));
++      apb_write(lane_addr(k, OFF_STATUS), lost_bits(lane_tracker(k)));
++      expect_lock_lost(k, 3'b111, 3'b111 & ~lane_tracker(k), $sformatf("after a write of 1 to LOST_%0d", k % TRACKERS));
 +      apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
 +      expect_lock_lost(k, 3'b111, 3'b000, "after a write of 1 to every LOST bit");
      end
@@ -436,7 +442,7 @@
    endtask
  
    task automatic test_spacing();
-@@ -985,15 +1338,17 @@
+@@ -1020,15 +1379,17 @@
  
      // LOCK_AMP above every amplitude drops LOCK in the next frame, and the outputs do not change
      for (int k = 0; k < LANES; k++) begin
@@ -456,7 +462,7 @@
    endtask
  
    // Traffic with reset registers, where e equals x, and then rst_n, so that the empty line delays hold stale words.
-@@ -1035,7 +1390,17 @@
+@@ -1070,7 +1431,20 @@
        apb_expect(lane_addr(k, OFF_DELAY), '1, clamp_delay(d), $sformatf("lane %0d new DELAY", k));
        note($sformatf("lane %0d DELAY %0d before sample %0d", k, d, case_event_at));
      end
@@ -470,12 +476,15 @@
 +    drain_outputs();
 +    note($sformatf("case %s samples %0d..%0d match the model on %0d lanes", case_name, case_event_at, case_samples - 1, LANES));
 +    if (lost_falls_seen[0] == 0) fail("bench: no fall of LOCK on lane 0 seen while polling STATUS in case dchange");
-+    note($sformatf("falls of LOCK seen in traffic while polling STATUS: %0d, %0d, %0d on lanes 0, 1, 2, each with LOST set",
-+                   lost_falls_seen[0], lost_falls_seen[1], lost_falls_seen[2]));
++    begin
++      string falls = $sformatf("%0d", lost_falls_seen[0]);
++      for (int k = 1; k < LANES; k++) falls = {falls, $sformatf(", %0d", lost_falls_seen[k])};
++      note($sformatf("falls of LOCK seen in traffic while polling STATUS: %s on lanes 0 to %0d, each with LOST set", falls, LANES - 1));
++    end
      check_final();
    endtask
  
-@@ -1084,6 +1449,17 @@
+@@ -1119,6 +1493,17 @@
          end
        join_none
      end
@@ -485,25 +494,25 @@
 +    for (int k = 0; k < LANES; k++) begin
 +      apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h0);
 +      apb_write(lane_addr(k, OFF_LOCK_CNT), programmed_value(k, OFF_LOCK_CNT, 32'd64));
-+      apb_write(lane_addr(k, OFF_STATUS), lost_bits(3'b001 << k));
-+      expect_lock_lost(k, 3'b111, 3'b111 & ~(3'b001 << k), "before BIST");
++      apb_write(lane_addr(k, OFF_STATUS), lost_bits(lane_tracker(k)));
++      expect_lock_lost(k, 3'b111, 3'b111 & ~lane_tracker(k), "before BIST");
 +    end
 +    for (int k = 0; k < LANES; k++)
 +      if (lane_progress[k] >= case_event_at - 1) fail("bench: the traffic reached the BIST sample before LOST was set");
      // sample K-1 is driven half a cycle before the edge where this loop ends
      for (int k = 0; k < LANES; k++)
        while (lane_progress[k] != case_event_at - 1) @(posedge clk);
-@@ -1092,25 +1468,37 @@
+@@ -1127,25 +1512,37 @@
      repeat (200) @(negedge clk);
      apb_expect(REG_BIST, BIST_BUSY, BIST_BUSY, "BIST.BUSY during the run");
      expect_lanes_stopped(1'b1, "during BIST");
-+    for (int k = 0; k < LANES; k++) expect_lock_lost(k, 3'b111, 3'b111 & ~(3'b001 << k), "during BIST");
++    for (int k = 0; k < LANES; k++) expect_lock_lost(k, 3'b111, 3'b111 & ~lane_tracker(k), "during BIST");
      drain_outputs();
      note($sformatf("case bist: %0d samples match the model around a BIST", case_samples));
 -    for (int k = 0; k < LANES; k++)
 +    for (int k = 0; k < LANES; k++) begin
        apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN | STATUS_STOPPED, 32'h0, $sformatf("lane %0d STATUS after BIST", k));
-+      expect_lock_lost(k, 3'b111, 3'b111 & ~(3'b001 << k), "after BIST");
++      expect_lock_lost(k, 3'b111, 3'b111 & ~lane_tracker(k), "after BIST");
 +      apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
 +    end
 +    note("LOCK and LOST kept through a BIST run in mid-traffic, a 0 and two 1s of LOST on each lane");
@@ -532,7 +541,7 @@
      repeat (BIST_CYCLES) @(negedge clk);
      mbist_read(status);
      if (status[0] || status[1]) fail($sformatf("MBIST_STATUS %05h after trst_n stopped the run", status));
-@@ -1203,6 +1591,38 @@
+@@ -1238,6 +1635,38 @@
                     short_pulse ? "10 ns rst_n pulse" : "rst_n", access_name(write), delay, outcome));
    endtask
  
@@ -541,7 +550,7 @@
 +  task automatic lost_reset_trial(bit write);
 +    logic [31:0] rdata;
 +    bit error, done;
-+    int k = write ? 2 : 0;
++    int k = write ? LANES - 1 : 0;
 +    // the traffic runs with reset registers, so this locks every tracker and e stays x
 +    for (int i = 0; i < LANES; i++) begin
 +      apb_write(lane_addr(i, OFF_LOCK_AMP), 32'h0);
@@ -571,7 +580,7 @@
    task automatic test_reset_core();
      logic [31:0] rdata;
      bit error, done;
-@@ -1227,6 +1647,8 @@
+@@ -1262,6 +1691,8 @@
      apb_write(lane_addr(1, OFF_DELAY), 32'd1234);
      core_reset_trial(1'b0, 2, 1'b1, lane_addr(1, OFF_DELAY), '0, 32'd1234);
      core_reset_trial(1'b1, 3, 1'b1, lane_addr(0, OFF_GAIN0), 32'h7654_3210, '0);
@@ -580,7 +589,7 @@
      traffic_stop = 1'b1;
      drain_outputs();
  
-@@ -1280,6 +1702,31 @@
+@@ -1315,6 +1746,31 @@
                     access_name(write), delay));
    endtask
  
@@ -612,7 +621,7 @@
    task automatic test_reset_apb();
      load_case("nominal");
      program_case();
-@@ -1291,6 +1738,22 @@
+@@ -1326,6 +1782,22 @@
      end
      check_programmed("after preset_n");
      note("core registers kept through preset_n");
@@ -627,15 +636,15 @@
 +    end
 +    lost_preset_trial(0, 1'b0, 3'b000, 3'b111);
 +    lost_preset_trial(1, 1'b1, 3'b010, 3'b101);
-+    lost_preset_trial(2, 1'b1, 3'b001, 3'b110);
-+    lost_preset_trial(2, 1'b0, 3'b000, 3'b110);
++    lost_preset_trial(LANES - 1, 1'b1, 3'b001, 3'b110);
++    lost_preset_trial(LANES - 1, 1'b0, 3'b000, 3'b110);
 +    lost_preset_trial(0, 1'b1, 3'b100, 3'b011);
 +    expect_lock_lost(1, 3'b111, 3'b101, "after preset_n");
 +    note("preset_n leaves LOST; STATUS reads and writes of 1 to LOST in the first pclk cycle after it are served");
      drain_outputs();
      note("case nominal samples 0..1199 match the model through preset_n");
    endtask
-@@ -1337,6 +1800,39 @@
+@@ -1374,6 +1846,39 @@
      drain_outputs();
      check_programmed("after trst_n");
      note("case nominal samples 0..899 match the model with TAP activity and trst_n");
@@ -657,7 +666,7 @@
 +          apb_write(lane_addr(k, OFF_LOCK_CNT), 32'h1);
 +        end else begin
 +          expect_lock_lost(k, 3'b111, 3'b111, "after a frame with LOCK_CNT 1");
-+          apb_write(lane_addr(k, OFF_STATUS), lost_bits(3'b001 << k));
++          apb_write(lane_addr(k, OFF_STATUS), lost_bits(lane_tracker(k)));
 +        end
 +      end
 +    end
@@ -669,13 +678,13 @@
 +    trst_pulse();
 +    apb_write(lane_addr(1, OFF_STATUS), lost_bits(3'b001));
 +    expect_lock_lost(1, 3'b111, 3'b100, "written in the first pclk cycle after trst_n");
-+    expect_lock_lost(2, 3'b111, 3'b011, "after trst_n");
++    for (int k = 2; k < LANES; k++) expect_lock_lost(k, 3'b111, 3'b111 & ~lane_tracker(k), "after trst_n");
 +    drain_outputs();
 +    note("trst_n leaves LOST; a STATUS read and a write of 1 to LOST in the first pclk cycle after it are served");
    endtask
  
    // Lane 1 overruns in two windows and the other lanes in one window between them, so that every
-@@ -1365,6 +1861,10 @@
+@@ -1402,6 +1907,10 @@
  
    task automatic test_overrun();
      int lane = 1 % LANES;
@@ -686,7 +695,7 @@
      load_case("nominal");
      program_case();
      for (int k = 0; k < LANES; k++) lane_progress[k] = -1;
-@@ -1417,6 +1917,46 @@
+@@ -1454,6 +1963,46 @@
      for (int k = 0; k < LANES; k++)
        apb_expect(lane_addr(k, OFF_STATUS), STATUS_OVERRUN, 32'h0, $sformatf("lane %0d OVERRUN after clearing", k));
      note("case nominal samples 0..599 match with extra samples on every lane, none output");
@@ -721,19 +730,19 @@
 +    repeat (SPACING + 2) @(negedge clk);
 +    apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK | STATUS_LOST | STATUS_OVERRUN, STATUS_LOCK | STATUS_LOST | STATUS_OVERRUN,
 +               $sformatf("lane %0d LOCK, LOST and OVERRUN set", k));
-+    apb_write(lane_addr(k, OFF_STATUS), lost_bits(3'b001 << k));
++    apb_write(lane_addr(k, OFF_STATUS), lost_bits(lane_tracker(k)));
 +    apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK | STATUS_LOST | STATUS_OVERRUN,
-+               STATUS_LOCK | lost_bits(3'b111 & ~(3'b001 << k)) | STATUS_OVERRUN,
-+               $sformatf("lane %0d STATUS after a write of 1 to LOST_%0d", k, k));
++               STATUS_LOCK | lost_bits(3'b111 & ~lane_tracker(k)) | STATUS_OVERRUN,
++               $sformatf("lane %0d STATUS after a write of 1 to LOST_%0d", k, k % TRACKERS));
 +    apb_write(lane_addr(k, OFF_STATUS), STATUS_OVERRUN);
-+    apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK | STATUS_LOST | STATUS_OVERRUN, STATUS_LOCK | lost_bits(3'b111 & ~(3'b001 << k)),
++    apb_expect(lane_addr(k, OFF_STATUS), STATUS_LOCK | STATUS_LOST | STATUS_OVERRUN, STATUS_LOCK | lost_bits(3'b111 & ~lane_tracker(k)),
 +               $sformatf("lane %0d STATUS after a write of 1 to OVERRUN", k));
 +    apb_write(lane_addr(k, OFF_STATUS), STATUS_LOST);
 +    apb_expect(lane_addr(k, OFF_STATUS), '1, STATUS_LOCK, $sformatf("lane %0d STATUS after a write of 1 to LOST", k));
    endtask
  
    function automatic logic [31:0] rw_pattern(int k, int i, int round);
-@@ -1509,6 +2049,196 @@
+@@ -1546,6 +2095,196 @@
      program_case();
      run_case(0, case_samples - 1, GAP_FIXED, 3);
      check_final();
@@ -930,7 +939,7 @@
    endtask
  
    // From shortly after the start until each lane has taken one, every lane is offered a sample at every
-@@ -1634,6 +2364,9 @@
+@@ -1671,6 +2410,9 @@
        last_accept[k] = -1000;
        outputs_seen[k] = 0;
        held_known[k] = 1'b0;
@@ -939,4 +948,4 @@
 +      lost_falls_seen[k] = 0;
      end
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     power_on();
+     if (STATUS_FAIL_LSB + MACROS > STATUS_BITS) fail($sformatf("bench: %0d fail bits do not fit MBIST_STATUS", MACROS));
