@@ -15,7 +15,7 @@ from pathlib import Path
 
 from power_workloads import WORKLOADS
 
-MACROS = 12
+MACROS_PER_LANE = 4
 LABELS = {"traffic": "traffic", "bist": "BIST"}
 
 # Each tap is a square of the TopMetal1 strap width (PDN_TM1_WIDTH) round the sign-off's point
@@ -161,22 +161,39 @@ def grid_width(shapes, x, y, along_x, bucket):
             return high - low if found else None
 
 
+def check_taps(config, sources, path):
+    """Every tap of the configuration on a pin of its own net and layer in the database."""
+    pins = {}
+    for line in path.read_text().splitlines():
+        net, layer, *box = line.split("\t")
+        pins.setdefault((net, layer), []).append(tuple(map(float, box)))
+    off = [f"{net} {layer} {x} {y}" for net, points in sources.items() for layer, x, y in points
+           if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in pins.get((net, layer), ()))]
+    if off:
+        fail(f"{config} [power] has {len(off)} taps on no pin of their net in the database: {', '.join(off)}")
+
+
 def run_openroad(args, work, common, sram_name, sram_lib, spef, layers, sources, workloads):
     """Instance power, the load, then both nets' solutions. Returns the load in mW."""
     # Instance power with a uniform activity
-    (work / "power.tsv").unlink(missing_ok=True)
+    for stale in ("power.tsv", "pins.tsv"):
+        (work / stale).unlink(missing_ok=True)
     step = openroad("power", work, args.threads, dict(common, GRID_SRAM_LIB=str(sram_lib), GRID_SDC=args.sdc,
                                                        GRID_SPEF=str(spef), GRID_ACTIVITY=str(args.activity)),
                     work / "power.log")
-    if step.wait() != 0 or not (work / "power.tsv").is_file():
+    if step.wait() != 0 or not (work / "power.tsv").is_file() or not (work / "pins.tsv").is_file():
         fail(f"power step failed, see {work / 'power.log'}")
     logic_w = {}
     macro_w = {}
     for line in (work / "power.tsv").read_text().splitlines():
         name, cell, watts = line.split("\t")
         (macro_w if cell == sram_name else logic_w)[name] = float(watts)
-    if len(macro_w) != MACROS or not logic_w:
-        fail(f"power step found {len(macro_w)} SRAMs and {len(logic_w)} other cells, expected {MACROS} SRAMs")
+    macros = len(macro_w)
+    expected = MACROS_PER_LANE * args.lanes
+    if macros != expected or not logic_w:
+        fail(f"power step found {macros} SRAMs and {len(logic_w)} other cells, expected {expected} SRAMs "
+             f"({MACROS_PER_LANE} a lane at {args.lanes} lanes)")
+    check_taps(args.config, sources, work / "pins.tsv")
 
     # Logic at the margin times its power on the workload where it is higher, and every SRAM at the
     # margin times its share of the higher macro power, so each part of the grid carries at least
@@ -185,15 +202,15 @@ def run_openroad(args, work, common, sram_name, sram_lib, spef, layers, sources,
     logic_workload = max(logic_by_workload, key=logic_by_workload.get)
     macro_workload = max(workloads, key=lambda name: workloads[name]["macro_power_mw"])
     logic_mw = args.margin * logic_by_workload[logic_workload]
-    sram_mw = args.margin * workloads[macro_workload]["macro_power_mw"] / MACROS
+    sram_mw = args.margin * workloads[macro_workload]["macro_power_mw"] / macros
     logic_scale = logic_mw / (1e3 * sum(logic_w.values()))
     load = {name: watts * logic_scale * args.load_scale for name, watts in logic_w.items()}
     load.update({name: sram_mw * 1e-3 * args.load_scale for name in macro_w})
     total_mw = 1e3 * sum(load.values())
     print(f"info  logic {1e3 * sum(logic_w.values()):.2f} mW at activity {args.activity}, scaled by {logic_scale:.4f} "
           f"to {logic_mw:.2f} mW ({args.margin} x {logic_by_workload[logic_workload]:.2f} mW on {LABELS[logic_workload]})")
-    print(f"info  SRAMs {1e3 * sum(macro_w.values()):.2f} mW at that activity, set to {MACROS} x {sram_mw:.3f} = "
-          f"{MACROS * sram_mw:.2f} mW ({args.margin} x {workloads[macro_workload]['macro_power_mw']:.2f} mW "
+    print(f"info  SRAMs {1e3 * sum(macro_w.values()):.2f} mW at that activity, set to {macros} x {sram_mw:.3f} = "
+          f"{macros * sram_mw:.2f} mW ({args.margin} x {workloads[macro_workload]['macro_power_mw']:.2f} mW "
           f"on {LABELS[macro_workload]})")
     print(f"info  load {total_mw:.2f} mW against "
           + " and ".join(f"{args.margin} x {figures['power_mw']:.2f} = {args.margin * figures['power_mw']:.2f} mW "
@@ -227,6 +244,8 @@ def main():
     parser.add_argument("--spef", help="parasitics for the power step, by default final_slow.spef beside the database")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--config", default="signoff/acr.toml", help="sign-off configuration with the [power] sources")
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("LANES", 3)),
+                        help="lanes of the database, four SRAMs each (default: $LANES, else 3)")
     parser.add_argument("--traffic-report", default="build/signoff/power_traffic/report.json",
                         help="sign-off report of the traffic workload's power check")
     parser.add_argument("--bist-report", default="build/signoff/power_bist/report.json",

@@ -6,6 +6,21 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 if {$::env(GRID_STEP) eq "power"} {
+  # Supply pins, for the taps of the configuration
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set out [open $work/pins.tsv w]
+  foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $microns}}]
+        puts $out [join [list $net [[$box getTechLayer] getName] {*}$corners] \t]
+      }
+    }
+  }
+  close $out
+
   read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_liberty $::env(GRID_SRAM_LIB)
   read_sdc $::env(GRID_SDC)

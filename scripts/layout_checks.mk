@@ -50,10 +50,11 @@ check-layout-demo:
 .PHONY: check-grid-current check-grid-current-demo
 
 GRID_ODB ?= $(STAGE_DIR)/final.odb
+GRID_CONFIG ?= signoff/acr.toml
 GRID_DIR ?= build/grid_current
 GRID_POWER ?= build/signoff/power_
 GRID_REPORTS = --traffic-report $(GRID_POWER)traffic/report.json --bist-report $(GRID_POWER)bist/report.json
-GRID_RUN = python3 scripts/grid_current.py --odb $(GRID_ODB) --threads 4
+GRID_RUN = python3 scripts/grid_current.py --odb $(GRID_ODB) --config $(GRID_CONFIG) --lanes $(LANES) --threads 4
 
 check-grid-current:
 	@mkdir -p $(GRID_DIR)
@@ -61,13 +62,19 @@ check-grid-current:
 	  cat $(GRID_DIR)/final.log; exit $$status
 
 # One bad input is the load scaled up tenfold, which must take TopVia1 over its limit while the
-# same database at the true load keeps it under. The other is the BIST report without its macro
-# power, which must stop the check before it solves anything.
+# same database at the true load keeps it under. The others must stop the check before it solves
+# anything: the BIST report without its macro power, one lane too many for the database's SRAMs,
+# and the configuration with every tap moved 100 um east, off its pin.
 GRID_DEMO_LINE = FAIL  TopVia1
 GRID_NO_MACRO_LINE = FAIL  bist: no macro_power_mw
 GRID_NO_MACRO = 'import json, sys; report = json.load(open(sys.argv[1])); \
   [figures.pop("macro_power_mw") for figures in (report["figures"], report["checks"]["power"]["figures"])]; \
   json.dump(report, open(sys.argv[2], "w"), indent=1)'
+GRID_LANES_LINE = FAIL  power step found
+GRID_OFF_PINS_LINE = taps on no pin of their net
+GRID_OFF_PINS = 'import re, sys; text = open(sys.argv[1]).read(); \
+  moved = re.sub(r"(\[\"TopMetal1\", )([\d.]+)", lambda tap: f"{tap.group(1)}{float(tap.group(2)) + 100:.2f}", text); \
+  open(sys.argv[2], "w").write(moved)'
 check-grid-current-demo:
 	@mkdir -p $(GRID_DIR)
 	$(GRID_RUN) $(GRID_REPORTS) --work $(GRID_DIR)/final > $(GRID_DIR)/final.log 2>&1 || true
@@ -85,3 +92,16 @@ check-grid-current-demo:
 	  echo "no_macro: the true reports fail with '$(GRID_NO_MACRO_LINE)' too"; exit 1; fi
 	@grep -q '$(GRID_NO_MACRO_LINE)' $(GRID_DIR)/no_macro.log || { echo "no_macro: failed, but not with '$(GRID_NO_MACRO_LINE)'"; exit 1; }
 	@echo "no_macro: failed as expected: $$(grep -m1 '$(GRID_NO_MACRO_LINE)' $(GRID_DIR)/no_macro.log)"
+	@if $(GRID_RUN) $(GRID_REPORTS) --lanes $$(($(LANES) + 1)) --work $(GRID_DIR)/lanes > $(GRID_DIR)/lanes.log 2>&1; then \
+	  echo "lanes: check passed a bad input"; exit 1; fi
+	@if grep -q '$(GRID_LANES_LINE)' $(GRID_DIR)/final.log; then \
+	  echo "lanes: the true lane count fails with '$(GRID_LANES_LINE)' too"; exit 1; fi
+	@grep -q '$(GRID_LANES_LINE)' $(GRID_DIR)/lanes.log || { echo "lanes: failed, but not with '$(GRID_LANES_LINE)'"; exit 1; }
+	@echo "lanes: failed as expected: $$(grep -m1 '$(GRID_LANES_LINE)' $(GRID_DIR)/lanes.log)"
+	python3 -c $(GRID_OFF_PINS) $(GRID_CONFIG) $(GRID_DIR)/off_pins.toml
+	@if $(GRID_RUN) $(GRID_REPORTS) --config $(GRID_DIR)/off_pins.toml --work $(GRID_DIR)/off_pins > $(GRID_DIR)/off_pins.log 2>&1; then \
+	  echo "off_pins: check passed a bad input"; exit 1; fi
+	@if grep -q '$(GRID_OFF_PINS_LINE)' $(GRID_DIR)/final.log; then \
+	  echo "off_pins: the true taps fail with '$(GRID_OFF_PINS_LINE)' too"; exit 1; fi
+	@grep -q '$(GRID_OFF_PINS_LINE)' $(GRID_DIR)/off_pins.log || { echo "off_pins: failed, but not with '$(GRID_OFF_PINS_LINE)'"; exit 1; }
+	@echo "off_pins: failed as expected: $$(grep -m1 '$(GRID_OFF_PINS_LINE)' $(GRID_DIR)/off_pins.log)"

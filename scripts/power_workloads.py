@@ -11,14 +11,25 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Windows cover the sustained part of each bench run at 8.4796 ns. In the workload run all three
-# lanes take a sample every 11 cycles from 6.59 us to 286.34 us. The line delays are read only
-# from 70.0 us (the frame of sample 679, with a = 681), so the window starts after that, at
-# full-load access. In the bist run the first BIST holds A_BIST_EN from 91.39 us to 134.84 us, and
-# every macro makes one access a cycle from 91.41 us for the 5,120 operations of March C-.
 WORKLOADS = {
-    "traffic": {"workload": "test=workload", "mode": "func", "from_ns": 72000, "to_ns": 286000},
-    "bist": {"workload": "test=bist", "mode": "bist", "from_ns": 91500, "to_ns": 134700},
+    "traffic": {"workload": "test=workload", "mode": "func"},
+    "bist": {"workload": "test=bist", "mode": "bist"},
+}
+
+# Windows in ns of each level's own bench at 8.4796 ns, over the sustained part of each run.
+# Three lanes: every lane takes a sample each 11 cycles from 6.59 us to 286.34 us. The line delays
+# are read only from 70.0 us (the frame of sample 679, with a = 681), so the window starts after
+# that, at full-load access. The first BIST holds A_BIST_EN from 91.39 us to 134.84 us, and every
+# macro makes one access a cycle from 91.41 us for the 5,120 operations of March C-.
+# Four lanes: the bench programs more registers before the traffic, so its timeline runs about
+# 2 us later. The macros are written from 8.63 us, every line delay is read from 72.50 us (lane 3's
+# second one last) and the last reads fall between 288.37 us and 288.53 us. A_BIST_EN is high from
+# 93.43 us to 136.89 us, with March C- accesses from 93.46 us to 136.87 us.
+THREE_LANES = {"traffic": (72000, 286000), "bist": (91500, 134700)}
+WINDOWS = {
+    "acr": THREE_LANES,
+    "acr_eco1": THREE_LANES,
+    "acr4": {"traffic": (74000, 288000), "bist": (93500, 136800)},
 }
 
 # Planned accesses of each macro, per clock cycle. At full load a macro takes every other sample's
@@ -118,6 +129,7 @@ def figure(report, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", default="signoff/acr.toml")
+    parser.add_argument("--level", help="bench timeline of the windows, by default the configuration's name")
     parser.add_argument("--odb", help="another database for a trial run, in place of files.odb")
     parser.add_argument("--work", default="build/power_workloads", help="folder for the configuration copies")
     parser.add_argument("--out-prefix", default="build/signoff/power_")
@@ -137,6 +149,19 @@ def main():
         sys.exit(f"{config}: expected one [[macro]], found {len(macros)}")
     period_ns = json.loads(Path(configuration.get("design", "design.json")).read_text())["clocks"][0]["period_ns"]
 
+    # Windows of the level
+    level = args.level or configuration.get("name", config.stem)
+    if level not in WINDOWS:
+        sys.exit(f"{config}: no workload windows for level {level} (known: {', '.join(WINDOWS)})")
+    windows = {name: dict(settings, from_ns=WINDOWS[level][name][0], to_ns=WINDOWS[level][name][1])
+               for name, settings in WORKLOADS.items()}
+    signed = configuration.get("power", {})
+    for name, settings in windows.items():
+        if signed.get("workload") == settings["workload"]:
+            given = {key: signed.get(key) for key in settings}
+            if given != settings:
+                sys.exit(f"{config}: [power] gives {given}, but level {level} has {settings} for {name}")
+
     # Macro access power
     lib = Path(args.lib or Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / SRAM_LIB.format(name=macros[0]))
     lib_text = lib.read_text()
@@ -145,7 +170,7 @@ def main():
     workloads = {}
     print(f"{macros[0]} at {period_ns} ns, {lib}")
     print(f"{'workload':10} {'writes':>7} {'reads':>7} {'by access mW':>13} {'as weighted mW':>15} {'macro_mw':>9}")
-    for name, settings in WORKLOADS.items():
+    for name, settings in windows.items():
         access = ACCESSES[name]
         by_access, weighted = access_power(lib_text, access["pins"], access["writes"], access["reads"], period_ns)
         added = round(by_access - weighted, 4)
