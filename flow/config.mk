@@ -54,6 +54,13 @@ export MIN_CHANNEL = 150
 # NWell and nBuLay, which reach its outline, as a net of its own, and NBL.c asks 3.2 um of PWell
 # between nBuLay regions, so the gap is 3.36 um.
 export SRAM_PAIR_GAP = 3.36
+# Four lanes: sized from the trial's placed design (runs/032), where the estimate above left it at
+# 54.1% against the 53% target, a point over (DR-61)
+ifeq ($(LANES),4)
+export PLACED_AREA_UM2 = 2773476
+# The front-end sample registers stand at their channel's west mouth (flow/global_place.tcl)
+export FE_REGISTERS_AT_CHANNEL = 1
+endif
 export SCAN_CELL_FAMILY = sg13g2_sdfrbp
 
 # Power grid, derived in runs/004-power-grid.rst

@@ -72,6 +72,12 @@ set grid 30.24
 set util_target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set aspect $::env(DIE_ASPECT)
 set used [expr {$cell_area + $scan_growth + $buffer_area + $macro_area}]
+
+# A variant whose trial placement has been measured is sized from the placed area instead, since
+# placement inserts more buffers than the estimate allows for
+if {[info exists ::env(PLACED_AREA_UM2)] && $::env(PLACED_AREA_UM2) ne ""} {
+  set used $::env(PLACED_AREA_UM2)
+}
 set core_target [expr {$used / $util_target}]
 set margin [expr {round($::env(CORE_MARGIN_TARGET) / $grid) * $grid}]
 set width_guess [expr {(-0.8 * $margin + sqrt(0.64 * $margin * $margin + 5.6 * $core_target)) / 2.8}]

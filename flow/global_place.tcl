@@ -67,6 +67,34 @@ dict for {cell points} $targets {
 }
 puts "SRAM pin cells placed at their pins: $pulled"
 
+# Front-end sample registers at their lane channel's west mouth, where the comb that reads them
+# meets the line delays. The wire from the fe pins runs ahead of them, inside the input budget,
+# instead of after them on the residual path (four lanes, DR-58).
+if {[info exists ::env(FE_REGISTERS_AT_CHANNEL)] && $::env(FE_REGISTERS_AT_CHANNEL)} {
+  set mouth_x {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set west_edge [[$inst getBBox] xMin]
+    if {$mouth_x eq "" || $west_edge < $mouth_x} { set mouth_x $west_edge }
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane/u_ld1_even/u_macro$} [$inst getName] -> lane]} {
+      set channel_top($lane) [[$inst getBBox] yMin]
+    }
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane/u_ld2_even/u_macro$} [$inst getName] -> lane]} {
+      set channel_bottom($lane) [[$inst getBBox] yMax]
+    }
+  }
+  set mouth_x [expr {$mouth_x - round(($::env(MACRO_HALO) + 30.0) * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane/u_seq/sample_[iq]} [$inst getName] -> lane]} continue
+    $inst setLocation $mouth_x [expr {($channel_top($lane) + $channel_bottom($lane)) / 2}]
+    $inst setPlacementStatus FIRM
+    lappend pulled_cells $inst
+    incr moved
+  }
+  puts "front-end sample registers placed at the channel mouths: $moved"
+}
+
 # Timing-driven placement stays off: its buffer removal and sizing would run before the scan
 # chains exist.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
