@@ -231,16 +231,17 @@ signoff-release:
 eco1-signoff-release:
 	signoff run signoff/acr_eco1.toml -j 6 --release --out build/signoff/acr_eco1_release
 
-# Test command of the README and CI: the function checks of the sign-off command, for the block
-# and for ECO 1, run beside the flow through placement, its checks and the early sign-off on the
-# placed database.
+# Test command of the README and CI: the function checks of the sign-off command, for the block,
+# for ECO 1 and for the four-lane derivative, run beside the flow through placement, its checks
+# and the early sign-off on the placed database, and the derivative's flow through placement with
+# its checks.
 # make signoff runs the sign-off at -j 6, as release 1.1 (run 023) was signed off; at -j 4 beside
 # the kit's deck the whole make took 6 h 47 min
 SIGNOFF = signoff run signoff/acr.toml -j 4
 SIGNOFF_WHOLE = signoff run signoff/acr.toml -j 6
 .PHONY: test test-function test-model test-flow
 test:
-	$(MAKE) -j3 test-function test-flow eco1-function
+	$(MAKE) -j5 test-function test-flow eco1-function acr4-function acr4-test-flow
 
 # Coverage joins from RTL freeze on
 test-function: test-model

@@ -60,6 +60,8 @@ ifeq ($(LANES),4)
 export PLACED_AREA_UM2 = 2773476
 # The front-end sample registers stand at their channel's west mouth (flow/global_place.tcl)
 export FE_REGISTERS_AT_CHANNEL = 1
+# Global route repairs before it routes the repaired nets again (flow/global_route.tcl)
+export GRT_REPAIR_INCREMENTAL = 0
 endif
 export SCAN_CELL_FAMILY = sg13g2_sdfrbp
 

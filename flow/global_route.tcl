@@ -154,8 +154,12 @@ report_worst_slack -min -digits 3
 
 # Repair on the global routes' parasitics, which read setup about 0.6 ns worse than the placement
 # estimate. Slew and capacitance with the test controls free, then setup; hold waits for the
-# extracted parasitics of the ECO stage.
-global_route -start_incremental
+# extracted parasitics of the ECO stage. With GRT_REPAIR_INCREMENTAL at 0 the repaired nets are
+# routed once after both repairs, instead of after each change: at four lanes the per-change
+# reroute of repair_design ran three times as long as at three lanes and stopped on two global
+# cells one track over (runs/032).
+set incremental [expr {![info exists ::env(GRT_REPAIR_INCREMENTAL)] || $::env(GRT_REPAIR_INCREMENTAL)}]
+if {$incremental} { global_route -start_incremental }
 set macro_port_select [get_pins {g_lane[*].u_lane/u_bist/bist_en*/Q}]
 unset_case_analysis $macro_port_select
 unset_case_analysis [get_ports scan_en]
@@ -163,6 +167,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+if {!$incremental} { global_route -start_incremental }
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

@@ -59,3 +59,40 @@ doc/acr4_placed.png: $(ACR4_STAGE)/3_place.odb flow/layout_boxes.tcl flow/layout
 doc/acr4_routed.png: $(ACR4_STAGE)/final.gds flow/gds_image.py
 	klayout -zz -r flow/gds_image.py -rd gds=$(ACR4_STAGE)/final.gds \
 	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@
+
+# Own checks at four lanes, each in folders of its own under build/acr4, beside the release's
+ACR4_POWER = build/signoff/acr4_power_
+ACR4_CHECK_VARS = CHECKS_DIR=$(ACR4_DIR)/checks LAYOUT_FAULT_DIR=$(ACR4_DIR)/layout_faults \
+  GRID_CONFIG=signoff/acr4.toml GRID_POWER=$(ACR4_POWER) GRID_DIR=$(ACR4_DIR)/grid_current \
+  ANTENNA_DIR=$(ACR4_DIR)/antenna_strict DRC_KIT_DIR=$(ACR4_DIR)/drc_kit
+ACR4_OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo check-views check-views-demo \
+  check-grid-current check-grid-current-demo check-antenna-strict check-antenna-strict-demo port-clocks
+
+.PHONY: acr4-power-workloads acr4-own-checks acr4-drc-kit acr4-signoff-run signoff-acr4
+
+acr4-power-workloads: $(ACR4_SRC)/applied
+	python3 scripts/power_workloads.py --config signoff/acr4.toml --work $(ACR4_DIR)/power_workloads \
+	  --out-prefix $(ACR4_POWER)
+
+acr4-own-checks: $(ACR4_SRC)/applied
+	status=0; \
+	for target in $(ACR4_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ACR4_VARS) $(ACR4_CHECK_VARS) $$target || { echo "own check failed: acr4 $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+acr4-drc-kit: $(ACR4_SRC)/applied
+	status=0; \
+	for target in check-drc-kit check-drc-kit-demo; do \
+	  $(MAKE) --no-print-directory $(ACR4_VARS) $(ACR4_CHECK_VARS) $$target || { echo "own check failed: acr4 $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+acr4-signoff-run: $(ACR4_SRC)/applied
+	signoff run signoff/acr4.toml -j 6 --out build/signoff/acr4
+
+# CI: the derivative's flow through global placement and scan stitching with the CI checks and
+# their demonstration, and the floorplan check on the placed database
+.PHONY: acr4-test-flow
+acr4-test-flow: $(ACR4_SRC)/applied
+	$(MAKE) --no-print-directory $(ACR4_VARS) ci-flow ci-flow-demo check-floorplan check-floorplan-demo
