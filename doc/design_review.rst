@@ -625,3 +625,125 @@ runs are named by their ``+test`` argument.
      - low
      - doc/eco1.rst, runs 026 and 027 and doc/integration.rst corrected.
      - none; documents only
+
+Four-lane derivative
+--------------------
+
+DR-56 to DR-60 come from a reading of the plan's four-lane section against the requirements and
+release 1.2's records. DR-61 to DR-67 come from a reader with no part in the derivative, who had
+the requirements, the plan, these five findings and the locked limits, read the derivative's
+sources, bench, netlist checks and flow scripts, and queried the trial's placed databases in
+OpenROAD. That reader did not read the lane datapath RTL, ran no bench, flow stage or sign-off,
+and saw the bench and netlist checks while they were being changed. The status column gives the
+state at the commit that last changed this table; runs/032-acr4-first-pass.rst has the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change and status
+     - Covered by
+   * - DR-56
+     - The sign-off reads the top with its defaults (LANES = 3, IDCODE 32'h10AC_5001) and the
+       bench may not override parameters, so the level would compare a four-lane netlist with
+       three-lane RTL, and the bench would stop at "CONFIG reports 4 lanes, bench built for 3".
+     - high
+     - The derivative's sources are ECO 1's with eco/acr4/top.patch, which sets LANES = 4,
+       SCAN_CHAINS = 52 and IDCODE 32'h10AC_4001 (make acr4-src). The bench takes the lane
+       count, chain count and IDCODE from the bench defines of each design JSON, with release
+       1.2's values as defaults, and the netlist checks take them from the Makefile.
+     - acr4 rtl, equiv and bench; acr and acr_eco1 bench with the same bench source
+   * - DR-57
+     - Release 1.1's one-level make took 3 h 44 min, and a third more cells with a deck retry
+       comes near 7 hours, with the sign-off and deck side by side near 41 GB of 47.
+     - high
+     - The derivative has its own make target (``make signoff-acr4``), run alone, with its thread
+       count pinned at 12 and the kit's deck after the sign-off. Open: that order is a first
+       choice, to be set again from the first whole run's stage times and peak memory. Run 032
+       measured the stages to global route, whose repair took 70 minutes in its incremental
+       form.
+     - the derivative's clean make, with each stage's time and peak memory in its run record
+   * - DR-58
+     - Release 1.1's worst path runs from the front-end port register at the west edge to the
+       comb's residual in the channel, and the four-lane west region is about 270 um wider.
+     - high
+     - Seen at the second trial placement: lane 0's sample_i[0] at x = 52 um to
+       residual_i[13] at x = 1,725 um, -0.146 ns. The sample registers now stand at their
+       channel's west mouth during global placement (FE_REGISTERS_AT_CHANNEL), with the wire
+       from the pins ahead of them: sample paths +0.592 to +1.738 ns and fe inputs +3.594 ns
+       or more at placement. Open: the slack at global route and after routing.
+     - the trial's global-route and routed timing reports with this path's slack
+   * - DR-59
+     - Port skew on clk would pass 0.5 ns: 0.470 ns at three lanes, and the farthest port
+       register moves from about 2.8 to 3.4 mm from the clk pin.
+     - medium
+     - Open: the port registers' tree is to be balanced and judged on the routed and extracted
+       database.
+     - port skew in the trial's routed sign-off; the views' own hold check
+   * - DR-60
+     - ECO 1's bench picks tracker k of lane k by ``3'b001 << k``, which is zero for lane 3, so
+       lane 3's LOST bits are never cleared in its BIST case.
+     - medium
+     - The bench maps lane k to tracker k mod 3 in every run (``lane_tracker``). Seen failing
+       once with lane 3's STATUS write bit 12 held at 0: "lane 3 LOCK and LOST after a write of
+       1 to LOST_0 (404)".
+     - the four-lane bench's LOST case on lane 3; a mutant on lane 3's LOST clear
+   * - DR-61
+     - The floorplan sizes the core from an estimate of placement buffers (8,234), while
+       placement inserted 11,750, so the first trial placement stood at 54.09%, outside the
+       floorplan check's 53% plus or minus one point.
+     - high
+     - The four-lane core is sized from the first trial's placed area, 2,773,476 um2
+       (PLACED_AREA_UM2): die 1,987.20 x 2,782.08 um, placed at 52.88%.
+     - make acr4-check-floorplan on the placed database, in CI and in the derivative's make
+   * - DR-62
+     - The four-state netlist check reads address 0x400 and expects PSLVERR, but at four lanes
+       0x400 is lane 3's CTRL.
+     - medium
+     - The netlist bench reads the last lane's CTRL at slice LANES without an error and expects
+       PSLVERR at slice LANES + 1, and the check takes IDCODE and the chain count from the
+       Makefile. It passed on release 1.2's final netlist and on the four-lane synthesized
+       netlist, and failed on the latter with the release's IDCODE.
+     - the four-state check on the derivative's netlists and on release 1.2's
+   * - DR-63
+     - The derivative's configuration has no power table, so its power would be taken over the
+       whole workload run without the 0.5257 mW a macro of access energy, and the release's
+       taps and windows do not fit the four-lane die and bench.
+     - medium
+     - signoff/acr4.toml has its own power table: taps on the four-lane TopMetal1 pins, the same
+       0.5257 mW a macro, and windows of 74,000 to 288,000 ns (traffic) and 93,500 to 136,800
+       ns (BIST) measured on the four-lane bench with a monitor on each macro. The workload
+       script keeps each level's windows and fails on a table that differs from them.
+     - acr4 power and ir on both workloads
+   * - DR-64
+     - The grid-current check has the macro count fixed at 12 and takes its taps from the
+       release's configuration, so it stops on sixteen macros.
+     - medium
+     - The check counts the macros and compares with 4 x LANES, takes its taps from the
+       configuration it is given, and fails when a tap lies on no supply pin of its net. Its
+       demonstration gained a wrong lane count and taps moved 100 um. Not yet run on a
+       four-lane final database.
+     - the grid-current check and its demonstration on the derivative's final database
+   * - DR-65
+     - CI already took 1,216 s, and the derivative adds a bench a third longer and a flow to
+       placement of about 7 minutes.
+     - medium
+     - make test runs the derivative's function checks and its flow through placement with the
+       CI and floorplan checks beside the release's, at -j5. Open: the time of CI with them.
+     - the CI run of the commit that adds them, with its time recorded
+   * - DR-66
+     - In func and bist the scan ports have a clk budget, so each chain's end flops are port
+       registers too, and they lie 244 to 3,446 um from the clk pin, wider than the fe and eq
+       registers.
+     - low
+     - The port budget of the tree includes the chain end flops.
+     - port skew in the routed trial's sign-off, with the registers at its extremes named
+   * - DR-67
+     - ECO 1's bench reads ECO 1's case folder, so the derivative's own cases would never be
+       read.
+     - low
+     - eco/acr4/tb.patch points the derivative's bench at build/acr4/src/tests/cases.
+     - the derivative's bench runs with ECO 1's case folder moved away

@@ -136,15 +136,21 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Crowding Metal2 slows detailed routing, so it gets the largest reduction
+# Crowding Metal2 slows detailed routing, so it gets the largest reduction. At four lanes Metal3
+# keeps 10% more of its tracks: the repair stopped on two global cells one horizontal track over
+# beside lane 0's line-delay pins (runs/032).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 [expr {[info exists ::env(GRT_METAL3_ADJUSTMENT)] ? $::env(GRT_METAL3_ADJUSTMENT) : 0.5}]
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_route -congestion_iterations 100 -verbose \
+# At four lanes the repair's reroutes may leave a global cell over until the final route of the
+# stage: one cell with no horizontal track beside lane 0's line delay 2 took a net during repair_design
+# and stopped it (runs/032). The stage's last route must still end without overflow.
+set allow_congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 100 -verbose {*}$allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -170,7 +176,12 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -ski
 if {!$incremental} { global_route -start_incremental }
 detailed_placement
 global_connect
+file delete $reports/5_1_congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+# The router writes the report only where overflow is left
+if {[file exists $reports/5_1_congestion_repair.rpt]} {
+  utl::error FLW 40 "global route ends with overflow, see $reports/5_1_congestion_repair.rpt"
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

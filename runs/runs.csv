@@ -54,3 +54,9 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030-make-head,3,sign-off acr (PASS; release PASS),0.168,0.000,0.090,0,0,1323173,make signoff of 74d3025 from a clean clone at NUM_CORES 12 with --record at both levels: the make of release 1.2 with the gate-level LOST_k check and ECO 1's new testbench; release 1.1 rebuilt with its fingerprint; runs/signoff.csv unchanged; flow slowed by run 031 beside it
 030-make-head,3,sign-off acr_eco1 (PASS; release PASS),0.165,0.000,0.090,0,0,1323173,ECO 1 in the same make with release 1.2's fingerprint; SIGNOFF PASS acr_eco1 30 passed with the new testbench (bench 17 of 17; mutants 29/30 and 17/20); gate-level LOST_k 417 of 417; the kit's maximal table on ECO 1's GDS crashed once after completing and was retried
 031-eco1-buffer-trial,3,ECO 1 route GDS and views (trial on branch eco1-buf8-trial; no sign-off),0.167,0.000,0.070,0,0,1323173,BUF8s nearest their drivers from any group with a 250 um stop and every lane's groups first (DR-53 and DR-54) on run 029's release 1.1 build; 110 spares; one antenna round with both nets on Metal2 and Metal3; LOCK slews at most 1.12 ns; not a release
+032-acr4-first-pass,4,synthesis,,,,,,1224207,cells without buffers of the derivative's sources (ECO 1 with LANES 4); 93951 logic cells; 9728 flops
+032-acr4-first-pass,4,placement (trial 1),0.238,0.000,-0.462,,,2773476,die 1965.60 x 2751.84 um from the floorplan's estimate; placed 54.09%, over the floorplan check's band (DR-61)
+032-acr4-first-pass,4,placement (trial 2),-0.146,-0.31,-0.459,,,2773017,die 1987.20 x 2782.08 um sized from trial 1's placed area; 52.88%; lane 0 sample_i to residual_i (DR-58)
+032-acr4-first-pass,4,placement (trial 3),0.262,0.000,-0.459,,,2772895,front-end sample registers at their channel's west mouth; 52.88%; floorplan check passed
+032-acr4-first-pass,4,clock tree,0.279,0.000,0.092,,,,after the tree's repair; 264 fe and eq port registers 2.005 to 2.416 ns at the slow corner
+032-acr4-first-pass,4,global route (stopped),-2.688,-305.601,0.012,0,,,first route without overflow; repair_design stopped on GRT-0232 (two global cells one track over in lane 0's channel) in the incremental and the repair-first order

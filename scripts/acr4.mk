@@ -96,3 +96,23 @@ acr4-signoff-run: $(ACR4_SRC)/applied
 .PHONY: acr4-test-flow
 acr4-test-flow: $(ACR4_SRC)/applied
 	$(MAKE) --no-print-directory $(ACR4_VARS) ci-flow ci-flow-demo check-floorplan check-floorplan-demo
+
+# The derivative whole from a clean checkout, alone on the machine: the flow to the filled GDS and
+# the views, then the sign-off in the background beside the power workloads and the own checks, and
+# the kit's whole deck once the sign-off has ended, since the two side by side would come near this
+# machine's memory at four lanes (DR-57). Every part runs, and the target fails at the end if any
+# part failed. The order is a first choice, to be set again from the stage times and peak memory
+# of the first whole run (runs/032).
+signoff-acr4: $(ACR4_SRC)/applied
+	$(MAKE) --no-print-directory $(ACR4_VARS) gds views
+	mkdir -p build/signoff
+	status=0; \
+	{ signoff run signoff/acr4.toml -j 6 --out build/signoff/acr4 > build/signoff/acr4.log 2>&1; \
+	  echo $$? > build/signoff/acr4.status; } & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory acr4-power-workloads || { echo "own check failed: acr4 power workloads"; status=1; }; \
+	$(MAKE) --no-print-directory acr4-own-checks || status=1; \
+	wait $$signoff_pid; \
+	[ "$$(cat build/signoff/acr4.status)" = 0 ] || status=1; \
+	cat build/signoff/acr4.log; \
+	$(MAKE) --no-print-directory acr4-drc-kit || status=1; \
+	exit $$status

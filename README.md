@@ -34,7 +34,8 @@ repeated it on `74d3025`, which adds the gate-level LOST_k check and ECO 1's
 new testbench, with the same verdicts. Figures are from runs 029/030 of commit
 3e5e312 / 74d3025. The targets below were measured in run 023, and runs 028 to
 030 gave the same recorded figures. The four-lane derivative acr4 is in its
-first pass.
+first pass (run 032): its function checks pass at four lanes, and its flow has
+reached the clock tree, with global route still stopping in its repair.
 
 | Release | Design commit | Run | Verdict | Change |
 |---|---|---|---|---|
@@ -49,11 +50,11 @@ fingerprinted in eco/eco1/.
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | 29 passed, `--release` 30 | 023, 029 | not run yet |
 | Throughput, latency | 11 cycles a sample, at most 12 cycles | 11.0, 4 | 023 | not run yet |
-| Logic cells at synthesis | 93,000 | 70,801 | 023 | not run yet |
-| Macro area | at least 956,000 um2 | 956,639 um2 (12 macros) | 023 | not run yet |
-| Utilization, placed | 53% | 53.82% (58.91% final) | 023 | not run yet |
-| Die | 4.07 to 4.16 mm2 | 1714.56 x 2400.30 um, 4.1155 mm2, aspect 1.39995 | 023 | not run yet |
-| Setup, slow, func and bist | >= 0 | +0.168 ns | 023 | not run yet |
+| Logic cells at synthesis | 93,000 | 70,801 | 023 | 93,951 (limit 124,500), run 032 |
+| Macro area | at least 956,000 um2 | 956,639 um2 (12 macros) | 023 | 1,275,518 um2 (16 macros), run 032 |
+| Utilization, placed | 53% | 53.82% (58.91% final) | 023 | 52.88%, run 032 |
+| Die | 4.07 to 4.16 mm2 | 1714.56 x 2400.30 um, 4.1155 mm2, aspect 1.39995 | 023 | 1987.20 x 2782.08 um, 5.5286 mm2, aspect 1.40000, run 032 |
+| Setup, slow, func and bist | >= 0 | +0.168 ns | 023 | placed +0.262 ns, after the tree +0.279 ns, run 032 |
 | Setup, typical and fast, every mode | >= 0 | +2.553 and +3.052 ns | 023 | not run yet |
 | Setup, shift (40 ns) | >= 0 | +13.632 ns | 023 | not run yet |
 | Hold, every mode and corner | >= 0 | +0.090 ns (views' SDC +0.063 ns) | 023 | not run yet |
@@ -63,9 +64,9 @@ fingerprinted in eco/eco1/.
 | Power, traffic and BIST | grid for 120 mW | 118.99 and 104.64 mW | 023 | not run yet |
 | Static IR drop at traffic | 1.6% | 0.761% (9.13 mV) | 023 | not run yet |
 | Supply-grid current | kit's DC limits | margin 1.99 (Metal5) | 023 | not run yet |
-| Scan | 300 flops a chain | 40 chains, 62 to 195 flops, all shift | 023 | not run yet |
+| Scan | 300 flops a chain | 40 chains, 62 to 195 flops, all shift | 023 | 52 chains, 66 to 195 flops, stitched, run 032 |
 | BIST on the netlist | every macro | 12 of 12 | 023 | not run yet |
-| Bench, coverage, mutants | pass, 90%, 26/30, 14/20 | pass, 100% / 99.5%, 28/30, 17/20 | 023 | not run yet |
+| Bench, coverage, mutants | pass, 90%, 26/30, 14/20 | pass, 100% / 99.5%, 28/30, 17/20 | 023 | pass, 100% / 99.5%, 29/30, 17/20 (function checks of 7bdee0c) |
 
 ECO 1's figures are in the tapeout checklist, section ECO 1 beside release 1.1.
 
@@ -98,7 +99,9 @@ Open:
 * ECO 1's testbench assumes fixed APB latencies (runs/030-make-head.rst).
 * KLayout can crash after the kit's maximal table completes (runs/024-drc-kit-crash.rst).
 * Release 1.1's fingerprint is that of run 024's rebuild (runs/024-release-rebuild.rst).
-* The derivative acr4 has not been run yet (scripts/acr4.mk, signoff/acr4.toml).
+* The derivative acr4 is open: global route, detailed routing, the GDS, its sign-off and own
+  checks, the port-register clock tree (DR-59) and `make signoff-acr4` (DR-57) have not yet
+  run through (runs/032-acr4-first-pass.rst, signoff/pending).
 
 ## Building and testing
 
@@ -111,13 +114,15 @@ database exactly only at a fixed thread count.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command, which CI (`.ci/run`) calls: function checks of acr and acr_eco1, and the flow to placement with its checks |
+| `make test` | the test command, which CI (`.ci/run`) calls: function checks of acr, acr_eco1 and acr4, and the flow to placement with its checks at three and four lanes |
 | `make signoff` | rebuilds release 1.2 from a clean checkout and signs off both levels (4 h 41 min in run 029). Nothing large may run beside it (run 028 ran out of memory). |
 | `make signoff-release`, `make eco1-signoff-release` | `signoff run --release` at level acr or acr_eco1 after a recording `make signoff` |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | the flow by stage |
 | `make eco1-*`, `make acr4-*` | ECO 1 and acr4 by stage (scripts/eco1.mk, scripts/acr4.mk) |
+| `make signoff-acr4` | the derivative whole, alone on the machine; not yet run |
 
-CI passed on commit `74d3025` in 1,216 s.
+CI passed on commit `8c0e5d3` in 1,239 s. With the derivative's jobs, `.ci/run` passed on
+a clean clone of `5f011cb` in 1,421 s, with a flow beside it (run 032).
 
 ## Layout of the repository
 
