@@ -663,8 +663,7 @@ state at the commit that last changed this table; runs/032-acr4-first-pass.rst h
      - The derivative has its own make target (``make signoff-acr4``), run alone, with its thread
        count pinned at 12 and the kit's deck after the sign-off. Open: that order is a first
        choice, to be set again from the first whole run's stage times and peak memory. Run 032
-       measured the stages to global route, whose repair took 70 minutes in its incremental
-       form.
+       measured the stages to global route (67 minutes for global route alone).
      - the derivative's clean make, with each stage's time and peak memory in its run record
    * - DR-58
      - Release 1.1's worst path runs from the front-end port register at the west edge to the
@@ -674,7 +673,8 @@ state at the commit that last changed this table; runs/032-acr4-first-pass.rst h
        residual_i[13] at x = 1,725 um, -0.146 ns. The sample registers now stand at their
        channel's west mouth during global placement (FE_REGISTERS_AT_CHANNEL), with the wire
        from the pins ahead of them: sample paths +0.592 to +1.738 ns and fe inputs +3.594 ns
-       or more at placement. Open: the slack at global route and after routing.
+       or more at placement, worst setup +0.025 ns at global route. Open: the slack after
+       routing.
      - the trial's global-route and routed timing reports with this path's slack
    * - DR-59
      - Port skew on clk would pass 0.5 ns: 0.470 ns at three lanes, and the farthest port
@@ -732,14 +732,17 @@ state at the commit that last changed this table; runs/032-acr4-first-pass.rst h
        placement of about 7 minutes.
      - medium
      - make test runs the derivative's function checks and its flow through placement with the
-       CI and floorplan checks beside the release's, at -j5. Open: the time of CI with them.
+       CI and floorplan checks beside the release's, at -j5. .ci/run passed on a clean clone of
+       5f011cb in 1,421 s with a flow beside it.
      - the CI run of the commit that adds them, with its time recorded
    * - DR-66
      - In func and bist the scan ports have a clk budget, so each chain's end flops are port
        registers too, and they lie 244 to 3,446 um from the clk pin, wider than the fe and eq
        registers.
      - low
-     - The port budget of the tree includes the chain end flops.
+     - Open: the port budget of the tree is to include the chain end flops. At run 032's tree
+       they are the earliest port registers (1.878 ns against a mean of 2.218 ns, 0.340 ns
+       off).
      - port skew in the routed trial's sign-off, with the registers at its extremes named
    * - DR-67
      - ECO 1's bench reads ECO 1's case folder, so the derivative's own cases would never be

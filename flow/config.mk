@@ -62,6 +62,10 @@ export PLACED_AREA_UM2 = 2773476
 export FE_REGISTERS_AT_CHANNEL = 1
 # Global route repairs before it routes the repaired nets again (flow/global_route.tcl)
 export GRT_REPAIR_INCREMENTAL = 0
+# Metal3 keeps 10% more of its tracks, and the repair's reroutes may leave a global cell over
+# until the stage's last route, which must end without overflow (runs/032)
+export GRT_METAL3_ADJUSTMENT = 0.45
+export GRT_ALLOW_CONGESTION = 1
 endif
 export SCAN_CELL_FAMILY = sg13g2_sdfrbp
 

@@ -115,7 +115,10 @@ After the tree and its repair: setup +0.279 ns, hold +0.092 ns (placement parasi
 fe and eq port registers of clk have their clock at 2.005 to 2.416 ns at the slow corner, mean
 2.277 ns, so 0.272 ns at most from the mean. That figure says little about the routed tree
 (DR-59), and the scan chain end flops, which the sign-off counts as port registers too (DR-66),
-are not in it.
+are not in it. With the first and last flops of the 50 clk chains added (356 registers), the
+mean is 2.218 ns, the earliest 1.878 ns (lane 0's u_comb/comb_hold_i[1], a chain end) and the
+latest 2.416 ns (lane 2's eq_i and eq_q registers), so 0.340 ns from the mean already at the
+tree, against the 0.35 ns budget of the plan and the sign-off's 0.5 ns.
 
 Global route
 ------------
@@ -180,19 +183,31 @@ the stopped stage:
    * - 4
      - as 3, with ``-allow_congestion`` on the first route (GRT_ALLOW_CONGESTION = 1) and a stop
        of the stage's own if its last route still has overflow
-     - still in repair_design after 60 minutes at the time of writing, as the copy with the
-       option on the incremental route was
+     - went through in 67 minutes: repair_design 1,179 buffers on 977 nets, repair_timing 80
+       buffers and 89 resizes, then the last route with no overflow (Metal2 57.7%, Metal3
+       47.1%, Metal4 38.7%, Metal5 22.9%), setup +0.025 ns and hold -0.076 ns (hold is
+       repaired in the ECO stage), antennas 5, then 0 after the diodes
    * - 5
      - the variant lanes4d again (PLACE_DENSITY 0.56, incremental repair, the stage as it stood
        when it went through), from its clock tree
-     - running at the time of writing
+     - stopped by hand once attempt 4 had gone through
 
-The cause of the stop is thus two things together: a few global cells beside lane 0's line
-delay 2 row where the power grid's straps and the halo leave no horizontal track to spare, and
-a repair whose every change is routed at once and checked against them. Three lanes have the
-same structure with no cell over. Which of the above to keep, or whether to move the lane 0
-macro rows or straps by a track, is decided on the outcome of attempts 4 and 5 (next section,
-once they end).
+A read of the grid around attempt 3's cell (4_cts.odb): a TopMetal1 strap pair stands at x =
+1,127.8 to 1,137.8 um (VDD) and 1,143.8 to 1,153.8 um (VSS), 7.5 um inside the SRAM column's west
+edge (1,120.32 um), so over the west end of every lane channel, where each lane's wires from the
+west region enter it. Under a strap every row has its Metal1-to-TopMetal1 via stack, a Metal5
+pad every 7.56 um on each net, and the global router's cell at (1,130.4 to 1,137.6, 2,296.8 to
+2,304.0) um lies wholly under the VDD strap. At three lanes a strap pair also stands at the
+column's west edge (849.28 um against 847.68 um), but each channel is 383.9 um tall where at four
+lanes it is 282.72 um, so the same lane's wires enter through a mouth with about a quarter fewer
+horizontal tracks. This is the likely cause. It is not yet shown by a count of the tracks each
+mouth needs and has, and the cells of the first stop (1,195 to 1,210 um) lie east of the straps.
+
+The stop thus comes from a few global cells at lane 0's channel mouth with no horizontal track
+to spare, together with a repair whose every change is routed at once and checked against them.
+Attempt 4's settings are now in flow/config.mk for four lanes, and its database goes on to
+detailed routing. Moving the straps off the channel mouths, which would remove the cause
+instead of allowing for it, is left open until a track count at each mouth shows it.
 
 Time and memory
 ---------------
@@ -210,6 +225,8 @@ Time and memory
      - 3.5 min
    * - global route with incremental repair (PLACE_DENSITY 0.56, 8 threads)
      - about 70 min to the end of repair (three lanes: 18 min for the stage)
+   * - global route, attempt 4 (the committed settings)
+     - 67 min
 
 Peak memory was not recorded stage by stage. top showed the global route's openroad at about
 2.4 GB, and the machine kept over 39 GB free throughout. The detailed router, the ECO, the

@@ -35,7 +35,8 @@ new testbench, with the same verdicts. Figures are from runs 029/030 of commit
 3e5e312 / 74d3025. The targets below were measured in run 023, and runs 028 to
 030 gave the same recorded figures. The four-lane derivative acr4 is in its
 first pass (run 032): its function checks pass at four lanes, and its flow has
-reached the clock tree, with global route still stopping in its repair.
+passed global route without overflow (+0.025 ns) and gone on to detailed
+routing.
 
 | Release | Design commit | Run | Verdict | Change |
 |---|---|---|---|---|
@@ -99,9 +100,13 @@ Open:
 * ECO 1's testbench assumes fixed APB latencies (runs/030-make-head.rst).
 * KLayout can crash after the kit's maximal table completes (runs/024-drc-kit-crash.rst).
 * Release 1.1's fingerprint is that of run 024's rebuild (runs/024-release-rebuild.rst).
-* The derivative acr4 is open: global route, detailed routing, the GDS, its sign-off and own
-  checks, the port-register clock tree (DR-59) and `make signoff-acr4` (DR-57) have not yet
-  run through (runs/032-acr4-first-pass.rst, signoff/pending).
+* The derivative acr4 is open: detailed routing, the GDS, its sign-off and own checks, the
+  port-register clock tree (DR-59, DR-66) and `make signoff-acr4` (DR-57) have not yet run
+  through, and global route allows for the channel mouths' congestion instead of removing
+  it (runs/032-acr4-first-pass.rst, signoff/pending).
+* `make signoff` of release 1.2 has not been run since the derivative's changes. Their flow
+  settings apply only at LANES = 4, and the bench and checks were run at three lanes in the
+  function checks only.
 
 ## Building and testing
 
