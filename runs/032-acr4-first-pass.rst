@@ -241,6 +241,17 @@ and drop runs, the grid-current, strict antenna and kit's deck checks, scan shif
 four-state check on a four-lane final netlist, and port skew on a routed tree (DR-59, DR-66).
 signoff/pending lists acr4 as a whole for this reason.
 
+Detailed routing
+----------------
+
+``make acr4-gds`` was started on the global route's database at 01:45 with 12 threads. Its
+first optimization iteration left 42,354 violations and the second 14,874 (three lanes, run
+029: 27,804 and 11,019). It was still running when this record was written, so detailed routing,
+fill, the ECO, the final database and the GDS are not in it.
+
+The function checks of acr4 passed again on the committed sources beside the router (bench 17 of
+17, coverage and mutants within their bars, 26 minutes at -j 4 with the router beside them).
+
 CI
 --
 

@@ -55,7 +55,7 @@ fingerprinted in eco/eco1/.
 | Macro area | at least 956,000 um2 | 956,639 um2 (12 macros) | 023 | 1,275,518 um2 (16 macros), run 032 |
 | Utilization, placed | 53% | 53.82% (58.91% final) | 023 | 52.88%, run 032 |
 | Die | 4.07 to 4.16 mm2 | 1714.56 x 2400.30 um, 4.1155 mm2, aspect 1.39995 | 023 | 1987.20 x 2782.08 um, 5.5286 mm2, aspect 1.40000, run 032 |
-| Setup, slow, func and bist | >= 0 | +0.168 ns | 023 | placed +0.262 ns, after the tree +0.279 ns, run 032 |
+| Setup, slow, func and bist | >= 0 | +0.168 ns | 023 | placed +0.262 ns, after the tree +0.279 ns, global route +0.025 ns, run 032 |
 | Setup, typical and fast, every mode | >= 0 | +2.553 and +3.052 ns | 023 | not run yet |
 | Setup, shift (40 ns) | >= 0 | +13.632 ns | 023 | not run yet |
 | Hold, every mode and corner | >= 0 | +0.090 ns (views' SDC +0.063 ns) | 023 | not run yet |
