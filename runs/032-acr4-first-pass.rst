@@ -246,8 +246,11 @@ Detailed routing
 
 ``make acr4-gds`` was started on the global route's database at 01:45 with 12 threads. Its
 first optimization iteration left 42,354 violations and the second 14,874 (three lanes, run
-029: 27,804 and 11,019). It was still running when this record was written, so detailed routing,
-fill, the ECO, the final database and the GDS are not in it.
+029: 27,804 and 11,019). The router reached 0 violations at its 18th iteration, after 47 min 18
+s with a peak of 9.07 GB, with 848,308 vias. The router's antenna check then found 28 nets over
+the rule (three lanes: 1 after the first pass), and the stage went on to its antenna rounds.
+Those rounds, fill, the ECO, the final database and the GDS were still running when this
+record was written and are not in it.
 
 The function checks of acr4 passed again on the committed sources beside the router (bench 17 of
 17, coverage and mutants within their bars, 26 minutes at -j 4 with the router beside them).

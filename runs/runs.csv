@@ -61,3 +61,4 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032-acr4-first-pass,4,clock tree,0.279,0.000,0.092,,,,after the tree's repair; 264 fe and eq port registers 2.005 to 2.416 ns at the slow corner
 032-acr4-first-pass,4,global route (stopped),-2.688,-305.601,0.012,0,,,first route without overflow; repair_design stopped on GRT-0232 (two global cells one track over in lane 0's channel) in the incremental and the repair-first order
 032-acr4-first-pass,4,global route,0.025,,-0.076,0,,,attempt 4: Metal3 adjustment 0.45 and allowed congestion during repair with the stage's last route checked for overflow; 1179 + 80 repair buffers; 67 min; antennas 0
+032-acr4-first-pass,4,detailed route (first pass),,,,0,0,,0 violations at iteration 18 in 47 min (peak 9.07 GB); 28 antenna nets before the antenna rounds; rounds fill ECO and GDS not finished in this record
