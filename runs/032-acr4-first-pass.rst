@@ -248,9 +248,18 @@ Detailed routing
 first optimization iteration left 42,354 violations and the second 14,874 (three lanes, run
 029: 27,804 and 11,019). The router reached 0 violations at its 18th iteration, after 47 min 18
 s with a peak of 9.07 GB, with 848,308 vias. The router's antenna check then found 28 nets over
-the rule (three lanes: 1 after the first pass), and the stage went on to its antenna rounds.
-Those rounds, fill, the ECO, the final database and the GDS were still running when this
-record was written and are not in it.
+the rule (three lanes: 1 after the first pass). Its three antenna rounds left one net,
+``g_lane[3].u_lane/u_regs/request``, in the router's antenna report (5_2_antennas.rpt), and the
+routed and filled database was saved at 03:25.
+
+The ECO stage read the routed database with its extracted parasitics at setup -0.343 ns (TNS
+-2.790 ns) and hold -0.086 ns at the slow and fast corners (three lanes, run 029: +0.169 and
++0.003 ns before the ECO). Its setup repair reached +0.022 ns by its own estimate, with 20
+buffers on 21 nets and 2 resizes, its hold repair inserted 317 buffers to a worst of +0.100 ns
+with the margin, and 342 nets were routed again to 0 violations, after which its own antenna
+rounds went from 4 nets to 1. The rest of the stage, the final database with its extraction and
+the GDS were still running when this record was written, so no figure after the ECO is in it,
+and the worst routed paths have not been read.
 
 The function checks of acr4 passed again on the committed sources beside the router (bench 17 of
 17, coverage and mutants within their bars, 26 minutes at -j 4 with the router beside them).

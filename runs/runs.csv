@@ -62,3 +62,4 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032-acr4-first-pass,4,global route (stopped),-2.688,-305.601,0.012,0,,,first route without overflow; repair_design stopped on GRT-0232 (two global cells one track over in lane 0's channel) in the incremental and the repair-first order
 032-acr4-first-pass,4,global route,0.025,,-0.076,0,,,attempt 4: Metal3 adjustment 0.45 and allowed congestion during repair with the stage's last route checked for overflow; 1179 + 80 repair buffers; 67 min; antennas 0
 032-acr4-first-pass,4,detailed route (first pass),,,,0,0,,0 violations at iteration 18 in 47 min (peak 9.07 GB); 28 antenna nets before the antenna rounds; rounds fill ECO and GDS not finished in this record
+032-acr4-first-pass,4,detailed route (antenna rounds and fill),-0.343,-2.790,-0.086,0,0,,extracted at the start of the ECO stage; one antenna net left by the router's rounds (g_lane[3].u_lane/u_regs/request)

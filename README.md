@@ -35,8 +35,9 @@ new testbench, with the same verdicts. Figures are from runs 029/030 of commit
 3e5e312 / 74d3025. The targets below were measured in run 023, and runs 028 to
 030 gave the same recorded figures. The four-lane derivative acr4 is in its
 first pass (run 032): its function checks pass at four lanes, and its flow has
-passed global route without overflow (+0.025 ns) and detailed routing's first
-pass with no violation; its antenna rounds, the ECO and the GDS are next.
+passed global route without overflow (+0.025 ns) and detailed routing (0
+violations, one antenna net, -0.343 ns setup extracted before the ECO); the
+ECO, the GDS and the sign-off are next.
 
 | Release | Design commit | Run | Verdict | Change |
 |---|---|---|---|---|
