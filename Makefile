@@ -14,8 +14,37 @@ STAGE_DIR = build/acr/$(FLOW_VARIANT)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export SYNTH_ODB STAGE_DIR ACR_ROOT
 
-.PHONY: synth floorplan place cts route final gds views signoff signoff-release eco1-signoff-release timing congestion ci-flow ci-flow-demo \
+.PHONY: synth floorplan place cts route final gds views signoff signoff-release timing congestion ci-flow ci-flow-demo \
   check-floorplan check-floorplan-demo
+
+# Sources of the block: the locked rtl/ with tb/ and model/, ECO 1's patches (eco/eco1) and the
+# mends of release 1.3 (eco/mend) applied, in build/src. The copy is made in a fresh folder and
+# only files whose content changed are moved into the sources, so a change to the bench alone does
+# not synthesize the design again; the test cases are written again by the copied model.
+SRC_DIR = build/src
+SRC_PATCHES = $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/mend/*.patch))
+SRC_NEW = build/src.new
+.PHONY: src
+src: $(SRC_DIR)/applied
+
+$(SRC_DIR)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.py) $(SRC_PATCHES)
+	rm -rf $(SRC_NEW)
+	mkdir -p $(SRC_NEW) $(SRC_DIR)
+	cp -r rtl tb model $(SRC_NEW)/
+	for patch in $(SRC_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(SRC_NEW) < $$patch; \
+	done
+	rm -f $@
+	rsync -rc --delete --exclude applied --exclude tests --exclude __pycache__ $(SRC_NEW)/ $(SRC_DIR)/
+	rm -rf $(SRC_NEW)
+	python3 $(SRC_DIR)/model/gen_cases.py > build/src_gen_cases.log
+	python3 $(SRC_DIR)/model/check_model.py
+	touch $@
+
+# The flow reads the copied RTL (flow/config.mk); a file whose content is unchanged keeps its date
+$(SRC_DIR)/rtl/%.sv: $(SRC_DIR)/applied
+	@test -f $@
 
 # Synthesis
 synth: $(SYNTH_ODB) $(STAGE_DIR)/synth_counts.txt
@@ -187,19 +216,19 @@ include scripts/rc.mk
 include scripts/drc_kit.mk
 include scripts/eco1.mk
 include scripts/acr4.mk
+include scripts/mend.mk
+include scripts/bist_reset.mk
 
 # Whole sign-off from a clean checkout: every stage to the filled GDS and the hand-off views, power
 # on both workloads, the project's own checks on the final database and netlist, then the sign-off
-# command. ECO 1 (make eco1-signoff) starts from the same final database beside them. Power runs first because the grid-current check takes its load from the two power
+# command. Power runs first because the grid-current check takes its load from the two power
 # reports. Every part runs, and the target fails at the end if any part failed.
 OWN_CHECKS = check-layout check-layout-demo netlist-checks netlist-checks-demo check-views check-views-demo \
   check-grid-current check-grid-current-demo check-antenna-strict check-antenna-strict-demo port-clocks \
   check-drc-kit check-drc-kit-demo
 # The sign-off and the kit's whole deck (make check-drc-kit, about 1.5 hours) each take an hour or
 # more and read only the final database and GDS, so they run beside the other own checks; their
-# logs are printed when they end. ECO 1's sign-off starts only once the sign-off of acr has ended
-# (its exit status is written to build/signoff/acr.status): the two side by side with both decks
-# and the own checks come near this machine's 47 GB (run 028).
+# logs are printed when they end.
 signoff: gds views
 	mkdir -p build/signoff
 	rm -f build/signoff/acr.status
@@ -207,7 +236,6 @@ signoff: gds views
 	{ $(SIGNOFF_WHOLE) --out build/signoff/acr > build/signoff/acr.log 2>&1; \
 	  echo $$? > build/signoff/acr.status; } & signoff_pid=$$!; \
 	$(MAKE) check-drc-kit > build/signoff/check-drc-kit.log 2>&1 & kit_pid=$$!; \
-	$(MAKE) eco1-signoff ECO1_SIGNOFF_AFTER=build/signoff/acr.status > build/signoff/eco1.log 2>&1 & eco_pid=$$!; \
 	python3 scripts/power_workloads.py || { echo "own check failed: power workloads"; status=1; }; \
 	for target in $(filter-out check-drc-kit,$(OWN_CHECKS)); do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
@@ -217,9 +245,6 @@ signoff: gds views
 	wait $$signoff_pid; \
 	[ "$$(cat build/signoff/acr.status)" = 0 ] || status=1; \
 	cat build/signoff/acr.log; \
-	wait $$eco_pid || { echo "ECO 1 failed: see build/signoff/eco1.log"; status=1; }; \
-	grep -E '^(own check failed|[a-z_0-9]+: failed as expected|ok  |FAIL  )' build/signoff/eco1.log; \
-	tail -n 60 build/signoff/eco1.log; \
 	exit $$status
 
 # The release bars compare the run's figures with runs/signoff.csv, so they run after a make
@@ -227,24 +252,22 @@ signoff: gds views
 signoff-release:
 	signoff run signoff/acr.toml -j 6 --release --out build/signoff/acr_release
 
-# The same for ECO 1's level, after a make signoff whose ECO sign-off wrote its rows (--record)
-eco1-signoff-release:
-	signoff run signoff/acr_eco1.toml -j 6 --release --out build/signoff/acr_eco1_release
-
-# Test command of the README and CI: the function checks of the sign-off command, for the block,
-# for ECO 1 and for the four-lane derivative, run beside the flow through placement, its checks
-# and the early sign-off on the placed database, and the derivative's flow through placement with
-# its checks.
+# Test command of the README and CI: the function checks of the sign-off command, for the block
+# and for the four-lane derivative, run beside the flow through placement, its checks and the early
+# sign-off on the placed database, the derivative's flow through placement with its checks, and
+# the tests of the mends on the sources before and after them.
 # make signoff runs the sign-off at -j 6, as release 1.1 (run 023) was signed off; at -j 4 beside
 # the kit's deck the whole make took 6 h 47 min
 SIGNOFF = signoff run signoff/acr.toml -j 4
 SIGNOFF_WHOLE = signoff run signoff/acr.toml -j 6
-.PHONY: test test-function test-model test-flow
+.PHONY: test test-function test-model test-flow test-mends
 test:
-	$(MAKE) -j5 test-function test-flow eco1-function acr4-function acr4-test-flow
+	$(MAKE) -j5 test-function test-flow acr4-function acr4-test-flow test-mends
+
+test-mends: bist-reset bist-reset-demo comb-rail-demo
 
 # Coverage joins from RTL freeze on
-test-function: test-model
+test-function: test-model $(SRC_DIR)/applied
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/acr.function
 
 test-model:

@@ -1,25 +1,25 @@
 {
   "top": "acr_top",
   "files": [
-    "rtl/acr_sine_pkg.sv",
-    "rtl/acr_sync.sv",
-    "rtl/acr_reset_sync.sv",
-    "rtl/acr_clkgate.sv",
-    "rtl/acr_sram.sv",
-    "rtl/acr_cmac.sv",
-    "rtl/acr_sine.sv",
-    "rtl/acr_tracker.sv",
-    "rtl/acr_comb.sv",
-    "rtl/acr_sequencer.sv",
-    "rtl/acr_lane_regs.sv",
-    "rtl/acr_bist_engine.sv",
-    "rtl/acr_lane.sv",
-    "rtl/acr_apb_slave.sv",
-    "rtl/acr_reg_bridge.sv",
-    "rtl/acr_shared_regs.sv",
-    "rtl/acr_tap.sv",
-    "rtl/acr_bist_ctrl.sv",
-    "rtl/acr_top.sv"
+    "build/src/rtl/acr_sine_pkg.sv",
+    "build/src/rtl/acr_sync.sv",
+    "build/src/rtl/acr_reset_sync.sv",
+    "build/src/rtl/acr_clkgate.sv",
+    "build/src/rtl/acr_sram.sv",
+    "build/src/rtl/acr_cmac.sv",
+    "build/src/rtl/acr_sine.sv",
+    "build/src/rtl/acr_tracker.sv",
+    "build/src/rtl/acr_comb.sv",
+    "build/src/rtl/acr_sequencer.sv",
+    "build/src/rtl/acr_lane_regs.sv",
+    "build/src/rtl/acr_bist_engine.sv",
+    "build/src/rtl/acr_lane.sv",
+    "build/src/rtl/acr_apb_slave.sv",
+    "build/src/rtl/acr_reg_bridge.sv",
+    "build/src/rtl/acr_shared_regs.sv",
+    "build/src/rtl/acr_tap.sv",
+    "build/src/rtl/acr_bist_ctrl.sv",
+    "build/src/rtl/acr_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,9 +34,9 @@
   ],
   "bench": {
     "top": "acr_tb",
-    "files": ["tb/acr_tb.sv"],
+    "files": ["build/src/tb/acr_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["build/src/tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,7 +55,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/acr_model.py",
+  "model": "build/src/model/acr_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

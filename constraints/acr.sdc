@@ -162,12 +162,17 @@ set_false_path -hold -to $bist_request_sync
 
 # Crossings, clk to tck
 set done_sync [get_pins u_tap/u_done_sync/sync_stage1*/D]
+set tap_ready_sync [get_pins u_tap/u_ready_sync/sync_stage1*/D]
 set bist_result [get_cells u_bist/fail*]
 set tap_result [get_cells u_tap/result*]
 # BIST done into its synchronizer, bound to the destination period
 set_max_delay $tck_period -ignore_clock_latency -to $done_sync
 # BIST done: asynchronous to tck, no hold check
 set_false_path -hold -to $done_sync
+# Core-ready status into the TAP's synchronizer, bound to the destination period
+set_max_delay $tck_period -ignore_clock_latency -to $tap_ready_sync
+# Core-ready status: asynchronous to tck, no hold check
+set_false_path -hold -to $tap_ready_sync
 # Fail bits, stable while done is high
 set_max_delay $tck_period -ignore_clock_latency -from $bist_result -to $tap_result
 # Held fail bits: no hold check, they are copied long after the last change

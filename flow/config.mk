@@ -30,7 +30,9 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 export PNR_DONT_USE = $(DONT_USE_CELLS) sg13g2_buf_1
 
 # Synthesis
-RTL_FILES ?= $(sort $(wildcard $(ACR_ROOT)/rtl/acr_*.sv))
+# The block's sources are the copy that make src writes: the locked rtl/ with the patches of ECO 1
+# and of the mends applied
+RTL_FILES ?= $(addprefix $(ACR_ROOT)/build/src/rtl/,$(notdir $(sort $(wildcard $(ACR_ROOT)/rtl/acr_*.sv))))
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = LANES $(LANES) SCAN_CHAINS $(SCAN_CHAINS)

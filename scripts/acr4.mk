@@ -1,6 +1,6 @@
-# Four-lane derivative, level acr4: ECO 1's sources (make eco1-src) with the patches of eco/acr4
-# applied, in build/acr4/src. The released rtl/, tb/ and model/ and ECO 1's copy stay as they are;
-# the test cases are written again by the copied model.
+# Four-lane derivative, level acr4: the block's sources (make src) with the patches of eco/acr4
+# applied, in build/acr4/src. The block's copy stays as it is; the test cases are written again by
+# the copied model.
 ACR4_DIR = build/acr4
 ACR4_SRC = $(ACR4_DIR)/src
 ACR4_PATCHES = $(sort $(wildcard eco/acr4/*.patch))
@@ -21,10 +21,10 @@ acr4-src: $(ACR4_SRC)/applied
 # The copy is made in a fresh folder and only files whose content changed are moved into the
 # sources, so a change to the bench alone does not synthesize the design again
 ACR4_NEW = $(ACR4_DIR)/src.new
-$(ACR4_SRC)/applied: $(ECO1_SRC)/applied $(ACR4_PATCHES)
+$(ACR4_SRC)/applied: $(SRC_DIR)/applied $(ACR4_PATCHES)
 	rm -rf $(ACR4_NEW)
 	mkdir -p $(ACR4_NEW) $(ACR4_SRC)
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ACR4_NEW)/
+	cp -r $(SRC_DIR)/rtl $(SRC_DIR)/tb $(SRC_DIR)/model $(ACR4_NEW)/
 	for patch in $(ACR4_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ACR4_NEW) < $$patch; \

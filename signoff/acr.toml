@@ -37,11 +37,11 @@ scheme = "synchroniser"
 from = ["u_apb.req", "u_bist.done", "u_bridge.ack", "u_tap.bist_request"]
 reason = "four-phase request and acknowledge levels, each through a two-flop acr_sync"
 
-# The core reset releases the pclk side's core-ready status only through its synchronizer
+# The core reset releases the pclk and tck sides' core-ready status only through their synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_core.sync_stage2"]
-reason = "the core reset clears the core-ready synchronizer of the APB slave, which the slave reads after two pclk edges"
+reason = "the core reset reaches the APB slave and the TAP only through their core-ready synchronizers, which the raw rst_n clears at once and each side reads after two edges of its own clock"
 
 # Data held stable while a synchronized request or acknowledge takes it
 [[crossing]]
@@ -60,7 +60,7 @@ reason = "held by the bridge while its acknowledge is high, taken on the synchro
 scheme = "qualified"
 from = ["u_bist.fail"]
 to = ["u_tap.result"]
-reason = "fail bits held while done is high, taken into the TAP result on the synchronized done"
+reason = "fail bits held while done is high, taken into the TAP result on the synchronized done only while the TAP's core-ready status is high; a core reset, which clears done and the fail bits, clears that status at once through the raw rst_n"
 
 # APB word addresses: the two low address bits select no register
 [[allow]]

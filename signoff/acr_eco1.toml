@@ -1,4 +1,6 @@
 # gmunden-acr ECO 1: STATUS.LOST_k in metal only on the spares of release 1.1
+# Release 1.2's ECO level. Release 1.3 (level acr) has LOST_k in logic, so this level, its make
+# targets and its scripts run only at commit c8c7551 (README).
 include = "signoff/acr_eco1.limits.toml"
 design = "designs/acr_eco1.json"
 patience = 4
@@ -86,7 +88,7 @@ reason = "held by the bridge while its acknowledge is high, taken on the synchro
 scheme = "qualified"
 from = ["u_bist.fail"]
 to = ["u_tap.result"]
-reason = "fail bits held while done is high, taken into the TAP result on the synchronized done"
+reason = "fail bits held while done is high, taken into the TAP result on the synchronized done; in release 1.2 a core reset clears them while done may still be in the TAP's synchronizer, so a run can read as a pass (release 1.3 mends this at level acr)"
 
 # APB word addresses: the two low address bits select no register
 [[allow]]

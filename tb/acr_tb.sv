@@ -1472,9 +1472,34 @@ module acr_tb;
       end
   endtask
 
+  // Comb sign step at the rail
+  // With DELAY = 8 (a = 2, b = 0), y_1[2] = r[0] = (-32768, -32768) meets e[2] = (-1000, -1000), so
+  // h_1[2] = (65536, 0) and w_1[4] = (4096, 0) at MU_W = 12: W1 reads 0x0000_0010. A sign step
+  // that wraps at 17 bits gives 0x0000_FFF0.
+  task automatic comb_rail_check();
+    logic [31:0] rail [3] = '{32'h8000_8000, 32'hFC18_FC18, 32'hFC18_FC18};
+    bit accepted;
+    for (int k = 0; k < LANES; k++) begin
+      apb_write(lane_addr(k, OFF_DELAY), 32'd8);
+      apb_write(lane_addr(k, OFF_STEP), 32'h0000_0C0C);
+      apb_write(lane_addr(k, 8'h00), 32'h0000_0008);
+    end
+    for (int n = 0; n < 3; n++)
+      for (int k = 0; k < LANES; k++) send_sample(k, rail[n], n, SPACING, CHECK_ANY, '0, accepted);
+    drain_outputs();
+    for (int k = 0; k < LANES; k++) begin
+      apb_expect(lane_addr(k, 8'h50), '1, 32'h0000_0010, $sformatf("lane %0d W1 after a tap at the rail", k));
+      apb_expect(lane_addr(k, 8'h54), '1, 32'h0000_0000, $sformatf("lane %0d W2 after a tap at the rail", k));
+    end
+    note("the comb's sign step from a tap at (-32768, -32768) reaches +65536 on every lane");
+    core_reset_pulse(40.0);
+    #(APB_READY_NS);
+  endtask
+
   task automatic test_regs();
     logic [31:0] clamp_in [9] = '{32'd0, 32'd7, 32'd8, 32'd2725, 32'd4088, 32'd4089, 32'd4095, 32'hFFFF_F005, 32'hFFFF_FFFF};
     logic [11:0] unmapped [$] = '{12'h010, 12'h014, 12'h0FC, 12'h800};
+    comb_rail_check();
     check_reset_values();
 
     // read-write and read-only behaviour, distinct per lane

@@ -4,7 +4,7 @@
    // test cases
  
    task automatic load_case(string name);
--    string dir = {"build/eco1/src/tests/cases/", name, "/"};
+-    string dir = {"build/src/tests/cases/", name, "/"};
 +    string dir = {"build/acr4/src/tests/cases/", name, "/"};
      case_name = name;
      foreach (meta_mem[i]) meta_mem[i] = '1;
