@@ -128,6 +128,14 @@ this one run, so the run length for the block equals that of one macro plus
 the handover. On the TCK side, done passes two flops and the result is copied
 into MBIST_STATUS at the third rising TCK edge, which also drops the request.
 
+A core reset clears done and the fail bits at once, while a done edge may
+already be in the TAP's synchronizer. The TAP therefore also keeps a
+core-ready status of its own, which rst_n clears at once and which rises two
+TCK edges after the core's reset is released, as the APB slave does. A done
+edge seen while that status is low gives no result: the request stays, VALID
+stays 0, and the host shifts START = 0 before the next start. The copy can
+thus never take the cleared fail bits as a pass.
+
 The testbench confirms the count. Its bist_status run starts six BIST runs
 from idle lanes and offers every lane a sample at every edge until it takes
 one, and the sign-off step of run 023 (``signoff run signoff/acr.toml -j 6

@@ -347,9 +347,10 @@ Resets
        completes normally.
    * - trst_n
      - tck
-     - resets the TAP directly. Its release must meet recovery and removal
-       against tck like a TMS input (25 ns budget), and the controller
-       follows TMS from the first rising tck edge after it.
+     - resets the TAP directly. It must be asserted once after power-up,
+       before MBIST_CTRL or MBIST_STATUS is used. Its release must meet
+       recovery and removal against tck like a TMS input (25 ns budget), and
+       the controller follows TMS from the first rising tck edge after it.
 
 Each domain may be reset alone. The interface specification (section Reset
 behaviour) lists what each reset does to the other domains. rst_n and
@@ -585,8 +586,9 @@ and read through the TAP. The sequence below is the one that the testbench
 and the netlist BIST check use (the verification document, sections
 Top-level testbench and Checks on the final database and netlist).
 
-#. Reset the TAP with trst_n, or with five rising tck edges at TMS = 1, and
-   go to Run-Test/Idle with TMS = 0.
+#. Reset the TAP with trst_n, which is needed once after power-up, or later
+   with five rising tck edges at TMS = 1, and go to Run-Test/Idle with
+   TMS = 0.
 #. Load MBIST_CTRL (IR 0b1000). From Run-Test/Idle, TMS 1, 1, 0, 0 reaches
    Shift-IR. Shift the four bits LSB first with TMS = 1 on the last, then
    TMS 1, 0 returns through Update-IR to Run-Test/Idle. Capture-IR shifts
@@ -605,8 +607,9 @@ Top-level testbench and Checks on the final database and netlist).
 The tck side drops the request itself once the result has arrived. The
 result can also be read over APB in the shared BIST register (0x008).
 Shifting START = 0 stops a run, and so does trst_n. A stopped run never
-becomes valid. A rst_n during a run ends it without a result and leaves
-PENDING at 1, so the host shifts START = 0 before it starts again.
+becomes valid. A rst_n during a run, or after it but before the TAP has
+taken the result, ends it without a result and leaves PENDING at 1, so the
+host shifts START = 0 before it starts again.
 
 TAP
 ---

@@ -17,7 +17,7 @@ defaults to that configuration's values.
    :header-rows: 1
 
    * - Parameter
-     - Release 1.2
+     - Release 1.3
      - acr4
      - Meaning
    * - LANES
@@ -36,10 +36,12 @@ defaults to that configuration's values.
 Configurations
 ~~~~~~~~~~~~~~
 
-Release 1.2 is the released block with three lanes (flow variant lanes3),
-which is release 1.1 with ECO 1 in metal. The derivative acr4 has four lanes
-(flow variant lanes4). It is built from the RTL of release 1.2, ECO 1
-included, with only the parameter defaults above changed. Every register,
+Release 1.3 is the released block with three lanes (flow variant lanes3).
+Its RTL is release 1.1's with ECO 1's change (STATUS.LOST_k) and two mends,
+the comb's sign step at the rail and the BIST result under rst_n, and it is
+laid out anew. The derivative acr4 has four lanes (flow variant lanes4). It is
+built from the RTL of release 1.3 with only the parameter defaults above
+changed. Every register,
 field, timing and rule in this document applies to both configurations, and
 the figures that follow from the lane count are listed below. ID reads the
 same in both, so software tells them apart by CONFIG.LANES or by the part
@@ -49,7 +51,7 @@ number in IDCODE.
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
+     - Release 1.3
      - acr4
    * - CONFIG (0x004)
      - 0x0000_2803 (SCAN_CHAINS 0x28, LANES 3)
@@ -223,6 +225,8 @@ APB3
 
 The slave follows APB3. Every access has at least one wait state: the
 request crosses to the core clock and back, which takes about 6 pclk cycles.
+An access takes at most 10 wait states while clk is faster than twice pclk.
+A back-to-back access also waits for the previous acknowledge to fall.
 apb_pslverr is high, with apb_pready, when:
 
 * the address is not mapped (an unlisted offset, or a slice above LANES), or
@@ -270,7 +274,8 @@ Shared slice (0x000)
      - 0 BUSY, 1 DONE (last run completed the whole march), 2 ABORTED (last
        run was stopped), 3 FAIL (any macro failed in the last run), 31:16
        fail bits, one a macro (table below). DONE and ABORTED exclude each
-       other. After a stop the fail bits hold the operations made.
+       other, and both read 0 while BUSY is 1. After a stop the fail bits
+       hold the operations made.
    * - 0x0C
      - SCRATCH
      - RW
@@ -302,7 +307,7 @@ lane's bit m:
      - 31:28
      - 19:16
 
-In release 1.2 the bits of lane 3 read zero. For example, a run on acr4 that
+In release 1.3 the bits of lane 3 read zero. For example, a run on acr4 that
 completes with only macro 2 of lane 3 (line delay 2 even) failing leaves BIST
 at 0x4000_000A (DONE, FAIL and bit 30) and MBIST_STATUS at 20'h40005 (VALID,
 FAIL and bit 18).
@@ -329,7 +334,7 @@ Lane slice (0x100 + 0x100 k)
      - 0
      - 2:0 LOCK of tracker k (RO), 4 STOPPED (lane stopped for BIST, RO),
        8 OVERRUN (sticky, write 1 to clear), 14:12 LOST_k of tracker k
-       (sticky, write 1 to clear; ECO 1, release 1.2, see STATUS.LOST_k)
+       (sticky, write 1 to clear, see STATUS.LOST_k)
    * - 0x08
      - DELAY
      - RW
@@ -398,12 +403,12 @@ k runs from 0 to 2 for the trackers. Unlisted offsets are not mapped. Fields
 not listed read as zero and ignore writes. Signed fields read back
 sign-extended to the field's width only, so FREQ_k bits 31:24 read zero.
 
-STATUS.LOST_k (ECO 1)
-~~~~~~~~~~~~~~~~~~~~~
+STATUS.LOST_k
+~~~~~~~~~~~~~
 
-ECO 1 adds these bits in metal only to the design of release 1.1; release 1.2
-carries them, and acr4 has them in its RTL. Release 1.1 reads zero at STATUS
-bits 14:12 and ignores writes there. LOST_k (bit 12 + k, k = 0 to 2) tells
+These bits came with ECO 1, in metal on release 1.1's spare cells (release
+1.2), and are in the RTL of release 1.3 and acr4. Release 1.1 reads zero at
+STATUS bits 14:12 and ignores writes there. LOST_k (bit 12 + k, k = 0 to 2) tells
 software that tracker k lost lock at some time since LOST_k was last cleared,
 so that a poll of STATUS learns of a loss of lock between two reads. All
 times below are rising edges of clk in the lane's core register cycle, the
@@ -449,9 +454,9 @@ crosses to it and back as usual).
   Software should clear only the LOST bits that it read as 1, and read LOCK
   again after the clear.
 * The other bits of STATUS, and every other register, are unchanged by
-  ECO 1. ID, CONFIG and the TAP's IDCODE are constants in the base layers
-  and stay as release 1.1 has them, so software cannot tell release 1.2 from
-  1.1 through the block; the chip's own version register tells it.
+  ECO 1. ID, CONFIG and the TAP's IDCODE read as in release 1.1, so software
+  cannot tell releases 1.1, 1.2 and 1.3 apart through the block; the chip's
+  own version register tells it.
 
 TAP
 ---
@@ -459,14 +464,15 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0b0101. Test-Logic-Reset reached through TMS loads IDCODE into the
 instruction register and leaves the BIST request and status alone; only
-trst_n clears those. Update-IR and Update-DR act on the rising edge that
+trst_n clears those. trst_n must be asserted after power-up, before
+MBIST_CTRL or MBIST_STATUS is used. Update-IR and Update-DR act on the rising edge that
 leaves the state. TDO is updated at each rising edge of tck: while the controller
 is in Shift-IR or Shift-DR after that edge, it shows bit 0 of the selected
 register, and otherwise 0. A host that samples TDO just before each rising
 edge reads the registers LSB first as with any 1149.1 device.
 
 IDCODE has the 1149.1 layout. Bits 31:28 hold the version, 1, and bits
-27:12 the part number, 16'h0AC5 in release 1.2 and 16'h0AC4 in acr4. The
+27:12 the part number, 16'h0AC5 in release 1.3 and 16'h0AC4 in acr4. The
 manufacturer field (bits 11:1) is zero and bit 0 is 1.
 
 .. list-table::
@@ -523,10 +529,13 @@ valid. The lanes stop taking samples at most 10 clk cycles after the rising
 TCK edge that leaves Update-DR with START = 1, and a run takes 5,136 clk
 cycles (43.6 us) from that edge to done with the lanes idle, plus up to 17
 cycles for a frame in flight. Every lane is tested at once, so the figure is
-the same at three and four lanes.
+the same at three and four lanes. After START = 0 or trst_n stops a run, the
+lanes take samples again within 40 clk cycles.
 
 A rst_n during a run ends it without a result and leaves the tck side
-waiting: PENDING stays 1 and VALID 0. The host drops the request with
+waiting: PENDING stays 1 and VALID 0. The same holds for a rst_n after the
+run has ended, until the TAP has taken the result at the third rising TCK
+edge after done, even with TCK stopped in between. The host drops the request with
 START = 0 before it starts again. MBIST_STATUS reads zero after trst_n.
 
 Reset behaviour
@@ -540,9 +549,10 @@ Reset behaviour
    * - rst_n
      - Lanes, registers and BIST return to reset. fe_valid is ignored and
        eq_valid is low. APB accesses, pending or new, complete with PSLVERR
-       and no effect, for a rst_n pulse of any width. A BIST run in progress
-       ends without a result, and the TAP's request is not taken as a new
-       start after the reset.
+       and no effect, for a rst_n pulse of any width. A BIST run in
+       progress, or one whose result the TAP has not yet taken, ends without
+       a result, and the TAP's request is not taken as a new start after the
+       reset.
    * - preset_n
      - The APB slave returns to idle. An access in flight is dropped, and the
        core side returns to idle. Core registers keep their values.
@@ -581,7 +591,7 @@ Shared resources
      - Outcome
    * - APB write of 1 to STATUS.OVERRUN in the cycle a refused sample sets it
      - the flag stays set
-   * - APB write of 1 to STATUS.LOST_k in the cycle LOCK_k falls (ECO 1)
+   * - APB write of 1 to STATUS.LOST_k in the cycle LOCK_k falls
      - the flag stays set
    * - APB write to DELAY during traffic
      - applies from the next frame; that frame and the following ones read
@@ -589,7 +599,10 @@ Shared resources
    * - APB write to CTRL, STEP, LOCK_*, FREQ_k or GAIN_k while a frame is
        in flight
      - which sample first uses the new value is free; it is used from the
-       second frame after the write at the latest
+       second frame after the write at the latest. A frame that the write
+       meets may use the old value in its earlier steps and the new one in
+       later ones. Writes take effect in the order of their accesses. A write
+       made while no frame is in flight is used from the next sample on.
    * - APB read of AMP_k, PERR_k, W1, W2, STATUS or FILL during traffic
      - returns a value that the register held in one cycle of the access
    * - sample closer than 11 cycles to the last accepted one
@@ -603,8 +616,8 @@ Shared resources
        finished before the reset, never later with a stale acknowledge
    * - APB access overlapping preset_n
      - the master sees no completion; a write may or may not have taken
-       effect; the next access after release completes normally with its own
-       data
+       effect, and one that takes effect does so before the next access; the
+       next access after release completes normally with its own data
 
 Scan
 ----

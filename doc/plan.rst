@@ -195,7 +195,7 @@ section). The weights adapt by sign-error LMS:
 
 .. code-block:: text
 
-   h_i[n]     = csgn(e[n]) * conj(y_i[n])                       (exact, 17 bits)
+   h_i[n]     = csgn(e[n]) * conj(y_i[n])                       (exact, 18 bits)
    w_i[n+2]   = sat24(w_i[n+1] + floor(h_i[n] * 2^(8 - MU_W)))  (per component)
 
 and the products use ``hi16(w_i)``. With CTRL.COMB_EN = 0 both weights stay
@@ -272,7 +272,9 @@ and the RTL must agree on them bit for bit.
   4088, and every DELAY write marks the line delays empty, even one that
   writes the value already in use.
 * With COMB_EN = 0 the weights are zero, comb = 0 and W1 and W2 read zero,
-  while the line delays are still written and FILL still counts.
+  while the line delays are still written and FILL still counts. When COMB_EN
+  falls, comb[n] and comb[n+1], formed before frame n, the first to use
+  COMB_EN = 0, still enter e[n] and e[n+1].
 * A new D or a BIST clear before sample K keeps comb[K], comb[K+1] and the
   taps y_i[K] and y_i[K+1] formed before it, and the latter still drive the
   weight steps of frames K and K+1. The BIST clear sets the weight state to
@@ -285,7 +287,7 @@ and the RTL must agree on them bit for bit.
   request. A frame that starts in that same cycle keeps the old D, and the
   next frame applies the new one and marks the line delays empty. Several
   writes before a frame give one empty mark with the last value.
-* After the last sample N, W1 and W2 read w_i[N+1], AMP_k reads a_k[N],
+* After N samples, x[0] to x[N-1], W1 and W2 read w_i[N+1], AMP_k reads a_k[N],
   PERR_k reads pf_k[N], LOCK compares cnt_k[N] with the current LOCK_CNT, and
   FILL includes the last frame's writes.
 

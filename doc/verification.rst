@@ -112,7 +112,8 @@ scale, and the others still carry the exact arithmetic of the datapath.
        other lanes read 0.
    * - regs
      - nocarrier, saturate
-     - reset values, read-write and read-only fields, DELAY clamping,
+     - a comb tap at (-32768, -32768) on every lane (below), reset values,
+       read-write and read-only fields, DELAY clamping,
        unmapped addresses and lane slice 3, no lock without carriers, then the
        saturate case from reset
    * - bist_status
@@ -132,6 +133,17 @@ changed expected register, a missing case file, a stretched clock (watchdog)
 and an unknown run name. The LOCK_CNT, LOCK_AMP, per-lane OVERRUN and
 equal-resume checks were seen to fail on the mutants they were written for (next
 section).
+
+The regs run begins with the comb's sign step at the rail. Each lane gets
+DELAY = 8 (a = 2, b = 0), STEP = 0x0C0C and CTRL = 0x8, and then three
+samples 11 cycles apart, (-32768, -32768) and twice (-1000, -1000). In the
+frame of x[2], y_1 = r[0] = (-32768, -32768) meets e = (-1000, -1000), so the
+exact sign step is h_1 = (65536, 0) and W1 must read 0x0000_0010 (w_1 =
+(4096, 0) at MU_W = 12) and W2 zero. A step that wraps at 17 bits reads
+0x0000_FFF0. ``make comb-rail-demo`` builds the bench alone in Verilator on
+the sources without the mends, ECO 1's at three lanes and the same with the
+derivative's top at four, and requires the regs run to fail on lane 0's W1
+with 0x0000_FFF0.
 
 The bench keeps a queue of pending outputs per lane in an array of queues.
 Verilator 5.046 loses the other entries when push_back or delete(0) is
@@ -329,6 +341,47 @@ enables of pair_1 and first_1 (as 90 and 94) and the sine load of tracker 0
 counted as a survivor at four. ECO 1's level with the changed testbench gives
 the figures of run 030 (29 of 30, 17 of 20, 895 of 895 lines and 413 of 415
 branches).
+
+BIST result under a core reset
+------------------------------
+
+The sign-off testbench can't make a macro fail, so ``tb/bist_reset_tb.sv``, an
+Icarus bench of the RTL run by ``scripts/bist_reset.py``, does it with every
+macro's model given data bit 13 stuck at 0. Each case starts a run through the
+TAP (tck at 20 MHz), watches the BIST controller's done, and reads
+MBIST_STATUS at the end. The bench also checks that each reset landed where
+the case wants it, with done still high and the two stages of the TAP's done
+synchronizer as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - rst_n (200 ns)
+     - Must read
+   * - no_reset
+     - none
+     - the run's own result, VALID, FAIL and every fail bit
+   * - early
+     - 1 ns after done, before the first TCK edge
+     - PENDING alone
+   * - first_edge
+     - 10 ns after the first rising TCK edge after done
+     - the run's own result or PENDING alone, never anything else
+   * - second_edge
+     - 10 ns after the second edge
+     - the same
+   * - tck_stopped
+     - TCK stopped 10 ns after the first edge, rst_n 5 us later, TCK again
+       1 us after rst_n rises
+     - the same
+
+``make bist-reset`` runs the cases on the block's sources at three lanes and
+on the derivative's at four. The TAP takes no result after such a reset, so
+each of the three reset cases reads PENDING alone (0x00002). ``make
+bist-reset-demo`` runs them on the sources without the mends, where the three
+reset cases read 0x00001, a pass with no fail bit, at both lane counts. The
+demo passes only if exactly those three cases fail.
 
 Checks on the final database and netlist
 ----------------------------------------
@@ -656,11 +709,19 @@ Known weaknesses
 * No case saturates the PLL integrator I_k. Its clipping goes through the
   same function as the amplitudes, which the saturate case does clip, but
   the integrator path itself is not compared at the limit.
-* The memory BIST is only ever seen to pass. The macro models are
-  fault-free and the testbench reaches no fault into them, so the fail
-  bits, the FAIL flag and the result capture in the TAP only ever carry
-  zeros (mutant 9 of the draw with seed 2, mutant 31 of the draw with
-  seed 3).
+* The memory BIST is only ever seen to pass in the sign-off testbench. The
+  macro models are fault-free and that bench may reach no fault into them,
+  so there the fail bits, the FAIL flag and the result capture in the TAP
+  only ever carry zeros (mutant 9 of the draw with seed 2, mutant 31 of the
+  draw with seed 3). The own BIST benches (``make bist-reset`` and the
+  netlist BIST check) fail every macro or chosen ones, but the mutants are
+  not run against them.
+* A rst_n asserted within a few gate delays of the TCK edge that copies a
+  BIST result races the TAP's core-ready status against that edge. The
+  fail bits reach the TAP through the core's whole reset tree and a long
+  route, far later than the status, so the copy still sees the run's own
+  bits, but VALID and each fail bit may each take the old or the new value
+  at that one edge. No simulation covers this window.
 * Scan mode is not simulated, so the reset bypass in scan_mode = 1 is
   checked by neither the testbench nor the coverage (mutant 10 of the draw
   with seed 3).
