@@ -12,6 +12,13 @@ eco1-src), and flow/eco1.tcl makes the change on release 1.1's final
 database once its fingerprint matches the one recorded for the release
 (make eco1-start).
 
+Release 1.3 has LOST_k in its RTL and is laid out anew, so it needs no ECO.
+The ECO's layout targets (make eco1-synth, eco1-start and the stages after
+it, eco1-views, eco1-checks, eco1-signoff and eco1-demo) start from release
+1.1's database and sources, which the build no longer makes; they stay in the
+tree outside make signoff, make test and CI, and run at commit ``c8c7551``.
+The patches in eco/eco1 are still applied to every source copy.
+
 .. image:: eco1_routed.png
    :width: 300
    :alt: ECO 1 on the routed die: joined spares in red, changed nets in blue

@@ -408,10 +408,10 @@ STATUS.LOST_k
 
 These bits came with ECO 1, in metal on release 1.1's spare cells (release
 1.2), and are in the RTL of release 1.3 and acr4. Release 1.1 reads zero at
-STATUS bits 14:12 and ignores writes there. LOST_k (bit 12 + k, k = 0 to 2) tells
-software that tracker k lost lock at some time since LOST_k was last cleared,
-so that a poll of STATUS learns of a loss of lock between two reads. All
-times below are rising edges of clk in the lane's core register cycle, the
+STATUS bits 14:12 and ignores writes there. LOST_k (bit 12 + k, k = 0 to 2)
+tells software that tracker k lost lock at some time since LOST_k was last
+cleared, so that a poll of STATUS learns of a loss of lock between two reads.
+All times below are rising edges of clk in the lane's core register cycle, the
 cycle in which the lane's register slice takes the request (the APB access
 crosses to it and back as usual).
 
@@ -463,13 +463,13 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0b0101. Test-Logic-Reset reached through TMS loads IDCODE into the
-instruction register and leaves the BIST request and status alone; only
-trst_n clears those. trst_n must be asserted after power-up, before
-MBIST_CTRL or MBIST_STATUS is used. Update-IR and Update-DR act on the rising edge that
-leaves the state. TDO is updated at each rising edge of tck: while the controller
-is in Shift-IR or Shift-DR after that edge, it shows bit 0 of the selected
-register, and otherwise 0. A host that samples TDO just before each rising
-edge reads the registers LSB first as with any 1149.1 device.
+instruction register and leaves the BIST request and status alone; only trst_n
+clears those. trst_n must be asserted after power-up, before MBIST_CTRL or
+MBIST_STATUS is used. Update-IR and Update-DR act on the rising edge that
+leaves the state. TDO is updated at each rising edge of tck: while the
+controller is in Shift-IR or Shift-DR after that edge, it shows bit 0 of the
+selected register, and otherwise 0. A host that samples TDO just before each
+rising edge reads the registers LSB first as with any 1149.1 device.
 
 IDCODE has the 1149.1 layout. Bits 31:28 hold the version, 1, and bits
 27:12 the part number, 16'h0AC5 in release 1.3 and 16'h0AC4 in acr4. The
@@ -535,8 +535,8 @@ lanes take samples again within 40 clk cycles.
 A rst_n during a run ends it without a result and leaves the tck side
 waiting: PENDING stays 1 and VALID 0. The same holds for a rst_n after the
 run has ended, until the TAP has taken the result at the third rising TCK
-edge after done, even with TCK stopped in between. The host drops the request with
-START = 0 before it starts again. MBIST_STATUS reads zero after trst_n.
+edge after done, even with TCK stopped in between. The host drops the request
+with START = 0 before it starts again. MBIST_STATUS reads zero after trst_n.
 
 Reset behaviour
 ---------------
