@@ -334,12 +334,14 @@ With mutants and coverage (``signoff run signoff/acr4.toml --only
 lock,design,bench,mutants,coverage -j 4``) the four-lane level catches 29 of
 30 mutants and 17 of 20 in control logic, and reaches 100 % of lines (895 of
 895) and 99.5 % of branches (413 of 415), missing the same two scan_mode
-arms as the release. The survivors are the kinds argued equivalent in the
-section Mutants below: the odd read select of line delay 2 (as mutant 21), the load
-enables of pair_1 and first_1 (as 90 and 94) and the sine load of tracker 0
-(as 104). The read select mutant is set aside by rule at three lanes but
-counted as a survivor at four. ECO 1's level with the changed testbench gives
-the figures of run 030 (29 of 30, 17 of 20, 895 of 895 lines and 413 of 415
+arms as the release. ``make acr4-function`` gives the same figures on
+release 1.3's sources. The survivors there are the kinds argued
+equivalent in the section Mutants below: the CMAC's negative_b_i
+without reset (as mutant 19), the load enables of pair_1 and first_1 (as 90
+and 94) and the sine load of tracker 0 (as 104). The odd read select of line
+delay 2 (as 20) is set aside by rule at four lanes but counted as a survivor
+at three. ECO 1's level with the changed testbench gave the figures of run
+030 (29 of 30, 17 of 20, 895 of 895 lines and 413 of 415
 branches).
 
 BIST result under a core reset
@@ -471,8 +473,11 @@ We run the mutants with
 
 which draws 30 mutants over all modules and 20 more in control logic, with
 the default seed. Mutants proved equivalent by the command are replaced and
-not counted. The first column below is the testbench as it stood before the
-LOCK_CNT and OVERRUN checks were added, the second is the current one.
+not counted. The columns before and after are the release's sources, with
+the testbench as it stood before the LOCK_CNT and OVERRUN checks were added
+and with them. The draw follows the sources. The last column is the draw of
+``make test-function`` on release 1.3's sources, with the
+current testbench.
 
 .. list-table::
    :header-rows: 1
@@ -480,15 +485,24 @@ LOCK_CNT and OVERRUN checks were added, the second is the current one.
    * - Draw
      - Bar
      - Caught before
+     - Caught after
      - Caught now
    * - all
      - 26 of 30
      - 26 of 30
      - 28 of 30
+     - 27 of 30
    * - control
      - 14 of 20
      - 17 of 20
      - 17 of 20
+     - 17 of 20
+
+On the release's sources mutant 34 (write_status of lane 2's slice stuck at
+0) survived because only lane 1 overran, and 35 (lock_count bit 6 stuck at
+1 in ``lock_count != 0``) because no run wrote LOCK_CNT = 0. The overrun
+and workload runs now catch them. The survivors of the current draw are
+these.
 
 .. list-table:: Survivors of the default draw
    :header-rows: 1
@@ -496,21 +510,17 @@ LOCK_CNT and OVERRUN checks were added, the second is the current one.
    * - Id
      - Mutant
      - Outcome
-   * - 21
+   * - 19
+     - ``acr_cmac``: negative_b_i never reset, lane 1
+     - equivalent at the ports
+   * - 20
      - ``acr_comb``: valid_2a stuck at 1 in the odd read select of line
        delay 2 (read_odd_2), lane 0
      - equivalent at the ports
    * - 28
-     - ``acr_bist_engine``: the MARCH arm for stop or last_op never taken in
-       the logic of bist_ren, lane 2
-     - equivalent at the ports
-   * - 34
-     - ``acr_lane_regs``: write_status stuck at 0, lane 2
-     - caught by overrun
-   * - 35
-     - ``acr_tracker``: lock_count bit 6 stuck at 1 in ``lock_count != 0``,
-       lane 0
-     - caught by workload
+     - ``acr_bist_engine``: the MARCH arm never taken in the logic of
+       bist_ren, lane 2
+     - not caught, no BIST can fail in simulation
    * - 90
      - ``acr_comb``: frame_token[7] stuck at 1 as the load enable of pair_1,
        lane 0
@@ -524,19 +534,31 @@ LOCK_CNT and OVERRUN checks were added, the second is the current one.
        at 1, lane 2
      - equivalent at the ports
 
-Mutant 34 survived because only lane 1 overran, and 35 because no run wrote
-LOCK_CNT = 0. The five others change no output of ``acr_top`` under any
-input, for the reasons below. The command's proofs, which cut the macro
-instances out, reported a difference for 21 and 94 and no result for 28, 90
-and 104. The arguments below take the macros and the rest of the lane into
-account.
+Five of them change no output of ``acr_top`` under any input, for the
+reasons below. The command's proofs, which cut the macro instances out,
+gave no result for any of the six within their time limit. The arguments
+below take the macros and the rest of the lane into account.
 
 All five arguments use two facts of the sequencer. Frames start at least
 11 cycles apart, because a sample is only accepted when no token is in
 cycles 1 to 10. And reset clears every register involved at once, so a
 frame cut by rst_n leaves nothing behind.
 
-**21.** With the mutant, read_odd_2 is also raised when index_2 is odd and
+**19.** The CMAC's negative_b_i keeps its value through a core reset, while
+the other stage 1 registers clear. Counting the first clk edge after the
+release as edge 1, stage 2 takes at that edge the rows of a zero operand
+with the old digit signs. The increment in the next row cancels each
+negative row except row 7, whose increment is held in corner_re and
+corner_im, and these are cleared. Both parts therefore come out 2^14 low,
+so pll_proportional and pll_integral are wrong between edges 2 and 3 and
+product_i and product_q between edges 3 and 4. Stage 1 holds true digits
+from edge 1 on. The sums load only under stage controls taken from the
+frame tokens, which reset clears. A sample is accepted at edge 2 at the
+earliest, and a tracker reads the first product of its frame at the end
+of frame cycle 6 (edge 8) and the PLL terms later still, so the wrong terms
+are never read. The same holds for any value the register starts with.
+
+**20.** With the mutant, read_odd_2 is also raised when index_2 is odd and
 valid_2a is 0, so the odd macro of line delay 2 is read at a word the
 line delay does not hold (possibly never written). valid_2a = 0 implies
 valid_2b = 0, so first_2 and second_2 are both 0 in that frame and the tap
@@ -548,13 +570,21 @@ selected. The BIST engine compares only the words of its own reads. Only
 the macro's pins change, and the specification's rule that no unwritten word
 is read (section Frame schedule) is broken without any effect at the ports.
 
-**28.** The mutant leaves bist_ren at !next_write instead of 0 when the
-march ends or is stopped. bist_men is cleared in the same cycle and stays 0
-until the next run sets bist_men and clears bist_ren together, so the
-difference is only seen while bist_men is 0. The macro ignores its BIST
-pins while A_BIST_EN is low and makes no access through them while
-A_BIST_MEN is low, whatever A_BIST_REN is. The engine's read check is formed
-from ``bist_men && bist_ren``. No output changes.
+**28.** In the netlist that the command mutates, the select of this arm is
+the MARCH state itself, so bist_ren of lane 2 keeps the 0 that SETTLE_IN
+loads through the whole march. The march still writes every word of the
+four macros with the same backgrounds, but never reads them, and the
+engine forms no check. With fault-free macro models no read of the march
+can differ from its background, so lane 2's fail bits are 0 with or without
+the mutant. The missing reads leave each macro's A_DOUT at the last word
+the comb read from it rather than the march's last word. As for 20, the
+comb only takes a capture register's word in a frame that reads that macro,
+so no output changes. The mutant would show only with a faulty macro, which the
+testbench cannot reach through the ports (see Known weaknesses). The own
+BIST bench does reach one: a hand-made copy of the RTL with no read in any
+lane's march fails all five cases of ``scripts/bist_reset.py`` (controller
+fail bits 0000 at done, where 0fff is expected), but the command runs its
+mutants against the sign-off testbench alone, so 28 stays a survivor.
 
 **90 and 94.** first_1 and pair_1 (like single_1 and other_1) only matter
 in cycle 10 of a frame. There pair_1 weights the line delay 1
@@ -686,8 +716,10 @@ Coverage
 
    signoff run signoff/acr.toml --only coverage -j 4
 
-The twelve runs together reach 100 % of the RTL's lines (888 of 888) and
-99.5 % of its branches (411 of 413). The two branches not reached are the
+On release 1.3's sources (``make test-function``) the twelve runs together
+reach 100 % of the RTL's lines (895 of 895) and 99.5 % of its branches (413
+of 415). Release 1.1's sources gave 888 of 888 and 411 of 413. The two
+branches not reached are the
 scan_mode = 1 arms that bypass the reset synchronizers in ``acr_apb_slave``
 and ``acr_reset_sync``. The testbench holds scan_mode low, as in functional
 use. No coverage exclusions are configured.
@@ -704,7 +736,7 @@ Known weaknesses
   only its specify block drives, so a hand-made Verilator build with that
   file freezes the lanes. The sign-off command uses its own cell models.
 * A read of a line-delay word that has not been written is invisible at the
-  ports (mutant 21), so the testbench cannot check that no such read is
+  ports (mutant 20), so the testbench cannot check that no such read is
   issued. Only the SRAM pins show it.
 * No case saturates the PLL integrator I_k. Its clipping goes through the
   same function as the amplitudes, which the saturate case does clip, but
@@ -712,8 +744,9 @@ Known weaknesses
 * The memory BIST is only ever seen to pass in the sign-off testbench. The
   macro models are fault-free and that bench may reach no fault into them,
   so there the fail bits, the FAIL flag and the result capture in the TAP
-  only ever carry zeros (mutant 9 of the draw with seed 2, mutant 31 of the
-  draw with seed 3). The own BIST benches (``make bist-reset`` and the
+  only ever carry zeros, and a lane whose march never reads passes as well
+  (mutant 28 of the default draw, mutant 9 of the draw with seed 2, mutant 31
+  of the draw with seed 3). The own BIST benches (``make bist-reset`` and the
   netlist BIST check) fail every macro or chosen ones, but the mutants are
   not run against them.
 * A rst_n asserted within a few gate delays of the TCK edge that copies a
