@@ -42,8 +42,9 @@ $(SRC_DIR)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.py) $(SRC_PATCHES)
 	python3 $(SRC_DIR)/model/check_model.py
 	touch $@
 
-# The flow reads the copied RTL (flow/config.mk); a file whose content is unchanged keeps its date
-$(SRC_DIR)/rtl/%.sv: $(SRC_DIR)/applied
+# The flow reads the copied RTL by absolute path (flow/config.mk); a file whose content is
+# unchanged keeps its date
+$(ACR_ROOT)/$(SRC_DIR)/rtl/%.sv $(SRC_DIR)/rtl/%.sv: $(SRC_DIR)/applied
 	@test -f $@
 
 # Synthesis
