@@ -63,3 +63,8 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032-acr4-first-pass,4,global route,0.025,,-0.076,0,,,attempt 4: Metal3 adjustment 0.45 and allowed congestion during repair with the stage's last route checked for overflow; 1179 + 80 repair buffers; 67 min; antennas 0
 032-acr4-first-pass,4,detailed route (first pass),,,,0,0,,0 violations at iteration 18 in 47 min (peak 9.07 GB); 28 antenna nets before the antenna rounds; rounds fill ECO and GDS not finished in this record
 032-acr4-first-pass,4,detailed route (antenna rounds and fill),-0.343,-2.790,-0.086,0,0,,extracted at the start of the ECO stage; one antenna net left by the router's rounds (g_lane[3].u_lane/u_regs/request)
+033-release-1.3,3,placement,0.221,0.000,,,,2083194,release 1.3's sources (ECO 1's patch and the two mends) from synthesis at 82bf888; 70356 logic cells
+033-release-1.3,3,clock tree,0.295,0.000,0.008,,,2246897,1417 hold buffers
+033-release-1.3,3,global route,-0.137,-0.381,0.053,0,,,after repair; -0.757 before (TNS -134.39); 175 + 4 diodes; 32 jumpers
+033-release-1.3,3,detailed route,-0.061,,0.056,0,0,,flow extraction at the start of the ECO; 0 antenna nets after three rounds
+033-release-1.3,3,ECO,0.238,0.000,0.092,0,0,2283629,2 resized for setup; 21 buffers for slew and fanout; 142 hold buffers; 176 nets rerouted

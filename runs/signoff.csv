@@ -1,20 +1,20 @@
 name,figure,value
 acr,bench_cycles_per_sample,11
 acr,bench_latency_cycles,4
-acr,cell_area_um2,1.32317e+06
+acr,cell_area_um2,1.32699e+06
 acr,core_area_um2,3.87025e+06
 acr,die_area_um2,4.11546e+06
-acr,excepted_endpoints,15208
-acr,exceptions,26
-acr,hold_slack_ns,0.089838
+acr,excepted_endpoints,15268
+acr,exceptions,28
+acr,hold_slack_ns,0.095299
 acr,latency_spread_cycles,0
 acr,max_delays_ns,118.48
 acr,period_ns,8.4796
-acr,power_mw,118.986
-acr,setup_slack_ns,0.167526
-acr,synth_cells,75971
-acr,timed_endpoints,69955
-acr,wire_length_um,5.37397e+06
+acr,power_mw,119.737
+acr,setup_slack_ns,0.238128
+acr,synth_cells,75465
+acr,timed_endpoints,70161
+acr,wire_length_um,5.40529e+06
 acr_eco1,bench_cycles_per_sample,11
 acr_eco1,bench_latency_cycles,4
 acr_eco1,cell_area_um2,1.32317e+06
