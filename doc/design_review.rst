@@ -463,7 +463,8 @@ runs are named by their ``+test`` argument.
      - Patches of the model and the testbench in eco/eco1, the bench written from the
        interface specification by someone other than the author of the RTL patch; the
        new tests go into existing runs, since the bench has its twelve.
-     - acr_eco1 bench, coverage and mutants (make eco1-function, in make test)
+     - acr_eco1 bench, coverage and mutants (make eco1-function, in make test up to commit
+       c8c7551); release 1.3's bench carries the same tests (make test-function)
    * - DR-38
      - The ECO's start check needs a fingerprint file that did not exist yet, so the
        flow could not start.

@@ -7,21 +7,27 @@ a Liberty timing model and an SDC for each mode. This page gives what the chip
 has to provide around the block and how to use the views. Port and register
 behaviour is in the interface specification.
 
-The figures on this page come from run 023, one whole ``make signoff`` of
-commit ``8d86426`` from a clean clone (``build/acr/lanes3`` of that clone,
-``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``), and each
-names the command that made it. The views and their checks under Views were
-made in the same run (``make views`` and ``make check-views`` within ``make
-signoff``). The sign-off step of that ``make signoff`` passes every check
-that applies, drc included (see the tapeout checklist). A figure that run
-023 did not measure names its own run.
+The figures on this page are of release 1.3 and come from run 033, which
+built it from synthesis on a new machine with an empty build folder: ``make
+gds`` and then ``make signoff SIGNOFF_WHOLE="signoff run signoff/acr.toml -j 6
+--record"`` of commit ``82bf888`` at NUM_CORES 12 (``build/acr/lanes3``,
+``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``). Later
+commits changed documents, CI and one make rule, so the design files are the
+same. Each figure names the command that made it.
+The views and their checks under Views were made in the same run (``make
+views`` and ``make check-views`` within ``make signoff``). The sign-off step
+of that ``make signoff`` passes every check that applies, drc included (see
+the tapeout checklist). A figure that run 033 did not measure names its own
+run. The final database is fingerprinted in eco/mend/release-1.3.fingerprint.
 
-Run 023's GDS has the layout changes made after run 019. Its TopMetal fill
-keeps 3.0 um from the block's edge under a no-fill marker (DR-28, see Power),
-its SRAM pairs stand 3.36 um apart (DR-34, see Outline and pins), and global
-route places each SRAM input's antenna diode on the free row sites nearest
-its pin (DR-35). From run 023 on, the ECO also repairs the output ports' hold
-with 0.15 ns more margin (DR-36, see Views).
+Release 1.3 is laid out by the same flow as release 1.1 (run 023), with the
+layout changes made after run 019. Its TopMetal fill keeps 3.0 um from the
+block's edge under a no-fill marker (DR-28, see Power), its SRAM pairs stand
+3.36 um apart (DR-34, see Outline and pins), global route places each SRAM
+input's antenna diode on the free row sites nearest its pin (DR-35), and the
+ECO repairs the output ports' hold with 0.15 ns more margin (DR-36, see
+Views). Its sources and what they change for the chip are in the section
+Release 1.3 beside release 1.2.
 
 Outline and pins
 ----------------
@@ -78,15 +84,17 @@ twelve SRAMs stand in one column at the east side of the core, two per row
 and two rows per lane, with the lane's channel between the rows. The two
 macros of a row stand 3.36 um (seven sites) apart, so the column is 836.64 um
 wide. The even macros run from x 847.68 to 1264.32 um and the odd ones from
-x 1267.68 to 1684.32 um (macro placement log of run 023). Abutted, the
-macros' own layouts break the kit's M1.b rule along the shared edge (DR-34).
+x 1267.68 to 1684.32 um (macro placement log of run 033, as in run 023).
+Abutted, the macros' own layouts break the kit's M1.b rule along the shared
+edge (DR-34).
 The sign-off's DRC reads the macros' NWell and nBuLay without their ties, so
 at 0.96 um it found NBL.c, NBL.d and NW.b1 markers in the gaps, where NBL.c
 asks 3.2 um. In runs 018 and 019 the pairs abutted and the even macros
 started at x 851.04 um, and in runs 020 to 022 they stood 0.96 um apart with
 the even macros from x 850.08 um. The die, the core, the odd macros and the
-rows are the same in all of these runs, and every pin of the run 023 LEF lies
-where the run 022 LEF has it.
+rows are the same in all of these runs and in run 033. Release 1.1's LEF was
+not at hand to compare pin by pin with run 033's. Both come from the same
+floorplan script, and run 033's LEF has the outline and the pins given above.
 
 .. list-table::
    :header-rows: 1
@@ -119,14 +127,14 @@ layer even where only a higher layer joins it to the pin, so the values can
 only overstate the area. Two inputs (apb_paddr[0] and apb_paddr[1]) drive
 nothing, have no wire and carry no area.
 
-In the LEF of run 023, 368 pins carry partial areas (2,246 layer values),
-and the largest is 222.04 um2 of Metal4 on clk (``make check-views``). Take
-tck as an example. In run 023's LEF its net has 165.49 um2 of metal inside
-the block, 140.78 um2 of it on Metal4, on 1.4508 um2 of gate (203.48 um2 and
-166.70 um2 in runs 020 and 022, 172.03 um2 and 156.04 um2 on the run 018 and
-019 databases). That is a ratio of 114.1 against the kit's cumulative limit
-of 200, so a chip wire on tck can add only about 125 um2 of metal, or 623 um
-of Metal4 at its minimum width of 0.2 um.
+In the LEF of run 033, 368 pins carry partial areas (2,230 layer values), and
+the largest is 221.92 um2 of Metal4 on clk (``make check-views``). Take tck as
+an example. In run 033's LEF its net has 120.84 um2 of metal inside the block,
+105.37 um2 of it on Metal4, on 1.4508 um2 of gate (165.49 um2 in run 023,
+203.48 um2 and 166.70 um2 in runs 020 and 022, 172.03 um2 and 156.04 um2 on
+the run 018 and 019 databases). That is a ratio of 83.3 against the kit's
+cumulative limit of 200, so a chip wire on tck can add only about 169 um2 of
+metal, or 846 um of Metal4 at its minimum width of 0.2 um.
 
 The OpenROAD build of the flow reads the partial areas but leaves them out of
 its ratios. With a LEF of the run 018 database placed as a macro in a dummy
@@ -170,7 +178,7 @@ pairs, one pair at 1/6, 1/2 and 5/6 of the width.
 The chip's TopMetal2 straps must land on all twelve pins. Each landing column
 is a strap pair widened by 3.0 um on either side and runs the full height of
 the block. The block fills TopMetal2 everywhere outside the columns grown by
-2.0 um and at least 3.0 um inside its edge. The GDS fill of run 023
+2.0 um and at least 3.0 um inside its edge. The GDS fill of run 033
 (``7_2_fill.log`` of ``make gds``) kept its TopMetal2 fill out of x 267.76 to
 303.76 um, 839.28 to 875.28 um and 1410.80 to 1446.80 um, around the columns
 of the table. That fill is part of the block as signed off, and the chip must
@@ -182,9 +190,10 @@ columns and reach 1.0 um into each column, so the openings in the table are
 (checked by ``make check-views``, below), so a chip wire anywhere in an
 opening, even one along the obstruction edge, is 3.0 um from the fill as
 TM2Fil.c requires. The GDS of run 014 was the first one filled with the
-columns kept open, and those of runs 018 to 020, 022 and 023 are filled the
-same way (33,775 TopMetal2 fill shapes in the fill log of run 023). Earlier GDS
-files were filled before, and their TopMetal2 fill crosses the columns.
+columns kept open, and those of runs 018 to 020, 022, 023 and 033 are filled
+the same way (33,775 TopMetal2 fill shapes in the fill log of run 033, as in
+run 023). Earlier GDS files were filled before, and their TopMetal2 fill
+crosses the columns.
 
 Inside an opening a strap keeps 2.0 um from the obstruction, which leaves
 26 um from the outer edge of the VDD pin to the outer edge of the VSS pin
@@ -208,10 +217,11 @@ at the supply. A 10 um TopMetal2 strap over the block's 2400.30 um height is
 column would add tens of millivolts, several times the block's own drop.
 
 The markers and the 3.0 um edge described next are made by the flow from
-commit ``f3aabb9`` on, and the GDS of runs 020, 022 and 023 has them. The GDS
-of runs 018 and 019 predates them. Its TopMetal1 and TopMetal2 fill lies 2.0 um
-inside the edge and it carries no marker, so with that GDS the chip's fill
-must keep 1.0 um outside the block's edge and out of the landing columns.
+commit ``f3aabb9`` on, and the GDS of runs 020, 022, 023 and 033 has them.
+The GDS of runs 018 and 019 predates them. Its TopMetal1 and TopMetal2 fill
+lies 2.0 um inside the edge and it carries no marker, so with that GDS the
+chip's fill must keep 1.0 um outside the block's edge and out of the landing
+columns.
 
 The block's GDS is marked no-fill on TopMetal1 (126/23) and TopMetal2
 (134/23) over its whole outline, the landing columns included, and its own
@@ -221,7 +231,7 @@ right up to the block's edge, but must not enter the outline. The kit's
 TopMetal filler leaves the marked outline out, so it can be run over the
 whole chip, before or after the straps are drawn, and the columns stay free
 for them. A filler that does not read the markers must be kept out of the
-outline by other means. In the GDS fill of run 023 (``7_2_fill.log`` of
+outline by other means. In the GDS fill of run 033 (``7_2_fill.log`` of
 ``make gds``), the nearest TopMetal1 and TopMetal2 fill lies 3.00 um inside
 the edge, and ``make check-views`` finds both no-fill layers over the whole
 outline with 0.00 um2 of it left unmarked (see Views).
@@ -238,16 +248,17 @@ The LEF's TopMetal1 obstruction is cut back from each supply pin by the
 it.
 
 The block's static IR drop was measured with these twelve pins as the only
-sources. On the run 023 database it is 0.761% of the supply (9.13 mV on VDD)
-for full-load traffic at 118.99 mW, with VSS at 0.562% (6.74 mV), and 0.553%
-(6.63 mV on VDD, 0.473% on VSS) for the all-macro BIST workload at
-104.64 mW, both with the SRAM access energy counted (``python3
-scripts/power_workloads.py`` in run 023). The sign-off step of the same
-``make signoff`` (``signoff run signoff/acr.toml -j 6 --record --out
-build/signoff/acr``) gives the same traffic figures. Both workloads are at
-the measured load, against the specification's 1.6% limit (section Power
-grid and IR drop). The chip's own drop down to the pins adds to them. The
-SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
+sources. On the run 033 database it is 0.981% of the supply (11.77 mV on
+VDD) for full-load traffic at 119.74 mW, with VSS at 0.586% (7.03 mV), and
+0.794% (9.52 mV on VDD, 0.492% on VSS) for the all-macro BIST workload at
+105.69 mW, both with the SRAM access energy counted (``python3
+scripts/power_workloads.py`` in run 033). In both workloads the largest drop
+on VDD is at the clk buffer delaybuf_60_clk (831.6, 1501.17 um). The sign-off
+step of the same ``make signoff`` (``signoff run signoff/acr.toml -j 6
+--record --out build/signoff/acr``) gives the same traffic figures. Both
+workloads are at the measured load, against the specification's 1.6% limit
+(section Power grid and IR drop). The chip's own drop down to the pins adds
+to them. The SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
 
 Clocks
 ------
@@ -271,7 +282,7 @@ Each clock has one tree from its north pin. The chip balances its own clocks
 against the block's port registers, so the table gives the insertion delay
 from each clock pin to the clock pins of the registers that capture from or
 launch to the block's ports. It was made by ``make port-clocks`` within
-``make signoff`` in run 023 (``scripts/port_clocks.tcl`` on its
+``make signoff`` in run 033 (``scripts/port_clocks.tcl`` on its
 ``final.odb`` with ``final_slow.spef`` and ``final_fast.spef``, func
 constraints, without derates, logs ``views/logs/port_clocks_slow.log`` and
 ``port_clocks_fast.log``). The count starts at the first pin the clock pin
@@ -290,39 +301,40 @@ and SPEF).
    * - clk
      - fe_*
      - 99
-     - 2.145 to 2.441 (0.296)
-     - 0.916 to 1.045 (0.129)
+     - 2.246 to 2.409 (0.163)
+     - 0.958 to 1.034 (0.076)
    * - clk
      - eq_*
      - 99
-     - 2.257 to 2.825 (0.568)
-     - 0.964 to 1.232 (0.269)
+     - 2.209 to 2.699 (0.489)
+     - 0.950 to 1.178 (0.229)
    * - clk
      - both
      - 198
-     - 2.145 to 2.825 (0.681)
-     - 0.916 to 1.232 (0.316)
+     - 2.209 to 2.699 (0.489)
+     - 0.950 to 1.178 (0.229)
    * - pclk
      - apb_*
      - 79
-     - 0.472 to 0.493 (0.021)
-     - 0.192 to 0.205 (0.013)
+     - 0.439 to 0.476 (0.037)
+     - 0.182 to 0.198 (0.016)
    * - tck
      - tap_*
      - 9
-     - 0.498 to 0.504 (0.005)
-     - 0.202 to 0.206 (0.005)
+     - 0.575 to 0.721 (0.146)
+     - 0.245 to 0.303 (0.059)
 
 The clk figures are large because the clk tree spans the die. A front-end
 register such as ``g_lane[0].u_lane/u_seq/sample_i[0]`` sits 18 buffer stages
 from the pin in run 014: a wire buffer at the pin, four delay buffers at the
 root and then 13 levels of the tree (traced in OpenROAD on its final
-database). The eq_* registers spread over 0.568 ns at slow in run 023, against
-0.694 ns in run 022, 0.661 ns in run 020, 0.539 ns in run 019, 0.489 ns in
-run 018, 0.634 ns in run 014 and 0.230 ns on the run 011 database. The timing models carry the whole
-tree as their clock arcs (min_clock_tree_path and max_clock_tree_path), so
-chip-level timing with the models needs propagated clocks. With ideal clocks OpenSTA subtracts the
-block's tree from the capture edge.
+database). The eq_* registers spread over 0.489 ns at slow in run 033,
+against 0.568 ns in run 023, 0.694 ns in run 022, 0.661 ns in run 020,
+0.539 ns in run 019, 0.489 ns in run 018, 0.634 ns in run 014 and 0.230 ns
+on the run 011 database. The timing models carry the whole tree as their
+clock arcs (min_clock_tree_path and max_clock_tree_path), so chip-level
+timing with the models needs propagated clocks. With ideal clocks OpenSTA
+subtracts the block's tree from the capture edge.
 
 Resets
 ------
@@ -468,9 +480,9 @@ load set after the SPEF is timed wrongly until the SPEF is read again.
 
 ``make check-views`` reads every SDC back alone in OpenSTA (``sta``) with the
 netlist and its corner's SPEF and requires the worst setup and hold of the
-flow's session to 1 ps. On the run 023 database all nine agree
-(``views/logs/check_sdc_MODE_CORNER.log`` of ``make check-views`` within
-``make signoff``):
+flow's session to 1 ps, neither of them negative. On the run 033 database
+all nine agree (``views/logs/check_sdc_MODE_CORNER.log`` of ``make
+check-views`` within ``make signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -480,22 +492,22 @@ flow's session to 1 ps. On the run 023 database all nine agree
      - Typical setup / hold, ns
      - Fast setup / hold, ns
    * - func
-     - 0.1675 / 0.2521
-     - 2.6251 / 0.1653
-     - 3.1083 / 0.0630
+     - 0.2381 / 0.2891
+     - 2.5333 / 0.1822
+     - 3.1185 / 0.1018
    * - bist
-     - 0.1675 / 0.2521
-     - 2.6251 / 0.1653
-     - 3.1083 / 0.0630
+     - 0.2381 / 0.2891
+     - 2.5333 / 0.1822
+     - 3.1185 / 0.1018
    * - shift
-     - 13.5824 / 0.2523
-     - 16.0036 / 0.1653
-     - 17.4745 / 0.0630
+     - 13.6976 / 0.2892
+     - 16.0749 / 0.1822
+     - 17.4376 / 0.1018
 
 These are the views' own figures with the final stage's parasitics. The
 sign-off step of the same ``make signoff`` (``signoff run signoff/acr.toml
 -j 6 --record --out build/signoff/acr``) extracted its parasitics afresh and
-reported setup +0.168 ns and hold +0.090 ns.
+reported setup +0.238 ns and hold +0.095 ns.
 
 In run 022 the views read hold -0.0172 ns at fast in every mode, on lane 1's
 eq_* outputs, while the flow and the sign-off read +0.072 ns there. The view
@@ -505,17 +517,16 @@ corner's own mean clock arrival, and at fast that register was clocked
 loaded. The ECO now repairs the hold of the output ports (eq_*, apb_prdata,
 apb_pready, apb_pslverr and tap_tdo) with PORT_HOLD_MARGIN, 0.15 ns more
 than the other endpoints (design review DR-36). The outputs have several
-nanoseconds of setup budget, so the margin costs nothing there. In run 023
-the views read +0.0630 ns at fast in every mode. Note that ``make
-check-views`` only requires the view SDCs to give the flow's figure, and it
-would pass a negative hold as well.
+nanoseconds of setup budget, so the margin costs nothing there. In run 033
+the views read +0.1018 ns at fast in every mode. From commit ``7a29056`` on,
+``make check-views`` also fails a view SDC whose setup or hold is negative.
 
 The same target compares each timing model with OpenSTA on the netlist and
 SPEF of its corner, at every fe_*, eq_*, apb_* and tap_* port: setup and hold
 at the inputs and the late clock-to-output at the outputs, with the model in a
 wrapper at the SDC's 10 fF load and the netlist without derates, because the
 model writer sets derates aside. A model arc may differ by 2% of the figure or
-20 ps, whichever is larger. On the run 023 views all 426 arcs agree at every
+20 ps, whichever is larger. On the run 033 views all 426 arcs agree at every
 corner, the largest difference being 0.8 ps of clock-to-output (slow and
 typical, with 0.7 ps at fast) and 0.1 ps of setup and hold at each
 corner (``views/logs/check_model_CORNER.log``). On
@@ -555,27 +566,28 @@ defaults to ``$(STAGE_DIR)/final.gds``, the GDS that ``make views`` copies.
 No TopMetal2 fill or drawn TopMetal2 may lie inside an opening or within
 3.0 um of it (TM2Fil.c), because a chip wire may run right along the
 obstruction edge. The fill keeps 5.0 um from each pin pair, 3.0 um beyond the
-openings, and this part passes on the run 023 GDS, whose nearest fill lies
+openings, and this part passes on the run 033 GDS, whose nearest fill lies
 5.10 um from an opening. It failed on the GDS of run 011, which was filled
 before the columns existed, with 875 fill shapes at each opening. The check
 also requires TopMetal1 and TopMetal2 fill to keep 3.0 um from the die edge,
 TopMetal1 and TopMetal2 no-fill over the whole outline, and TopMetal2 no-fill
 over each opening and 3.0 um either side.
-These three parts came with commit ``f3aabb9``, and the run 023 GDS passes
+These three parts came with commit ``f3aabb9``, and the run 033 GDS passes
 them all (``views/logs/check_gds.log``). Its nearest TopMetal1 and TopMetal2
 fill lies 3.00 um inside the edge, and its no-fill leaves 0.00 um2 unmarked
 over the outline and over each opening. The GDS of runs 018 and 019
 predates them, and the run 018 GDS fails them.
 
 ``make check-views-demo`` shows each check failing on a bad input: the SDC
-with the clk period at 8.2796 ns, the slow model with one setup arc of fe_i[0]
-changed, a LEF with TopMetal2 blocked over the columns, a LEF whose openings
+with the clk period at 8.2796 ns, the SDC with 7.4796 ns, whose setup is
+negative, the slow model with one setup arc of fe_i[0] changed, a LEF with
+TopMetal2 blocked over the columns, a LEF whose openings
 are as wide as the columns, a LEF with TopMetal1 blocked over the supply pins,
 a LEF with one pin moved to Metal4, a LEF with one gate area changed, a LEF
 with one partial area changed and one with a pin's partial areas left out,
 copies of the GDS with one fill square in the first opening, 2.0 um west of
 it and 2.0 um inside the die edge, and copies without the TopMetal2 no-fill
-over a column and without the TopMetal1 no-fill. In run 023 every bad input
+over a column and without the TopMetal1 no-fill. In run 033 every bad input
 failed as expected.
 
 Memory BIST
@@ -623,42 +635,43 @@ Shift-DR, so a host that samples it just before each rising edge reads every
 register LSB first. Test-Logic-Reset through TMS leaves the BIST request and
 status alone, and only trst_n clears them.
 
-ECO 1 (release 1.2)
--------------------
+Release 1.3 beside release 1.2
+------------------------------
 
-ECO 1 adds the sticky loss-of-lock bits LOST_k to each lane's STATUS
-register, at bits 14:12 (interface specification, section STATUS.LOST_k),
-in metal only on release 1.1's spare cells (doc/eco1.rst). Until its
-sign-off passes, release 1.1 stays the signed-off design; the README says
-which release is signed off. The figures below come from run 029
-(runs/029-make-alone), one ``make signoff`` of commit ``3e5e312`` from a
-clean clone that passed both levels by itself, unless a line names another
-run. Its ECO database is the same as runs 027's and 028's, and
-eco/eco1/release-1.2.fingerprint records it (a hash of the final DEF from
-DIEAREA on and of the GDS geometry), as release-1.1.fingerprint records
-the start.
+Release 1.3 replaces release 1.2, which was release 1.1 (run 023) with ECO 1
+in metal on its spare cells (runs 028 to 030). Its sources are the locked RTL
+with ECO 1's change and two mends, and it is laid out anew from synthesis.
+Release 1.2's figures stay in the tapeout checklist, section ECO 1 beside
+release 1.1.
 
 What changes for the chip:
 
-* Masks. Metal1 to Metal5 and Via1 to Via4 change; every base layer,
-  TopVia1, TopMetal1, TopVia2 and TopMetal2 are as release 1.1's, shape for
-  shape (``make eco1-masks``). Every cell keeps its place and orientation.
+* Masks. Every layer changes, since the block is placed and routed again.
+  The outline, the core and the macro positions are those of release 1.1,
+  and the pins come from the same floorplan script (section Outline and
+  pins). The supply pins and the landing columns lie where release 1.1 has
+  them.
 * Registers. STATUS of each lane reads LOST_0 to LOST_2 at bits 12 to 14,
-  written 1 to clear; release 1.1 reads them as 0. ID, CONFIG and IDCODE are
-  unchanged, so the chip's own version register must tell the releases
-  apart (DR-48).
-* Views that change: the GDS, the netlist, the SPEF of each corner, the
-  Liberty model of each corner (every arc value within 0.12 ns of release
-  1.1's, the largest scan_out[20]'s clock-to-output at the slow corner), the SDC of each
-  mode at the slow corner, whose reference register (the one nearest the
-  mean clock arrival) is another register than release 1.1's, and the scan chain list, where
-  chains 1, 21 and 35 grow from 194 to 200 flops.
-* Views that do not change, byte for byte: the LEF (outline, pins, their
-  antenna areas and the obstructions) and the SDCs of the typical and fast
-  corners.
-* Ports, supply pins, landing columns and power figures: as release 1.1's.
-  Power on the sign-off workload is 119.14 mW in run 029 (release 118.99),
-  within the grid's 120 mW.
-
-The ECO's views are in ``build/eco1/views``, written by ``make eco1-views``
-in the same way as the release's.
+  written 1 to clear, as in release 1.2 (interface specification, section
+  STATUS.LOST_k). The comb's weight step is exact in 18 bits, so W1 and W2
+  now step the right way when both of its terms are at the rail. Where
+  release 1.2 wrapped and read W1 as 0x0000_FFF0, release 1.3 reads
+  0x0000_0010 (verification document, section Top-level testbench, the regs
+  run). ID, CONFIG and IDCODE read as before, so the chip's own version
+  register must tell the releases apart (DR-48).
+* BIST. A rst_n after a run has ended but before the TAP has taken its
+  result now leaves MBIST_STATUS with PENDING at 1 and no result, as a rst_n
+  during a run does, so the host shifts START = 0 before it starts again
+  (section Memory BIST). Release 1.2 could take the fail bits that the reset
+  had cleared and report a failing run as a pass. trst_n must be asserted
+  once after power-up, before MBIST_CTRL or MBIST_STATUS is used (section
+  Resets), which the notes of release 1.2 did not say.
+* Views. All of them are new: the GDS, the LEF, the netlist, the SPEF,
+  Liberty model and SDCs of each corner, and the scan chain list, which holds
+  7,387 flops on its 40 chains. The LEF keeps the outline, the supply pins
+  and the obstructions, its signal pins come from the same floorplan script,
+  and the antenna areas of the pins change (section Outline and pins).
+* Timing, power and drop. Run 033 measured them afresh (sections Power,
+  Clocks and Views). The sign-off's setup and hold margins are larger than
+  release 1.2's, and the traffic power and its static drop are higher, within
+  the grid's 120 mW and the 1.6% limit.
