@@ -14,11 +14,9 @@ folder, from synthesis to the filled GDS and the views. Later commits changed
 documents, CI and one make rule, so the design files are the same. ``make
 signoff`` starts its sign-off step and the kit's whole deck in the background
 as soon as the views are written, and runs the other own checks beside them.
-Power on both workloads and every own check up to ``make port-clocks`` passed,
-and their 34 demonstrations failed their bad inputs as expected. ``make
-check-drc-kit`` and ``make check-drc-kit-demo`` had not ended when these
-figures were taken, so the kit's whole deck with the SRAM layouts is not yet
-measured in run 033. The sign-off step ended::
+Power on both workloads and every own check passed, ``make check-drc-kit``
+among them, and their demonstrations failed their bad inputs as expected.
+The make ended at 17:58 with exit status 0. The sign-off step ended::
 
    SIGNOFF PASS acr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -227,15 +225,16 @@ Antenna, DRC and LVS
      - no violation of the kit's whole deck on the filled GDS with the
        macros' own layouts, where only the kit's metal1_pin_Offgrid markers
        inside the macros may stand
-     - not yet measured in run 033, whose check had not ended when these
-       figures were taken. Abutted as in runs 018 and 019, the pairs gave
-       1,206 M1.b markers along their shared edges (run 018's stream, main
-       rules).
+     - 39 tables of the kit's deck completed, with only the 6,144
+       metal1_pin_Offgrid markers inside the macros' layouts. Abutted as in
+       runs 018 and 019, the pairs gave 1,206 M1.b markers along their
+       shared edges (run 018's stream, main rules).
      - ``make check-drc-kit`` (``scripts/drc_kit.py``)
      - 033
-     - open. The check runs beside the sign-off and the other own checks.
-       In run 023 ``make check-drc-kit-demo`` failed an abutted pair of the
-       kit's layouts (201 M1.b) and a GDS cut short.
+     - met. The check ran beside the sign-off and the other own checks and
+       ended at 17:54. ``make check-drc-kit-demo`` failed an abutted pair of
+       the kit's layouts (201 M1.b), a GDS cut short and a table that
+       crashed twice, and passed a table that crashed once on its retry.
    * - GDS against the database
      - the GDS that DRC and LVS read is the final database's
      - 0 shapes of the database missing from the GDS, 0 cells differing
