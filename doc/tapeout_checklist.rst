@@ -20,6 +20,10 @@ The make ended at 17:58 with exit status 0. The sign-off step ended::
 
    SIGNOFF PASS acr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+``make signoff-release`` (``signoff run signoff/acr.toml -j 6 --release``) on
+the same build then ended ``SIGNOFF PASS acr: 30 passed``, the figures
+recorded by the make included.
+
 The figures below come from run 033 unless a row names another run. The
 final database is fingerprinted in eco/mend/release-1.3.fingerprint.
 

@@ -68,3 +68,4 @@ run,lanes,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033-release-1.3,3,global route,-0.137,-0.381,0.053,0,,,after repair; -0.757 before (TNS -134.39); 175 + 4 diodes; 32 jumpers
 033-release-1.3,3,detailed route,-0.061,,0.056,0,0,,flow extraction at the start of the ECO; 0 antenna nets after three rounds
 033-release-1.3,3,ECO,0.238,0.000,0.092,0,0,2283629,2 resized for setup; 21 buffers for slew and fanout; 142 hold buffers; 176 nets rerouted
+033-release-1.3,3,sign-off (PASS; release PASS),0.238,0.000,0.095,0,0,1326990,make signoff of 82bf888 in a checkout with an empty build folder at NUM_CORES 12 with --record; SIGNOFF PASS acr 29; make signoff-release 30; 119.74 mW; drop 0.981%; every own check passes
